@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, from the requirements and the
+plan alone. Each finding below gives the failing case, its severity, the
+change that answers it, and the test or run that covers it. The outcome column
+names the run that showed it, or says that it has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - A 1024 x 256 all-tissue frame followed at once by a 512 x 64 frame:
+       eliminating the column terms by rank-one updates made the fit 7,500 to
+       10,000 fit cycles, over the 8,192 available.
+     - serious
+     - Row coupling P formed in depth-row space by a 32-input masked adder
+       tree and mapped onto the knots; column reciprocals from a 17-entry
+       table; interleaved multiply-accumulate sums.
+     - Bench run ``workload``, FIGURE fit_cycles against 16,384
+     - not run yet
+   * - R2
+     - 1024 x 256 frames with 16 idle cycles between lines: the status packet
+       went out in line blanking, inside the next frame.
+     - serious
+     - The packet goes only in the four cycles after a frame's last beat, or
+       is dropped and counted.
+     - Bench runs ``errors`` (frame gaps of 0, 3 and 4 cycles) and
+       ``geometry`` (configuration packets in mid-line)
+     - not run yet
+   * - R3
+     - The first start of frame after reset, a frame cut after 64 of 256
+       lines, line 256 without a start of frame, and a short first line of a
+       tile column each left a fit reading words that no complete frame wrote.
+     - serious
+     - Line and frame checks, beats outside the geometry dropped, and a set
+       swap only after a complete frame, so the fit set is always complete.
+     - Bench runs ``errors`` and ``reset``, and the four-state simulation
+       after reset
+     - not run yet
+   * - R4
+     - A configuration packet between reset and the first start of frame was
+       discarded.
+     - serious
+     - Configuration beats are taken from the third core_clk edge after reset
+       is released, and sample beats from the first start of frame.
+     - Bench run ``reset``
+     - not run yet
+   * - R5
+     - Regularization weight 0 at Td = 8, K = 16, all tissue, level falling
+       0.5 per row: knots alternated between 0.4 and 6.1.
+     - serious
+     - The weight is raised to LAMBDA_MIN at commit, and a pivot below
+       PIVOT_FLOOR skips the fit. Both are derived with the reference model.
+     - Bench run ``skips``, and the reference model's fit check
+     - not run yet
+   * - R6
+     - Back-to-back frames: the set swap two cycles after the last beat sent
+       the last tile's write to the wrong set.
+     - minor
+     - The set select travels with each line segment, and the fit starts after
+       the last write.
+     - Bench run ``workload`` (back-to-back frames against the model)
+     - not run yet
+   * - R7
+     - Line 8 added onto a word of frame N in frame N+2, doubling sums.
+     - minor
+     - The first line of each tile column writes without reading.
+     - Bench run ``review`` (multi-column frames after two earlier frames)
+     - not run yet
+   * - R8
+     - Rounding each line's sum of squares: eight lines each 2 mod 4 stored
+       total/4 + 4.
+     - minor
+     - Lines add without their two low bits, kept in a 5-bit remainder per
+       tile, and the word is rounded once on the eighth line.
+     - Bench run ``review``, reference model
+     - not run yet
+   * - R9
+     - Row clock gating of the register file needed a hold multiplexer on
+       every bit.
+     - minor
+     - One clock gate per word.
+     - First synthesis, cells per unit in the run records
+     - not run yet
+   * - R10
+     - With noise floor 0 an all-zero tile was tissue and needed log2(0).
+     - minor
+     - A tile whose sum is 0 is anechoic.
+     - Bench run ``skips`` (zero region, noise floor 0)
+     - not run yet
+   * - R11
+     - The SRAM data and address inputs need up to 1.2 ns of hold at the slow
+       corner, which was not budgeted.
+     - minor
+     - Delay cells on their drivers, bit masks tied high.
+     - Hold at both corners in the first full layout, again in the ECO
+     - not run yet
+   * - S1
+     - The level shared by the knots and the column terms was fixed only by
+       the ridge, so the last pivot stayed under (Tc + K) ridges on any frame
+       and a column without tissue got about ten times its neighbours' gain.
+     - serious
+     - A full-weight term ties the tissue-weighted mean of f to the mean
+       tissue log level. The pivot floor is derived with it.
+     - Bench run ``review`` (31 tissue columns and one empty), reference model
+     - not run yet
+   * - S2
+     - A configuration packet whose first beats were lost to reset was
+       committed with its fields shifted.
+     - serious
+     - The packet is exactly four beats, and tlast commits it only as the
+       fourth beat since the last tlast or reset.
+     - Bench run ``reset``
+     - not run yet
+   * - S3
+     - A frame cut short after 200 beats swapped the sets while the segmenter
+       still read the previous frame.
+     - serious
+     - No swap at a start of frame that follows an incomplete frame.
+     - Bench run ``errors``
+     - not run yet
+   * - S4
+     - With only a start-of-frame flag, a frame with 65 lines at Nl = 64 got a
+       status packet before its last line, and one with 60 lines got none.
+     - serious
+     - The frame ends with the last beat of line Nl-1. Later lines are stray
+       beats, dropped and counted in the next packet, and a frame cut short
+       is counted there too.
+     - Bench run ``errors``
+     - not run yet
+
+The reset synchronizer's flip-flops in shift mode, and the scan order around
+them, were left to the design. They are bypassed in shift, and no chain ends
+on a synchronizer's first stage.

@@ -1,0 +1,594 @@
+#!/usr/bin/env python3
+# python3 model/make_cases.py regenerates tests/cases (*.hex and *.txt), or only the named cases
+# --outputs also lists every expected output beat in build/model/cases/NAME.out
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gain_model as gm
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+END, IDLE, RESET, MAP, BEATS, CONFIG, TABLE, STATUS = range(8)
+OUTCOMES = {0: "no fit yet", 1: "gains written", 2: "skipped, too few tissue tiles",
+            3: "skipped, pivot below the floor"}
+
+
+def amplitude(mean):
+    return max(1, min(65535, int(round((mean + 0.5) * 256 / 127.5))))
+
+
+def tissue_map(top_mean, fall=0.0, columns=32):
+    # tissue everywhere, log2 level falling by fall per depth row
+    return [amplitude(top_mean * 2 ** (-fall * row)) for row in range(16) for column in range(columns)]
+
+
+def paint(tile_map, rows, columns, value):
+    for row in rows:
+        for column in columns:
+            tile_map[row * 32 + column] = value
+    return tile_map
+
+
+def constant(value):
+    return 0x10000 | value
+
+
+class Case:
+    def __init__(self, name, knots, outputs=False):
+        self.name = name
+        self.model = gm.GainOptimizer(knots, outputs)
+        self.items = []
+        self.notes = []
+
+    # stimulus
+
+    def idle(self, count):
+        if count > 0:
+            self.items.append([IDLE, self.model.cycle, count, None])
+            self.model.idle(count)
+
+    def reset(self, count=4):
+        self.items.append([RESET, self.model.cycle, count, None])
+        self.model.reset(count)
+
+    def map(self, seed, tile_map):
+        self.items.append([MAP, self.model.cycle, 0, (seed, list(tile_map))])
+        self.model.set_map(seed, tile_map)
+
+    def config(self, words, last=True):
+        self.items.append([CONFIG, self.model.cycle, len(words), (list(words), last)])
+        self.model.config(words, last)
+
+    def beats(self, line, first, count, sof=False, sol=False, last=False, window_start=False,
+              window_end=False):
+        start = self.model.cycle
+        records = self.model.beats(line, first, count, sof, sol, last)
+        self.items.append([BEATS, start, count, (line, first, sof, sol, last, window_start, window_end, records)])
+
+    def frame(self, samples, lines, line_gap=0, send_lines=None, sof=True, edits=None, gap_after=None,
+              window=None):
+        # edits[line] may give beats, sol, tlast_at, and config_at with words
+        per_line = samples // 2
+        edits = edits or {}
+        count = lines if send_lines is None else send_lines
+        for line in range(count):
+            edit = edits.get(line, {})
+            beats = edit.get("beats", per_line)
+            tlast_at = edit.get("tlast_at", per_line - 1)
+            sol = edit.get("sol", True)
+            pieces = sorted(set([0, beats] + ([edit["config_at"]] if "config_at" in edit else [])
+                                + ([tlast_at + 1] if 0 <= tlast_at < beats - 1 else [])))
+            for begin, stop in zip(pieces, pieces[1:]):
+                if edit.get("config_at") == begin:
+                    self.config(edit["words"])
+                self.beats(line, begin, stop - begin,
+                           sof=sof and line == 0 and begin == 0,
+                           sol=sol and begin == 0,
+                           last=(stop - 1 == tlast_at),
+                           window_start=window is not None and window[:2] == (line, begin),
+                           window_end=window is not None and window[2] == line and stop == beats)
+            if line_gap and line != count - 1:
+                self.idle(line_gap)
+        if gap_after is not None:
+            self.idle(gap_after)
+
+    def note(self, text):
+        self.notes.append(text)
+
+    # output
+
+    def finish(self, wait=64):
+        self.model.finish(wait)
+        self.total = self.model.cycle
+
+    def commands(self):
+        out = []
+        tables_sent = set()
+        for kind, start, cycles, payload in self.items:
+            if kind == BEATS:
+                line, first, sof, sol, last, window_start, window_end, records = payload
+                index = 0
+                while index < len(records):
+                    stop = index
+                    while stop < len(records) and records[stop] == records[index]:
+                        stop += 1
+                    forwarded, table = records[index]
+                    if table and table not in tables_sent:
+                        out.append((TABLE, start + index, 0, table))
+                        tables_sent.add(table)
+                    word1 = (line | (first + index) << 16 | int(sof and index == 0) << 26
+                             | int(sol and index == 0) << 27 | int(last and stop == len(records)) << 28)
+                    word2 = (int(forwarded) | table << 8 | int(window_start and index == 0) << 16
+                             | int(window_end and stop == len(records)) << 17)
+                    out.append((BEATS, start + index, stop - index, (word1, word2)))
+                    index = stop
+            else:
+                out.append((kind, start, cycles, payload))
+
+        for packet in sorted(self.model.packets, key=lambda p: p.first, reverse=True):
+            position = len(out)
+            for index, (kind, start, cycles, payload) in enumerate(out):
+                if cycles and start <= packet.first < start + cycles:
+                    position = index
+                    break
+                if start > packet.first:
+                    position = index
+                    break
+            out.insert(position, (STATUS, packet.first, 0, packet))
+        return out
+
+    def write(self):
+        words = ["// generated by model/make_cases.py (%s), do not edit" % self.name]
+        for kind, start, cycles, payload in self.commands():
+            if kind == BEATS and payload[0] >> 26 & 1:
+                words.append("// cycle %d: frame" % start)
+            if kind == IDLE:
+                words.append("%08x" % (IDLE << 24 | cycles))
+            elif kind == RESET:
+                words.append("// cycle %d: reset" % start)
+                words.append("%08x" % (RESET << 24 | cycles))
+            elif kind == MAP:
+                seed, tile_map = payload
+                words.append("%08x" % (MAP << 24))
+                words.append("%08x" % seed)
+                words.extend("%08x" % entry for entry in tile_map)
+            elif kind == BEATS:
+                words.append("%08x" % (BEATS << 24 | cycles))
+                words.extend("%08x" % word for word in payload)
+            elif kind == CONFIG:
+                data, last = payload
+                words.append("// cycle %d: configuration" % start)
+                words.append("%08x" % (CONFIG << 24 | int(last) << 8 | len(data)))
+                words.extend("%08x" % word for word in data)
+            elif kind == TABLE:
+                depth, lines = gm.table_image(self.model.tables[payload])
+                words.append("// gain table %d, fitted on frame %d" % (payload, self.model.tables[payload].frame.number))
+                words.append("%08x" % (TABLE << 24 | payload))
+                words.extend("%08x" % (gain & 0xFFFF) for gain in depth + lines)
+            elif kind == STATUS:
+                packet = payload
+                words.append("// status after frame %d" % packet.frame.number)
+                words.append("%08x" % (STATUS << 24))
+                words.append("%08x" % packet.first)
+                for value in packet.beats + packet.masks:
+                    words.append("%08x" % (value & 0xFFFFFFFF))
+                    words.append("%08x" % (value >> 32))
+        words.append("%08x" % (END << 24))
+        with open(os.path.join(CASES, self.name + ".hex"), "w") as out:
+            out.write("\n".join(words) + "\n")
+        return sum(1 for word in words if not word.startswith("//"))
+
+    def write_outputs(self, folder):
+        beats = [(cycle, data, user, last, (1 << 48) - 1)
+                 for cycle, data, user, last, record in self.model.outputs if record[0]]
+        for packet in self.model.packets:
+            for index in range(4):
+                beats.append((packet.first + index, packet.beats[index], 4, int(index == 3), packet.masks[index]))
+        with open(os.path.join(folder, self.name + ".out"), "w") as out:
+            out.write("# cycle tdata tuser tlast compare-mask\n")
+            for beat in sorted(beats):
+                out.write("%d %012x %d %d %012x\n" % beat)
+
+    def summary(self):
+        model = self.model
+        lines = ["# generated by model/make_cases.py, do not edit", "",
+                 "Case %s: %d cycles, K = %d." % (self.name, self.total, model.knots), ""]
+        lines += self.notes
+        lines += ["", "Fits:", ""]
+        for job in model.fits_run:
+            result = job.result
+            text = "  frame %d (%dx%d) from cycle %d: %s, %d tissue, %d anechoic tiles" % (
+                job.frame.number, job.frame.config["samples"], job.frame.config["lines"], job.swap,
+                OUTCOMES[result.outcome], result.tissue, result.anechoic)
+            if result.outcome == gm.OUTCOME_PIVOT:
+                text += ", pivot %d" % result.pivot_index
+            if job.table:
+                text += ", table %d" % job.table
+            lines.append(text)
+        lines += ["", "Status packets (cycle of the first beat, fields):", ""]
+        for packet in model.packets:
+            b0, b1, b2, b3 = packet.beats
+            text = ("  %7d frame %d, %d lines, complete %d, short %d, long %d, tlast %d, fitted %d; "
+                    "stray %d, cut %d, lost %d, rejected %d, committed %d" % (
+                        packet.first, b0 & 0xFFFF, b0 >> 16 & 0x1FF, b0 >> 32 & 1, b0 >> 33 & 1,
+                        b0 >> 34 & 1, b0 >> 35 & 1, b0 >> 36 & 1, b1 & 0xFFFF, b1 >> 16 & 0xFF,
+                        b1 >> 24 & 0xFF, b1 >> 32 & 0xFF, b1 >> 40 & 0xFF))
+            if packet.masks[2] == 0:
+                text += "; last fit masked"
+            else:
+                text += "; last fit: frame %d, outcome %d, %d tissue, %d anechoic, pivot %d" % (
+                    b2 & 0xFFFF, b2 >> 16 & 3, b2 >> 18 & 0x3FF, b2 >> 28 & 0x3FF, b3 >> 16 & 0x1F)
+            lines.append(text)
+        with open(os.path.join(CASES, self.name + ".txt"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+
+def small(case, seed, tile_map, **edits):
+    case.map(seed, tile_map)
+    case.frame(512, 64, **edits)
+
+
+# workload
+
+def workload(knots, outputs=False):
+    case = Case("workload", knots, outputs)
+    body = tissue_map(6000, 0.3)
+    paint(body, range(4, 8), range(12, 18), 6)
+    paint(body, range(10, 16), range(0, 6), amplitude(60))
+    paint(body, range(2, 3), range(24, 26), constant(20000))
+    case.map(101, body)
+    case.frame(1024, 256, edits={254: {"config_at": 0, "words": gm.config_beats(512, 64)}},
+               window=(0, 0, 253), gap_after=4)
+    case.note("Frame 0 is 1024x256 with every line back to back. The throughput window covers its "
+              "lines 0 to 253, and a configuration packet before line 254 sets 512x64 for frame 1.")
+    case.map(102, tissue_map(2500, 0.25))
+    case.frame(512, 64, edits={62: {"config_at": 0, "words": gm.config_beats(1024, 256)}}, gap_after=4)
+    case.note("Frame 1 (512x64) follows after four idle cycles while frame 0 is fitted. Its status packet "
+              "reports that fit, whose length is FIGURE fit_cycles.")
+    case.map(103, body)
+    case.frame(1024, 256, gap_after=4)
+    case.note("Frame 2 (1024x256) uses the gains fitted on frame 0.")
+    case.finish()
+    return case
+
+
+# geometry
+
+def geometry(knots, outputs=False):
+    case = Case("geometry", knots, outputs)
+    case.config(gm.config_beats(512, 64))
+    case.idle(10)
+    small(case, 201, tissue_map(2000, 0.4), gap_after=20)
+    thresholds = gm.config_beats(512, 64, noise_floor=40, speckle_low=20, speckle_high=70, weight=600,
+                                 min_tissue=24, target=11000)
+    small(case, 202, paint(tissue_map(3000, 0.2), range(0, 8), range(20, 24), 15),
+          edits={17: {"config_at": 100, "words": thresholds}}, gap_after=20)
+    case.note("Frame 1 carries a configuration packet in the middle of line 17 (new thresholds, weight "
+              "and target), which takes effect at frame 2.")
+    small(case, 203, tissue_map(1500, 0.5), edits={40: {"config_at": 0, "words": gm.config_beats(1024, 64)}},
+          gap_after=20)
+    case.note("Frame 2 uses the gains of frame 0 (two frames later) and sets 1024x64 for frame 3.")
+    case.map(204, tissue_map(5000, 0.2))
+    case.frame(1024, 64, edits={30: {"config_at": 0, "words": gm.config_beats(512, 64)}}, gap_after=20)
+    case.note("Frame 3 (1024x64, 16 depth rows and 8 columns) differs from the table of frame 1, so it "
+              "passes at unity gain.")
+    small(case, 205, tissue_map(2500, 0.3), edits={10: {"config_at": 0, "words": gm.config_beats(1024, 64)}},
+          gap_after=20)
+    case.note("Frame 4 (512x64) uses the gains of frame 2.")
+    case.map(206, tissue_map(4000, 0.35))
+    case.frame(1024, 64, gap_after=20)
+    case.note("Frame 5 (1024x64) uses the gains of frame 3.")
+    case.finish()
+    return case
+
+
+# errors
+
+def errors(knots, outputs=False):
+    case = Case("errors", knots, outputs)
+    case.config(gm.config_beats(512, 64))
+    case.idle(4)
+    tiles = tissue_map(2500, 0.3)
+    small(case, 301, tiles, edits={3: {"tlast_at": 100}, 9: {"tlast_at": 300}}, gap_after=4)
+    case.note("Frame 0 has tlast on beat 100 of line 3 and none in line 9 (tlast errors, still complete). "
+              "Gap of four cycles, so its status packet is sent.")
+    small(case, 302, tiles, gap_after=3)
+    case.note("Frame 1 is followed by a gap of three cycles, so its status packet is lost.")
+    small(case, 303, tiles, gap_after=0)
+    case.note("Frame 2 is followed at once by frame 3, so its status packet is lost.")
+    small(case, 304, tiles, edits={8: {"beats": 200}}, line_gap=1, gap_after=20)
+    case.note("Frame 3 has a short line 8 (first line of a tile column), so it is incomplete and the "
+              "next start of frame does not swap the statistics sets.")
+    small(case, 305, tiles, edits={5: {"beats": 300}}, gap_after=20)
+    case.note("Frame 4 has a long line 5 (44 beats dropped).")
+    small(case, 312, tiles, edits={63: {"beats": 200}})
+    case.beats(64, 0, 1, sol=True)
+    case.idle(20)
+    case.note("Frame 5 has a short last line, so it ends with the start of line that follows, which is a "
+              "stray beat. Its status packet follows that beat by 11 cycles.")
+    small(case, 306, tiles, send_lines=60, gap_after=0)
+    case.note("Frame 6 stops after 60 lines and is cut short by the start of frame 7 (no status packet).")
+    small(case, 307, tiles, line_gap=16, gap_after=16)
+    case.beats(64, 0, 256, sol=True, last=True)
+    case.idle(20)
+    case.note("Frame 7 has 16 idle cycles between lines and a 65th line, 16 cycles after its end. "
+              "The extra line is 256 stray beats that withdraw the frame's completeness after its packet.")
+    case.map(308, tiles)
+    for line in range(2):
+        case.beats(line, 0, 256, sol=True, last=True)
+    case.idle(10)
+    case.note("Two lines without a start of frame follow (512 stray beats).")
+    small(case, 309, tiles, gap_after=20)
+    small(case, 310, tiles, gap_after=20)
+    small(case, 311, tiles, gap_after=20)
+    case.note("Frames 8 to 10 are complete. Frame 10 uses the gains of frame 8.")
+    case.finish()
+    return case
+
+
+# reset
+
+def reset(knots, outputs=False):
+    case = Case("reset", knots, outputs)
+    tiles = tissue_map(2200, 0.3)
+    case.idle(20)
+    case.config(gm.config_beats(512, 64))
+    case.idle(75)
+    small(case, 401, tiles, gap_after=30)
+    case.note("A configuration packet in cycles 20 to 23 after power-on reset sets 512x64 for frame 0, "
+              "whose start of frame comes at cycle 99.")
+    case.map(402, tiles)
+    case.frame(512, 64, send_lines=10)
+    case.beats(10, 0, 120, sol=True)
+    case.idle(1)
+    case.beats(10, 120, 10)
+    case.reset(4)
+    case.note("Reset of the minimum length (4 cycles) in the middle of line 10 of frame 1, while the fit "
+              "of frame 0 runs. The last 10 beats before it never leave.")
+    case.map(403, tiles)
+    for index in range(3):
+        case.beats(5, index, 1)
+    case.idle(10)
+    case.note("A stray beat in each of the first three cycles after reset: only the third is taken.")
+    case.config(gm.config_beats(512, 64), last=True)
+    case.idle(10)
+    small(case, 404, tiles, gap_after=30)
+    case.note("Frame 0 after that reset is complete. Its status packet shows the stray beat and no fit, "
+              "and the frame passes at unity gain because reset marked the gain tables empty.")
+    case.config(gm.config_beats(512, 64)[:2], last=False)
+    case.reset(6)
+    case.idle(2)
+    case.config(gm.config_beats(512, 64)[2:], last=True)
+    case.idle(5)
+    case.config(gm.config_beats(512, 64), last=True)
+    case.idle(10)
+    small(case, 405, tiles, gap_after=30)
+    case.note("A configuration packet is cut by a reset after two beats, and its last two beats follow "
+              "once the block takes beats again: rejected.")
+    case.reset(4)
+    case.config(gm.config_beats(512, 64), last=True)
+    case.idle(10)
+    case.note("A reset followed at once by a packet: its first two beats are lost, so it is rejected.")
+    case.config(gm.config_beats(512, 64), last=True)
+    case.idle(10)
+
+    offsets = [offset for offset in range(1, 19) if offset != 11]
+    for offset in offsets:
+        small(case, 410 + offset, tiles, gap_after=30)
+        case.beats(0, 0, 1, sof=True, sol=True)
+        case.idle(offset - 1)
+        case.reset(4)
+        case.idle(2)
+        case.config(gm.config_beats(512, 64), last=True)
+        case.idle(10)
+    case.note("A complete frame and a start of frame that begins its fit, then a reset %s cycles after "
+              "that start of frame, through the statistics hand-over and the fit start. Offset 11 is left "
+              "out because the start-of-frame beat would leave in the cycle before reset."
+              % ", ".join(str(offset) for offset in offsets))
+    small(case, 430, tiles, gap_after=20)
+    small(case, 431, tiles, gap_after=20)
+    small(case, 432, tiles, gap_after=20)
+    case.note("Three frames after the last reset: the third uses the gains of the first.")
+    case.finish()
+    return case
+
+
+# skips
+
+def skips(knots, outputs=False):
+    case = Case("skips", knots, outputs)
+    case.config(gm.config_beats(512, 64, weight=0, min_tissue=1))
+    case.idle(10)
+    small(case, 501, tissue_map(4096, 0.5), gap_after=20)
+    case.note("Frame 0: regularization weight 0 at Td = 8 (raised to LAMBDA_MIN), every tile tissue, "
+              "log level falling 0.5 per depth row. Gains written, smooth in depth.")
+    small(case, 502, [constant(3000)] * 512, gap_after=20)
+    case.note("Frame 1: no tissue (constant tiles are noise).")
+    top = paint([constant(200)] * 512, range(0, 3), range(32), amplitude(3000))
+    small(case, 503, top, gap_after=20)
+    case.note("Frame 2: tissue only in depth rows 0 to 2.")
+    single = paint([constant(200)] * 512, [4], range(32), amplitude(3000))
+    small(case, 504, single, edits={40: {"config_at": 0, "words": gm.config_beats(512, 64, noise_floor=0,
+                                                                                  min_tissue=1)}},
+          gap_after=20)
+    case.note("Frame 3: tissue in depth row 4 only. Its line 40 sets a noise floor of 0 for frame 4.")
+    zero = paint(tissue_map(2000, 0.3), range(8), range(0, 6), constant(0))
+    small(case, 505, zero, gap_after=20)
+    case.note("Frame 4: noise floor 0 and a region of zero samples in columns 0 to 5, which is anechoic.")
+    small(case, 506, tissue_map(2000, 0.3), gap_after=20)
+    small(case, 507, tissue_map(2000, 0.3), gap_after=20)
+    case.note("Frames 5 and 6 show which gains are in use after the skips.")
+    case.finish()
+    return case
+
+
+# review cases
+
+def review_swap(knots, outputs=False):
+    case = Case("review_swap", knots, outputs)
+    case.config(gm.config_beats(512, 64))
+    case.idle(4)
+    for index, (top, fall) in enumerate([(3000, 0.3), (800, 0.1), (6000, 0.5), (1500, 0.2)]):
+        tiles = tissue_map(top, fall)
+        paint(tiles, range(8), [7], amplitude(top * 4))
+        small(case, 601 + index, tiles, gap_after=0 if index < 3 else 20)
+    case.note("Four frames back to back, no idle cycle between them, each with a bright last column, so "
+              "the last tile writes of every frame are in flight at the set swap. Frames 2 and 3 use "
+              "the gains of frames 0 and 1. The packets of frames 0 to 2 are lost.")
+    case.finish()
+    return case
+
+
+def review_columns(knots, outputs=False):
+    case = Case("review_columns", knots, outputs)
+    case.config(gm.config_beats(512, 64))
+    case.idle(4)
+    levels = [(12000, 0.1), (9000, 0.2), (900, 0.4), (700, 0.3), (1800, 0.2), (1500, 0.25)]
+    for index, (top, fall) in enumerate(levels):
+        tiles = tissue_map(top, fall)
+        for column in range(8):
+            paint(tiles, range(8), [column], amplitude(top * (1 + column % 3) / 2))
+        small(case, 701 + index, tiles, gap_after=20)
+    case.note("Six frames with 8 tile columns each. Frames 0 and 1 are about 22 dB brighter than frames 2 "
+              "and 3, so a tile word that is added onto instead of written at the first line of its "
+              "column changes the fits of frames 2 and 3, which frames 4 and 5 use.")
+    case.finish()
+    return case
+
+
+def rounding_seeds(base, lines=64):
+    # a seed per line that gives tile (0, 0) a sum of squares of 2 mod 4
+    tile_map = [amplitude(1.5)] * 512
+    seeds = []
+    for line in range(lines):
+        seed = base + 1000 * line
+        while True:
+            values = gm.line_samples(seed, tile_map, line, 0, 64)
+            if sum(v * v for v in values) % 4 == 2:
+                break
+            seed += 1
+        seeds.append(seed)
+    return tile_map, seeds
+
+
+def review_rounding(knots, outputs=False):
+    case = Case("review_rounding", knots, outputs)
+    tile_map, seeds = rounding_seeds(0x5EED)
+    stats = gm.StatisticsSet()
+    for line in range(8):
+        values = gm.line_samples(seeds[line], tile_map, line, 0, 64)
+        stats.add_line(line, {0: (sum(values), sum(v * v for v in values))})
+    total, squares = gm.split_word(stats.word(0, 0))
+    variance = 2048 * squares - total * total
+    high = (128 * variance + total * total - 1) // (total * total)
+    low = (128 * variance) // (total * total)
+    assert low * total * total <= 128 * variance <= high * total * total
+    assert 128 * (variance + 2048 * 4) > high * total * total
+    assert 128 * (variance - 2048 * 4) < low * total * total
+    case.config(gm.config_beats(512, 64, noise_floor=1, speckle_low=low, speckle_high=high, min_tissue=1))
+    case.idle(4)
+    for frame in range(3):
+        for line in range(64):
+            if line < 8:
+                case.map(seeds[line], tile_map)
+            elif line == 8:
+                case.map(0x7000 + frame, tile_map)
+            case.beats(line, 0, 256, sof=line == 0, sol=True, last=True)
+        case.idle(20)
+    case.note("Every tile has samples 0 to 3 (mean about 1.5) and the noise floor is 1. Lines 0 to 7 of "
+              "every frame use seeds for which tile (0, 0) has a sum of squares of 2 mod 4 on each line. "
+              "Its word holds Q = %d and S = %d. The speckle band is set to %d..%d/128, so tile (0, 0) is "
+              "tissue only with the word rounded once: rounding each line gives Q + 4, and dropping the "
+              "remainders gives Q - 4, both of which make it noise. The tissue count in the status "
+              "packets shows the result." % (squares, total, low, high))
+    case.finish()
+    return case
+
+
+def review_tie(knots, outputs=False):
+    case = Case("review_tie", knots, outputs)
+    case.config(gm.config_beats(512, 256))
+    case.idle(4)
+    tiles = tissue_map(1024)
+    paint(tiles, range(16), [31], constant(1024))
+    case.map(801, tiles)
+    case.frame(512, 256, gap_after=20)
+    case.map(802, tissue_map(1024))
+    case.frame(512, 256, gap_after=20)
+    case.map(803, tiles)
+    case.frame(512, 256, gap_after=20)
+    result = case.model.fits_run[0].result
+    tissue_gain = sum(result.column_gain[:31]) / 31
+    case.note("Frame 0 is 512x256 with 31 tile columns of uniform tissue at mean 1024 and column 31 "
+              "without tissue. The fitted column gains of the tissue columns average %.1f (Q5.10) and "
+              "range from %d to %d, and the empty column gets %d, so it is within %.2f dB of the "
+              "average lateral gain. Frame 2 uses these gains." % (
+                  tissue_gain, min(result.column_gain[:31]), max(result.column_gain[:31]),
+                  result.column_gain[31], abs(result.column_gain[31] - tissue_gain) * 6.0206 / 1024))
+    case.finish()
+    return case
+
+
+def review_cut(knots, outputs=False):
+    case = Case("review_cut", knots, outputs)
+    case.config(gm.config_beats(512, 64))
+    case.idle(4)
+    small(case, 901, tissue_map(2000, 0.3), gap_after=20)
+    case.map(902, tissue_map(600, 0.1))
+    case.frame(512, 64, send_lines=1, edits={0: {"beats": 200}})
+    case.idle(30)
+    small(case, 903, tissue_map(3000, 0.4), gap_after=20)
+    small(case, 904, tissue_map(2000, 0.3), gap_after=20)
+    small(case, 905, tissue_map(2000, 0.3), gap_after=20)
+    case.note("Frame 0 is complete. Frame 1 stops after 200 beats and frame 2 starts 30 cycles later, "
+              "while frame 0 is fitted. The sets do not swap at frame 2, which refills frame 1's set, "
+              "and the fit of frame 0 keeps its set. Frame 3 uses the gains of frame 0 and frame 4 those "
+              "of frame 2.")
+    case.finish()
+    return case
+
+
+BUILDERS = {
+    "workload": workload,
+    "geometry": geometry,
+    "errors": errors,
+    "reset": reset,
+    "skips": skips,
+    "review_swap": review_swap,
+    "review_columns": review_columns,
+    "review_rounding": review_rounding,
+    "review_tie": review_tie,
+    "review_cut": review_cut,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--knots", type=int, default=gm.DEPTH_KNOTS)
+    parser.add_argument("--outputs", action="store_true")
+    args = parser.parse_args()
+    os.makedirs(CASES, exist_ok=True)
+    folder = os.path.join(ROOT, "build", "model", "cases")
+    if args.outputs:
+        os.makedirs(folder, exist_ok=True)
+    total = 0
+    for name in args.names or BUILDERS:
+        case = BUILDERS[name](args.knots, args.outputs)
+        words = case.write()
+        case.summary()
+        if args.outputs:
+            case.write_outputs(folder)
+        total += case.total
+        print("%-16s %8d cycles %7d words %3d packets %2d fits" % (
+            name, case.total, words, len(case.model.packets), len(case.model.fits_run)))
+    print("%-16s %8d cycles" % ("total", total))
+
+
+if __name__ == "__main__":
+    main()
