@@ -38,9 +38,10 @@ Command file
 
 A command file is read with ``$readmemh``: one 32-bit hexadecimal word per
 line, and ``//`` comments. A command is an opcode in bits [31:24] with its
-argument in [23:0], followed by its payload words. Cycle 0 is the first rising
-edge of core_clk after the bench's own power-on reset, and each command that
-takes cycles drives the inputs for consecutive rising edges.
+argument in [23:0], followed by its payload words. The bench holds rst_n low
+for at least four cycles at power-on, and cycle 0 is the third rising edge of
+core_clk after rst_n rises, the first that can capture a beat. Each command
+that takes cycles drives the inputs for consecutive rising edges.
 
 .. list-table::
    :header-rows: 1
