@@ -67,8 +67,8 @@ from frame N+2.
    * - Segmenter
      - ``segmenter``
      - fit_clk
-     - Reads the fit set two tiles per cycle, labels each tile, takes log2 of
-       the tissue means, and forms the row and column sums
+     - Reads the fit set one tile pair every four fit cycles, labels each
+       tile, takes log2 of the tissue means, and forms the row and column sums
    * - Fit engine
      - ``fit_engine``
      - fit_clk
@@ -392,9 +392,34 @@ lie below the floor, so such a fit is skipped and the previous gains stay.
 Fit schedule
 ~~~~~~~~~~~~
 
-The fit runs on one pipelined 32 x 32 multiply-accumulate unit, one serial
-divider and two masked adder trees, and its length is a fixed function of K,
-Td and Tc. It must end within the shortest complete frame, 64 lines of 512
+The fit runs on one pipelined 32 x 32 multiply-accumulate unit with a 60-bit
+product, one serial divider and one 32-input masked adder tree for the row
+coupling P. The right-hand side, the column terms and the depth-gain
+interpolation also run on the multiply-accumulate unit, and the segmenter
+borrows it for S\ :sup:`2`. The length is a fixed function of K, Td and Tc,
+and a skip ends it early.
+
+.. list-table:: Fit length in fit cycles, start to done
+   :header-rows: 1
+
+   * - K
+     - Td = 16, Tc = 32
+     - Td = 8, Tc = 8
+   * - 12
+     - 5,673
+     - 2,043
+   * - 16
+     - 6,304
+     - 2,698
+   * - 20
+     - 7,291
+     - 3,929
+   * - 24
+     - 8,689
+     - 5,613
+
+K = 24 does not fit the shortest frame as built, and K = 20 keeps only just
+10% spare. It must end within the shortest complete frame, 64 lines of 512
 samples, which is 16,384 core cycles or 8,192 fit cycles.
 
 Apply
