@@ -210,8 +210,9 @@ Status packet
 -------------
 
 After a frame ends (normally, or by the start of line after its last line) the
-output stage sends a status packet of four beats, with tuser[2] set and tlast
-on the fourth. The packet occupies the four output cycles right after the
+output stage sends a status packet of four beats, with tuser[2] set, tuser[1:0]
+clear and tlast on the fourth. The first status beat leaves 11 cycles after the
+frame's last beat was taken. The packet occupies the four output cycles right after the
 frame's last forwarded beat (or, for a frame ended by a start of line, the
 four cycles after the one in which that beat would have left). If a sample
 beat is due in any of those cycles, the packet is dropped and the lost-packet

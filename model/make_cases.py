@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# python3 model/make_cases.py regenerates tests/cases (*.hex and *.txt), or only the named cases
+# python3 model/make_cases.py regenerates tests/cases (*.hex and *.txt), or only the named cases (--out elsewhere)
 # --outputs also lists every expected output beat in build/model/cases/NAME.out
 
 import argparse
@@ -568,11 +568,14 @@ BUILDERS = {
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--knots", type=int, default=gm.DEPTH_KNOTS)
     parser.add_argument("--outputs", action="store_true")
+    parser.add_argument("--out", default=CASES, help="folder for the case files")
     args = parser.parse_args()
+    CASES = args.out
     os.makedirs(CASES, exist_ok=True)
     folder = os.path.join(ROOT, "build", "model", "cases")
     if args.outputs:
