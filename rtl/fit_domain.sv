@@ -1,5 +1,5 @@
 module fit_domain #(
-  parameter int DEPTH_KNOTS = 16
+  parameter int DEPTH_KNOTS = 12
 ) (
   input  logic         clk,
   input  logic         reset_n,

@@ -1,7 +1,7 @@
 module gain_optimizer
   import gain_optimizer_pkg::*;
 #(
-  parameter int DEPTH_KNOTS = 16
+  parameter int DEPTH_KNOTS = 12
 ) (
   input  logic        core_clk,
   input  logic        scan_clk,
