@@ -68,7 +68,9 @@
       "+case=review_columns",
       "+case=review_rounding",
       "+case=review_tie",
-      "+case=review_cut"
+      "+case=review_cut",
+      "+case=extremes",
+      "+case=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

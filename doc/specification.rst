@@ -533,7 +533,10 @@ asynchronous set.
 The two modes are ``func`` and ``shift``. In shift, test_mode and scan_enable
 are high, ``clock_mux`` selects scan_clk for every register and SRAM, every
 clock gate is held open through its test enable, and the reset synchronizer is
-bypassed with reset inactive. Only scan_clk exists in shift. There are eight
+bypassed with reset inactive. Only scan_clk exists in shift. Because test_mode
+alone opens every clock gate, registers behind the gates load on every edge
+while it is high, so functional traffic in test mode is defined only for the
+beats that open a frame. There are eight
 scan chains, balanced, stitched by placement, in both domains. No chain ends on
 a synchronizer's first stage.
 

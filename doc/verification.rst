@@ -96,10 +96,30 @@ that takes cycles drives the inputs for consecutive rising edges.
        output. Words 2 to 9: beats 0 to 3, each as [31:0] then [47:32].
        Words 10 to 17: the compare mask of each beat in the same layout (a bit
        set is compared). Takes no cycle.
+   * - 08
+     - MODE
+     - none
+     - Argument [0]: test_mode. The bench stops the clock in use in its low
+       phase, sets test_mode while both clocks are low, and runs the cycles
+       that follow on scan_clk (40 ns) when test_mode is high, or on
+       core_clk otherwise. Takes no cycle.
+   * - 09
+     - LENGTH
+     - two words
+     - The smallest and largest fit length (status beat 3, [15:0]) that the
+       packet of the STATUS command just before may report. Takes no cycle.
 
 An expected status packet is placed in the file before the command whose
 cycles contain its first beat. Fit fields whose value depends on the exact fit
-length are masked. The model checks that no start of frame falls between
+length are masked.
+
+A packet that reports a fit with gains written, at a geometry for which the
+specification gives the fit length (Td = 16 with Tc = 32, or Td = 8 with
+Tc = 8), is followed by a LENGTH command. Its range is D + 2L - 4 to
+D + 2L + 24 core cycles, where D is the distance from the frame's last beat
+to the start of frame that swapped the statistics sets and L the fit length
+in fit cycles. The fit starts at most 16 core cycles after the swap, and its
+start and end each cross between the clocks. The model checks that no start of frame falls between
 256 and 16,384 cycles after a statistics set swap, since only there would the
 fit length decide which gains a frame uses.
 
@@ -133,6 +153,14 @@ Test plan
      - Regularization weight 0 at Td = 8, no tissue, tissue only in the top
        rows, tissue in a single row (pivot below the floor), a zero region
        with noise floor 0.
+   * - extremes
+     - Gains above the upper clamp, below the lower clamp and from 15.0 to
+       16.0, output saturation, a weight above LAMBDA_MAX and below
+       LAMBDA_MIN, a minimum tissue count of 0, and lines of 1 to 3 beats on
+       a frame with fitted gains.
+   * - scan_clock
+     - With test_mode high and core_clk stopped, beats that open a frame
+       pass at unity gain on scan_clk. Then a reset and a frame on core_clk.
    * - review
      - One case for each finding of the design reviews that is not covered
        above.

@@ -13,9 +13,22 @@ import gain_model as gm
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-END, IDLE, RESET, MAP, BEATS, CONFIG, TABLE, STATUS = range(8)
+END, IDLE, RESET, MAP, BEATS, CONFIG, TABLE, STATUS, MODE, LENGTH = range(10)
 OUTCOMES = {0: "no fit yet", 1: "gains written", 2: "skipped, too few tissue tiles",
             3: "skipped, pivot below the floor"}
+
+# fit length in fit cycles from start to done, by K and (Td, Tc), as the specification gives it
+FIT_LENGTH = {
+    12: {(16, 32): 5673, (8, 8): 2043},
+    16: {(16, 32): 6304, (8, 8): 2698},
+    20: {(16, 32): 7291, (8, 8): 3929},
+    24: {(16, 32): 8689, (8, 8): 5613},
+}
+
+# the reported length runs from the frame's last beat to the last table write, and the fit starts at most 16 core
+# cycles after the swap, with the start and the end each crossing between the clocks
+LENGTH_BELOW = 4
+LENGTH_ABOVE = 24
 
 
 def amplitude(mean):
@@ -55,6 +68,9 @@ class Case:
     def reset(self, count=4):
         self.items.append([RESET, self.model.cycle, count, None])
         self.model.reset(count)
+
+    def mode(self, test):
+        self.items.append([MODE, self.model.cycle, 0, int(test)])
 
     def map(self, seed, tile_map):
         self.items.append([MAP, self.model.cycle, 0, (seed, list(tile_map))])
@@ -106,6 +122,28 @@ class Case:
         self.model.finish(wait)
         self.total = self.model.cycle
 
+    def reported_fit(self, packet):
+        # the fit that a status packet reports, when its fields are compared
+        if packet.masks[2] == 0 or packet.beats[2] >> 16 & 3 == gm.OUTCOME_NONE:
+            return None
+        number = packet.beats[2] & 0xFFFF
+        last_reset = max([start for kind, start, _, _ in self.items if kind == RESET and start < packet.first],
+                         default=-1)
+        jobs = [job for job in self.model.fits_run
+                if job.frame.number == number and last_reset < job.swap and job.window[1] <= packet.first]
+        return jobs[-1] if jobs else None
+
+    def length_window(self, packet):
+        job = self.reported_fit(packet)
+        if job is None or job.result.outcome != gm.OUTCOME_WRITTEN:
+            return None
+        config = job.frame.config
+        length = FIT_LENGTH.get(self.model.knots, {}).get((config["samples"] // 64, config["lines"] // 8))
+        if length is None:
+            return None
+        base = job.swap - job.frame.end + 2 * length
+        return base - LENGTH_BELOW, base + LENGTH_ABOVE
+
     def commands(self):
         out = []
         tables_sent = set()
@@ -140,6 +178,9 @@ class Case:
                     position = index
                     break
             out.insert(position, (STATUS, packet.first, 0, packet))
+            window = self.length_window(packet)
+            if window:
+                out.insert(position + 1, (LENGTH, packet.first, 0, window))
         return out
 
     def write(self):
@@ -149,6 +190,12 @@ class Case:
                 words.append("// cycle %d: frame" % start)
             if kind == IDLE:
                 words.append("%08x" % (IDLE << 24 | cycles))
+            elif kind == MODE:
+                words.append("// cycle %d: test_mode %d" % (start, payload))
+                words.append("%08x" % (MODE << 24 | payload))
+            elif kind == LENGTH:
+                words.append("%08x" % (LENGTH << 24))
+                words.extend("%08x" % bound for bound in payload)
             elif kind == RESET:
                 words.append("// cycle %d: reset" % start)
                 words.append("%08x" % (RESET << 24 | cycles))
@@ -223,6 +270,9 @@ class Case:
             else:
                 text += "; last fit: frame %d, outcome %d, %d tissue, %d anechoic, pivot %d" % (
                     b2 & 0xFFFF, b2 >> 16 & 3, b2 >> 18 & 0x3FF, b2 >> 28 & 0x3FF, b3 >> 16 & 0x1F)
+            window = self.length_window(packet)
+            if window:
+                text += ", length %d to %d" % window
             lines.append(text)
         with open(os.path.join(CASES, self.name + ".txt"), "w") as out:
             out.write("\n".join(lines) + "\n")
@@ -553,6 +603,84 @@ def review_cut(knots, outputs=False):
     return case
 
 
+# extremes
+
+def extremes(knots, outputs=False):
+    case = Case("extremes", knots, outputs)
+    case.config(gm.config_beats(512, 64, noise_floor=2, weight=0xFFFF, min_tissue=0, target=28 * 1024))
+    case.idle(10)
+    levels = [40000, 20000, 6000, 3000, 2500, 4000, 9000, 2000]
+    curved = [amplitude(levels[min(row, 7)]) for row in range(16) for column in range(32)]
+    small(case, 1001, curved, edits={30: {"config_at": 0, "words": gm.config_beats(
+        512, 64, noise_floor=2, min_tissue=0, target=0x8000)}}, gap_after=20)
+    small(case, 1002, tissue_map(3000, 0.3), edits={30: {"config_at": 0, "words": gm.config_beats(
+        512, 64, noise_floor=2, weight=100)}}, gap_after=20)
+    columns = [24, 40, 90, 300, 24, 1200, 60, 5000]
+    varied = [amplitude(columns[column % 8] * 2 ** (-0.2 * row)) for row in range(16) for column in range(32)]
+    small(case, 1003, varied, edits={30: {"config_at": 0, "words": gm.config_beats(
+        512, 64, noise_floor=2, min_tissue=0)}}, gap_after=20)
+    noise = [constant(40000 if (row + column) % 3 else 20000) for row in range(16) for column in range(32)]
+    small(case, 1004, noise, gap_after=20)
+    lengths = [1, 2, 1, 1, 2, 2, 3]
+    case.map(1005, tissue_map(400, 0.2))
+    case.frame(512, 64, edits={line: {"beats": lengths[line % 7]} for line in range(63)}, gap_after=20)
+    small(case, 1006, tissue_map(400, 0.2), gap_after=20)
+    case.finish()
+
+    high = case.model.tables[1].result
+    gains = [high.depth_gain[z] + high.line_gain[line] for line in range(64) for z in range(512)]
+    outputs = [gm.apply_gain(value, high.depth_gain[z] + high.line_gain[line])
+               for line in range(64) for z, value in enumerate(gm.line_samples(1003, varied, line, 0, 512))]
+    saturated = sum(value == (1 << 20) - 1 for value in outputs)
+    case.note("Frame 0 has a curved depth profile, target level 28.0 and a weight of 0xffff, which is lowered to "
+              "LAMBDA_MAX. Its gains (depth plus line) run from %d to %d, and of the 32,768 samples of a frame "
+              "%d lie below 15.0, %d from 15.0 to 16.0 (no shift after the product) and %d above the upper clamp."
+              % (min(gains), max(gains), sum(gain < 15360 for gain in gains),
+                 sum(15360 <= gain <= 16383 for gain in gains), sum(gain > 16383 for gain in gains)))
+    low = case.model.tables[2].result.knot_gain
+    case.note("Frame 1 has target level -32.0, so its knot gains run from %d to %d, below the lower clamp."
+              % (min(low), max(low)))
+    case.note("Frame 2 uses the gains of frame 0. Its column means run from 12 to 2500, so %d of its samples "
+              "saturate and %d do not. Its weight of 100 is raised to LAMBDA_MIN, and its fit gives line gains "
+              "from %d to %d." % (saturated, len(outputs) - saturated, min(case.model.tables[3].result.column_gain),
+                                  max(case.model.tables[3].result.column_gain)))
+    case.note("Frame 3 uses the gains of frame 1 (every output 0 or 1) and has no tissue. Its minimum tissue "
+              "count of 0 is raised to 1, so its fit is skipped for too few tissue tiles.")
+    case.note("Frame 4 uses the gains of frame 2. Lines 0 to 62 hold 1, 2 or 3 beats each, back to back, so a "
+              "line starts before the line gain read at the start of the line before it has landed. Line 63 is "
+              "whole and ends the frame.")
+    case.note("Frame 5 still uses the gains of frame 2, and its status packet reports the skipped fit of frame 3.")
+    return case
+
+
+# scan clock
+
+def scan_clock(knots, outputs=False):
+    case = Case("scan_clock", knots, outputs)
+    rng = random.Random(1101)
+    case.mode(True)
+    case.idle(8)
+    for index in range(16):
+        case.map(1101 + index, [rng.choice([40, 3000, 20000, 65535])] * 512)
+        for _ in range(rng.randint(1, 3)):
+            case.beats(0, 0, 1, sof=True, sol=rng.random() < 0.5, last=rng.random() < 0.5)
+            case.idle(rng.randint(0, 3))
+    case.idle(20)
+    case.note("With test_mode high the block runs on scan_clk and core_clk is stopped. Every clock gate is then "
+              "held open, so the registers behind them (configuration, frame number, gain-table words) load on "
+              "every edge, and only beats that open a frame have a defined result. Each beat carries a start of "
+              "frame, cuts the frame before it and passes at unity gain 10 scan_clk cycles later.")
+    case.mode(False)
+    case.reset(4)
+    case.idle(2)
+    case.config(gm.config_beats(512, 64))
+    case.idle(10)
+    small(case, 1120, tissue_map(2500, 0.3), gap_after=20)
+    case.note("Back on core_clk, a reset and a 512x64 frame show that the block works as before.")
+    case.finish()
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "geometry": geometry,
@@ -564,6 +692,8 @@ BUILDERS = {
     "review_rounding": review_rounding,
     "review_tie": review_tie,
     "review_cut": review_cut,
+    "extremes": extremes,
+    "scan_clock": scan_clock,
 }
 
 
