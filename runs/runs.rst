@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on the committed sources of the commit named.
+Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
+hold is the worst hold slack at the fast corner. Area is the standard-cell
+area reported by the stage, macros excluded. A dash means the stage did not
+measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - r01
+     - 974807b
+     - synthesis, K = 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.14
+     - first_synthesis.rst
+   * - r02
+     - 11fd8ad
+     - synthesis, K = 12, flat mapping
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.01
+     - first_synthesis.rst
+   * - r03
+     - 11fd8ad
+     - detailed placement, per-unit mapping
+     - -0.34
+     - -1.95
+     - -
+     - -
+     - -
+     - 1.37
+     - first_placement.rst
