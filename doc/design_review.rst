@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work, from the requirements and the
 plan alone. Each finding below gives the failing case, its severity, the
 change that answers it, and the test or run that covers it. The outcome column
-names the run that showed it, or says that it has not run yet.
+names the run that showed it, or says that it has not run yet. Bench
+outcomes are from the signoff bench run of the twelve cases at K = 12.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ names the run that showed it, or says that it has not run yet.
        tree and mapped onto the knots; column reciprocals from a 17-entry
        table; interleaved multiply-accumulate sums.
      - Bench run ``workload``, FIGURE fit_cycles against 16,384
-     - not run yet
+     - passes: fit 11,357 core cycles at 1024 x 256 (bench, K = 12)
    * - R2
      - 1024 x 256 frames with 16 idle cycles between lines: the status packet
        went out in line blanking, inside the next frame.
@@ -34,7 +35,7 @@ names the run that showed it, or says that it has not run yet.
        is dropped and counted.
      - Bench runs ``errors`` (frame gaps of 0, 3 and 4 cycles) and
        ``geometry`` (configuration packets in mid-line)
-     - not run yet
+     - passes (bench)
    * - R3
      - The first start of frame after reset, a frame cut after 64 of 256
        lines, line 256 without a start of frame, and a short first line of a
@@ -44,7 +45,7 @@ names the run that showed it, or says that it has not run yet.
        swap only after a complete frame, so the fit set is always complete.
      - Bench runs ``errors`` and ``reset``, and the four-state simulation
        after reset
-     - not run yet
+     - passes (bench); the four-state simulation waits for Icarus-readable RTL
    * - R4
      - A configuration packet between reset and the first start of frame was
        discarded.
@@ -52,7 +53,7 @@ names the run that showed it, or says that it has not run yet.
      - Configuration beats are taken from the third core_clk edge after reset
        is released, and sample beats from the first start of frame.
      - Bench run ``reset``
-     - not run yet
+     - passes (bench)
    * - R5
      - Regularization weight 0 at Td = 8, K = 16, all tissue, level falling
        0.5 per row: knots alternated between 0.4 and 6.1.
@@ -60,7 +61,7 @@ names the run that showed it, or says that it has not run yet.
      - The weight is raised to LAMBDA_MIN at commit, and a pivot below
        PIVOT_FLOOR skips the fit. Both are derived with the reference model.
      - Bench run ``skips``, and the reference model's fit check
-     - not run yet
+     - passes (bench and model)
    * - R6
      - Back-to-back frames: the set swap two cycles after the last beat sent
        the last tile's write to the wrong set.
@@ -68,13 +69,13 @@ names the run that showed it, or says that it has not run yet.
      - The set select travels with each line segment, and the fit starts after
        the last write.
      - Bench run ``workload`` (back-to-back frames against the model)
-     - not run yet
+     - passes (bench)
    * - R7
      - Line 8 added onto a word of frame N in frame N+2, doubling sums.
      - minor
      - The first line of each tile column writes without reading.
      - Bench run ``review`` (multi-column frames after two earlier frames)
-     - not run yet
+     - passes (bench)
    * - R8
      - Rounding each line's sum of squares: eight lines each 2 mod 4 stored
        total/4 + 4.
@@ -82,20 +83,20 @@ names the run that showed it, or says that it has not run yet.
      - Lines add without their two low bits, kept in a 5-bit remainder per
        tile, and the word is rounded once on the eighth line.
      - Bench run ``review``, reference model
-     - not run yet
+     - passes (bench and model)
    * - R9
      - Row clock gating of the register file needed a hold multiplexer on
        every bit.
      - minor
      - One clock gate per word.
      - First synthesis, cells per unit in the run records
-     - not run yet
+     - one gate per word; the fit matrix maps to about 3,800 cells at K = 12 (run r02)
    * - R10
      - With noise floor 0 an all-zero tile was tissue and needed log2(0).
      - minor
      - A tile whose sum is 0 is anechoic.
      - Bench run ``skips`` (zero region, noise floor 0)
-     - not run yet
+     - passes (bench)
    * - R11
      - The SRAM data and address inputs need up to 1.2 ns of hold at the slow
        corner, which was not budgeted.
@@ -111,7 +112,7 @@ names the run that showed it, or says that it has not run yet.
      - A full-weight term ties the tissue-weighted mean of f to the mean
        tissue log level. The pivot floor is derived with it.
      - Bench run ``review`` (31 tissue columns and one empty), reference model
-     - not run yet
+     - passes (bench and model)
    * - S2
      - A configuration packet whose first beats were lost to reset was
        committed with its fields shifted.
@@ -119,14 +120,14 @@ names the run that showed it, or says that it has not run yet.
      - The packet is exactly four beats, and tlast commits it only as the
        fourth beat since the last tlast or reset.
      - Bench run ``reset``
-     - not run yet
+     - passes (bench)
    * - S3
      - A frame cut short after 200 beats swapped the sets while the segmenter
        still read the previous frame.
      - serious
      - No swap at a start of frame that follows an incomplete frame.
      - Bench run ``errors``
-     - not run yet
+     - passes (bench)
    * - S4
      - With only a start-of-frame flag, a frame with 65 lines at Nl = 64 got a
        status packet before its last line, and one with 60 lines got none.
@@ -135,7 +136,7 @@ names the run that showed it, or says that it has not run yet.
        beats, dropped and counted in the next packet, and a frame cut short
        is counted there too.
      - Bench run ``errors``
-     - not run yet
+     - passes (bench)
 
 The reset synchronizer's flip-flops in shift mode, and the scan order around
 them, were left to the design. They are bypassed in shift, and no chain ends

@@ -6,6 +6,7 @@ module fit_divider
   input  logic        clk,
   input  logic        reset_n,
   input  logic        start,
+  input  logic        run,
   input  divide_job_t job,
   input  logic [31:0] divisor,
   output logic        busy,
@@ -45,7 +46,7 @@ module fit_divider
     end else if (start) begin
       divisor_q <= divisor;
       quotient <= '0;
-      busy <= 1'b1;
+      busy <= run;
       case (job)
         DIVIDE_KNOT_STEP: begin
           remainder <= STEP_DIVIDEND >> 18;

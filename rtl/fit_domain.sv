@@ -39,13 +39,23 @@ module fit_domain #(
   output logic [5:0]   done_tc
 );
 
+  logic              idle;
+  logic [4:0]        fit_td;
+  logic [5:0]        fit_tc;
+  logic [15:0]       fit_noise_floor;
+  logic [7:0]        fit_speckle_low;
+  logic [7:0]        fit_speckle_high;
+  logic [15:0]       fit_lambda;
+  logic [9:0]        fit_min_tissue;
+  logic [15:0]       fit_target;
+  logic [15:0]       fit_frame_number;
   logic              fit_start;
   logic              segment_start;
   logic              segment_done;
   logic [24:0]       tissue_sum;
-  logic [3:0]        row_a;
-  logic [3:0]        row_b;
-  logic [4:0]        slot;
+  logic [15:0]       row_a_select;
+  logic [15:0]       row_b_select;
+  logic [31:0]       slot_select;
   logic [31:0]       mask_row_a;
   logic [31:0]       mask_row_b;
   logic [5:0]        row_count_a;
@@ -66,16 +76,43 @@ module fit_domain #(
   logic [25:0]       column_level;
   logic [4:0]        column_slot;
 
+  // parameters of the fitted frame, taken into the fit domain while the sequencer waits for a start
+  // The core domain holds them from the start toggle to the end of the fit, so the copy taken on the edge that
+  // accepts the toggle belongs to the fitted frame, and the fit's own logic starts from fit-domain registers.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fit_td <= '0;
+      fit_tc <= '0;
+      fit_noise_floor <= '0;
+      fit_speckle_low <= '0;
+      fit_speckle_high <= '0;
+      fit_lambda <= '0;
+      fit_min_tissue <= '0;
+      fit_target <= '0;
+      fit_frame_number <= '0;
+    end else if (idle) begin
+      fit_td <= td;
+      fit_tc <= tc;
+      fit_noise_floor <= noise_floor;
+      fit_speckle_low <= speckle_low;
+      fit_speckle_high <= speckle_high;
+      fit_lambda <= lambda;
+      fit_min_tissue <= min_tissue;
+      fit_target <= target;
+      fit_frame_number <= frame_number;
+    end
+  end
+
   segmenter u_segmenter (
     .clk            (clk),
     .reset_n        (reset_n),
     .test_enable    (test_enable),
     .start          (segment_start),
-    .depth_rows     (td),
-    .column_pairs   (tc[5:1]),
-    .noise_floor    (noise_floor),
-    .speckle_low    (speckle_low),
-    .speckle_high   (speckle_high),
+    .depth_rows     (fit_td),
+    .column_pairs   (fit_tc[5:1]),
+    .noise_floor    (fit_noise_floor),
+    .speckle_low    (fit_speckle_low),
+    .speckle_high   (fit_speckle_high),
     .stats_read     (stats_read),
     .stats_address  (stats_address),
     .stats_data     (stats_data),
@@ -86,9 +123,9 @@ module fit_domain #(
     .tissue_total   (tissue_count),
     .tissue_sum     (tissue_sum),
     .anechoic_total (anechoic_count),
-    .row_a          (row_a),
-    .row_b          (row_b),
-    .slot           (slot),
+    .row_a_select   (row_a_select),
+    .row_b_select   (row_b_select),
+    .slot_select    (slot_select),
     .mask_row_a     (mask_row_a),
     .mask_row_b     (mask_row_b),
     .row_count_a    (row_count_a),
@@ -100,61 +137,64 @@ module fit_domain #(
     .reciprocals    (reciprocals)
   );
 
-  // the segmenter squares tile sums on the fit multiplier while the fit engine waits for it
+  // the segmenter squares tile sums on the fit multiplier through the engine's operand registers
   fit_multiplier u_multiplier (
     .clk       (clk),
-    .operand_a (square_active ? 32'(square_operand) : engine_operand_a),
-    .operand_b (square_active ? 32'(square_operand) : engine_operand_b),
+    .operand_a (engine_operand_a),
+    .operand_b (engine_operand_b),
     .product   (product)
   );
 
   fit_engine #(
     .KNOTS (DEPTH_KNOTS)
   ) u_fit_engine (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .test_enable   (test_enable),
-    .start_toggle  (start_toggle),
-    .depth_rows    (td),
-    .tile_columns  (tc),
-    .lambda        (lambda),
-    .min_tissue    (min_tissue),
-    .target        (target),
-    .fit_start     (fit_start),
-    .segment_start (segment_start),
-    .segment_done  (segment_done),
-    .tissue_total  (tissue_count),
-    .tissue_sum    (tissue_sum),
-    .row_a         (row_a),
-    .row_b         (row_b),
-    .slot          (slot),
-    .mask_row_a    (mask_row_a),
-    .mask_row_b    (mask_row_b),
-    .row_count_a   (row_count_a),
-    .row_count_b   (row_count_b),
-    .row_sum_a     (row_sum_a),
-    .column_sum    (column_sum),
-    .column_count  (column_count),
-    .reciprocal    (reciprocal),
-    .reciprocals   (reciprocals),
-    .operand_a     (engine_operand_a),
-    .operand_b     (engine_operand_b),
-    .product       (product),
-    .depth_valid   (depth_valid),
-    .depth_gain    (depth_gain),
-    .column_valid  (column_valid),
-    .column_level  (column_level),
-    .column_slot   (column_slot),
-    .done_toggle   (done_toggle),
-    .outcome       (outcome),
-    .pivot_index   (pivot_index)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .test_enable    (test_enable),
+    .start_toggle   (start_toggle),
+    .depth_rows     (fit_td),
+    .tile_columns   (fit_tc),
+    .lambda         (fit_lambda),
+    .min_tissue     (fit_min_tissue),
+    .target         (fit_target),
+    .fit_start      (fit_start),
+    .segment_start  (segment_start),
+    .segment_done   (segment_done),
+    .tissue_total   (tissue_count),
+    .tissue_sum     (tissue_sum),
+    .row_a_select   (row_a_select),
+    .row_b_select   (row_b_select),
+    .slot_select    (slot_select),
+    .mask_row_a     (mask_row_a),
+    .mask_row_b     (mask_row_b),
+    .row_count_a    (row_count_a),
+    .row_count_b    (row_count_b),
+    .row_sum_a      (row_sum_a),
+    .column_sum     (column_sum),
+    .column_count   (column_count),
+    .reciprocal     (reciprocal),
+    .reciprocals    (reciprocals),
+    .square_active  (square_active),
+    .square_operand (square_operand),
+    .operand_a      (engine_operand_a),
+    .operand_b      (engine_operand_b),
+    .product        (product),
+    .depth_valid    (depth_valid),
+    .depth_gain     (depth_gain),
+    .column_valid   (column_valid),
+    .column_level   (column_level),
+    .column_slot    (column_slot),
+    .idle           (idle),
+    .done_toggle    (done_toggle),
+    .outcome        (outcome),
+    .pivot_index    (pivot_index)
   );
 
   table_writer u_table_writer (
     .clk           (clk),
     .reset_n       (reset_n),
     .fit_start     (fit_start),
-    .tile_columns  (tc),
+    .tile_columns  (fit_tc),
     .depth_valid   (depth_valid),
     .depth_gain    (depth_gain),
     .column_valid  (column_valid),
@@ -173,9 +213,9 @@ module fit_domain #(
       done_td <= '0;
       done_tc <= '0;
     end else if (fit_start) begin
-      done_frame_number <= frame_number;
-      done_td <= td;
-      done_tc <= tc;
+      done_frame_number <= fit_frame_number;
+      done_td <= fit_td;
+      done_tc <= fit_tc;
     end
   end
 

@@ -20,9 +20,9 @@ module fit_engine
   input  logic              segment_done,
   input  logic [9:0]        tissue_total,
   input  logic [24:0]       tissue_sum,
-  output logic [3:0]        row_a,
-  output logic [3:0]        row_b,
-  output logic [4:0]        slot,
+  output logic [15:0]       row_a_select,
+  output logic [15:0]       row_b_select,
+  output logic [31:0]       slot_select,
   input  logic [31:0]       mask_row_a,
   input  logic [31:0]       mask_row_b,
   input  logic [5:0]        row_count_a,
@@ -33,7 +33,9 @@ module fit_engine
   input  logic [15:0]       reciprocal,
   input  logic [31:0][15:0] reciprocals,
 
-  // shared multiplier
+  // shared multiplier, loaded with the segmenter's operand while it squares tile sums
+  input  logic              square_active,
+  input  logic [24:0]       square_operand,
   output logic [31:0]       operand_a,
   output logic [31:0]       operand_b,
   input  logic [59:0]       product,
@@ -45,6 +47,7 @@ module fit_engine
   output logic [25:0]       column_level,
   output logic [4:0]        column_slot,
 
+  output logic              idle,
   output logic              done_toggle,
   output logic [1:0]        outcome,
   output logic [4:0]        pivot_index
@@ -67,6 +70,11 @@ module fit_engine
   } control_t;
 
   fit_op_t              op;
+  logic [KNOTS-1:0]     matrix_row_select;
+  logic [KNOTS-1:0]     matrix_column_select;
+  logic [LEVEL0_WORDS-1:0] index_select;
+  logic [KNOTS-1:0]     base_index_select;
+  logic [KNOTS-1:0]     level1_read;
   logic                 divide_start;
   divide_job_t          divide_job;
   logic                 level1_override;
@@ -78,6 +86,7 @@ module fit_engine
   logic [KNOTS:0][4:0]  first_row;
 
   logic                 divider_start;
+  logic                 divider_run;
   divide_job_t          divider_job;
   logic [31:0]          divisor;
   logic                 divider_busy;
@@ -97,6 +106,8 @@ module fit_engine
   logic [62:0][20:0]    tree;
   logic [20:0]          coupling_sum;
   logic [11:0]          count_product;
+  logic [15:0]          row_weight_d;
+  logic [15:0]          row_weight_e;
   logic [16:0]          weight_d;
   logic [16:0]          weight_e;
   logic                 mask_bit;
@@ -107,13 +118,28 @@ module fit_engine
 
   control_t             fetch_control;
   control_t             multiply_control;
-  control_t             product_control;
+
+  logic [6:0]           product_shift;
+  logic                 product_negate;
+  logic                 product_first;
+  logic                 product_accumulate;
+  logic                 product_pivot;
+  logic                 store_mean;
+  logic                 store_centred_total;
+  logic                 store_temp;
+  logic                 store_coupling;
+  logic                 store_weight_product;
+  logic [KNOTS-1:0]     matrix_rows;
+  logic [KNOTS-1:0]     matrix_columns;
+  logic [LEVEL0_WORDS-1:0] level0_words;
+  logic [KNOTS-1:0]     level1_words;
+  logic [KNOTS-1:0]     level2_words;
   logic [31:0]          base_fetch;
   logic [31:0]          base_multiply;
   logic [31:0]          base_product;
 
   logic [31:0]          shifted;
-  logic [31:0]          term;
+  logic [31:0]          accumulator;
   logic [31:0]          result;
   logic [31:0]          running_sum;
   logic [15:0]          mean;
@@ -124,45 +150,54 @@ module fit_engine
   logic [31:0]          coupling;
   logic [31:0]          weight_product;
   logic                 pivot_low;
-  logic                 pivot_start;
 
   fit_sequencer #(
     .KNOTS (KNOTS)
   ) u_sequencer (
-    .clk               (clk),
-    .reset_n           (reset_n),
-    .start_toggle      (start_toggle),
-    .depth_rows        (depth_rows),
-    .tile_columns      (tile_columns),
-    .min_tissue        (min_tissue),
-    .target            (target),
-    .segment_done      (segment_done),
-    .tissue_total      (tissue_total),
-    .map_ready         (map_ready),
-    .row_knot          (row_knot),
-    .first_row         (first_row),
-    .division_finished (division_finished),
-    .pivot_low         (pivot_low),
-    .knot_step         (knot_step),
-    .level1_data       (level1_data[31:6]),
-    .mean              (mean),
-    .op                (op),
-    .fit_start         (fit_start),
-    .segment_start     (segment_start),
-    .divide_start      (divide_start),
-    .divide_job        (divide_job),
-    .level1_override   (level1_override),
-    .level1_index      (level1_index),
-    .done_toggle       (done_toggle),
-    .outcome           (outcome),
-    .pivot_index       (pivot_index)
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .start_toggle         (start_toggle),
+    .depth_rows           (depth_rows),
+    .tile_columns         (tile_columns),
+    .min_tissue           (min_tissue),
+    .target               (target),
+    .segment_done         (segment_done),
+    .tissue_total         (tissue_total),
+    .map_ready            (map_ready),
+    .row_knot             (row_knot),
+    .first_row            (first_row),
+    .division_finished    (division_finished),
+    .pivot_low            (pivot_low),
+    .knot_step            (knot_step),
+    .level1_data          (level1_data[31:6]),
+    .mean                 (mean),
+    .op                   (op),
+    .tile_row_select      (row_a_select),
+    .pair_row_select      (row_b_select),
+    .slot_select          (slot_select),
+    .matrix_row_select    (matrix_row_select),
+    .matrix_column_select (matrix_column_select),
+    .index_select         (index_select),
+    .base_index_select    (base_index_select),
+    .fit_start            (fit_start),
+    .segment_start        (segment_start),
+    .divide_start         (divide_start),
+    .divide_job           (divide_job),
+    .level1_override      (level1_override),
+    .level1_index         (level1_index),
+    .idle                 (idle),
+    .done_toggle          (done_toggle),
+    .outcome              (outcome),
+    .pivot_index          (pivot_index)
   );
 
   // knot step, tissue count and pivots share one divider
-  assign pivot_start = product_control.valid && product_control.pivot && $signed(result) >= PIVOT_FLOOR;
-  assign divider_start = divide_start | pivot_start;
-  assign divider_job = pivot_start ? DIVIDE_PIVOT : divide_job;
-  assign divisor = pivot_start ? result :
+  // A pivot loads the divider whatever its value, and only a pivot above the floor sets it running, so that the
+  // compare does not select the divider's inputs.
+  assign divider_start = divide_start | product_pivot;
+  assign divider_run = !product_pivot || $signed(result) >= PIVOT_FLOOR;
+  assign divider_job = product_pivot ? DIVIDE_PIVOT : divide_job;
+  assign divisor = product_pivot ? result :
                    (divide_job == DIVIDE_KNOT_STEP) ? 32'(depth_rows) : 32'(tissue_total);
 
   fit_divider #(
@@ -171,6 +206,7 @@ module fit_engine
     .clk      (clk),
     .reset_n  (reset_n),
     .start    (divider_start),
+    .run      (divider_run),
     .job      (divider_job),
     .divisor  (divisor),
     .busy     (divider_busy),
@@ -202,7 +238,7 @@ module fit_engine
       end
       if (fit_start) begin
         pivot_low <= 1'b0;
-      end else if (product_control.valid && product_control.pivot && $signed(result) < PIVOT_FLOOR) begin
+      end else if (product_pivot && $signed(result) < PIVOT_FLOOR) begin
         pivot_low <= 1'b1;
       end
     end
@@ -227,15 +263,14 @@ module fit_engine
   fit_matrix #(
     .KNOTS (KNOTS)
   ) u_matrix (
-    .clk          (clk),
-    .test_enable  (test_enable),
-    .write        (product_control.valid && product_control.destination == DEST_MATRIX),
-    .write_row    (product_control.row),
-    .write_column (product_control.column),
-    .write_data   (result),
-    .read_row     (op.row),
-    .read_column  (op.column),
-    .read_data    (matrix_data)
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_rows    (matrix_rows),
+    .write_columns (matrix_columns),
+    .write_data    (result),
+    .read_rows     (matrix_row_select),
+    .read_columns  (matrix_column_select),
+    .read_data     (matrix_data)
   );
 
   fit_vector #(
@@ -243,10 +278,9 @@ module fit_engine
   ) u_level0 (
     .clk         (clk),
     .test_enable (test_enable),
-    .write       (product_control.valid && product_control.destination == DEST_LEVEL0),
-    .write_index (product_control.destination_index),
+    .write_words (level0_words),
     .write_data  (result),
-    .read_index  (op.index),
+    .read_words  (index_select),
     .read_data   (level0_data)
   );
 
@@ -255,10 +289,9 @@ module fit_engine
   ) u_level1 (
     .clk         (clk),
     .test_enable (test_enable),
-    .write       (product_control.valid && product_control.destination == DEST_LEVEL1),
-    .write_index (product_control.destination_index),
+    .write_words (level1_words),
     .write_data  (result),
-    .read_index  (level1_override ? level1_index : op.index),
+    .read_words  (level1_read),
     .read_data   (level1_data)
   );
 
@@ -267,20 +300,29 @@ module fit_engine
   ) u_level2 (
     .clk         (clk),
     .test_enable (test_enable),
-    .write       (product_control.valid && product_control.destination == DEST_LEVEL2),
-    .write_index (product_control.destination_index),
+    .write_words (level2_words),
     .write_data  (result),
-    .read_index  (op.base_index),
+    .read_words  (base_index_select),
     .read_data   (level2_data)
   );
 
-  // operand fetch
-  assign row_a = op.tile_row;
-  assign row_b = op.pair_row;
-  assign slot = op.slot;
-  assign mask_bit = mask_row_a[op.slot];
-  assign weight_d = op.weight_select ? {1'b0, row_weight[op.tile_row]} : 17'h10000 - 17'(row_weight[op.tile_row]);
-  assign weight_e = op.pair_weight_select ? {1'b0, row_weight[op.pair_row]} : 17'h10000 - 17'(row_weight[op.pair_row]);
+  assign level1_read = level1_override ? KNOTS'(1) << level1_index : index_select[KNOTS-1:0];
+
+  // operand fetch, with the segmenter's rows and columns selected one-hot
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      logic [15:0] rows;
+      for (int row = 0; row < 16; row++) begin
+        rows[row] = row_weight[row][bit_index];
+      end
+      row_weight_d[bit_index] = |(rows & row_a_select);
+      row_weight_e[bit_index] = |(rows & row_b_select);
+    end
+  end
+
+  assign mask_bit = |(mask_row_a & slot_select);
+  assign weight_d = op.weight_select ? {1'b0, row_weight_d} : 17'h10000 - 17'(row_weight_d);
+  assign weight_e = op.pair_weight_select ? {1'b0, row_weight_e} : 17'h10000 - 17'(row_weight_e);
 
   // second-difference gram times lambda, plus the ridge on the diagonal
   always_comb begin
@@ -354,7 +396,8 @@ module fit_engine
       BASE_LEVEL2:     base_next = level2_data;
       BASE_ROW_SUM:    base_next = centred_row_sum << 6;
       BASE_PENALTY:    base_next = penalty;
-      BASE_COUPLING:   base_next = ((op.tile_row == op.pair_row) ? {10'd0, row_count_a, 16'd0} : 32'd0) - 32'(coupling_sum);
+      BASE_COUPLING:   base_next = ((row_a_select == row_b_select) ? {10'd0, row_count_a, 16'd0} : 32'd0)
+                                   - 32'(coupling_sum);
       BASE_KNOT_GAIN:  base_next = 32'($signed(op.knot_gain));
       BASE_COLUMN_SUM: base_next = centred_column_sum << 6;
       BASE_TISSUE_SUM: base_next = 32'($signed(tissue_sum));
@@ -381,7 +424,6 @@ module fit_engine
     if (!reset_n) begin
       fetch_control <= '0;
       multiply_control <= '0;
-      product_control <= '0;
     end else begin
       fetch_control.valid <= op.valid;
       fetch_control.shift <= op.shift;
@@ -395,13 +437,65 @@ module fit_engine
       fetch_control.destination_index <= op.destination_index;
       fetch_control.slot <= op.slot;
       multiply_control <= fetch_control;
-      product_control <= multiply_control;
+    end
+  end
+
+  // product stage controls, decoded from the multiply stage for each group of destinations
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      product_shift <= '0;
+      product_negate <= 1'b0;
+      product_first <= 1'b0;
+      product_accumulate <= 1'b0;
+      product_pivot <= 1'b0;
+      store_mean <= 1'b0;
+      store_centred_total <= 1'b0;
+      store_temp <= 1'b0;
+      store_coupling <= 1'b0;
+      store_weight_product <= 1'b0;
+      matrix_rows <= '0;
+      matrix_columns <= '0;
+      level0_words <= '0;
+      level1_words <= '0;
+      level2_words <= '0;
+      depth_valid <= 1'b0;
+      column_valid <= 1'b0;
+      column_slot <= '0;
+    end else begin
+      for (int shift = 0; shift < 7; shift++) begin
+        product_shift[shift] <= multiply_control.shift == shift_t'(shift);
+      end
+      product_negate <= multiply_control.negate;
+      product_first <= multiply_control.first;
+      product_accumulate <= multiply_control.valid && !multiply_control.hold;
+      product_pivot <= multiply_control.valid && multiply_control.pivot;
+      store_mean <= multiply_control.valid && multiply_control.destination == DEST_MEAN;
+      store_centred_total <= multiply_control.valid && multiply_control.destination == DEST_CENTRED_TOTAL;
+      store_temp <= multiply_control.valid && multiply_control.destination == DEST_TEMP;
+      store_coupling <= multiply_control.valid && multiply_control.destination == DEST_COUPLING;
+      store_weight_product <= multiply_control.valid && multiply_control.destination == DEST_WEIGHT_PRODUCT;
+      for (int knot = 0; knot < KNOTS; knot++) begin
+        matrix_rows[knot] <= multiply_control.valid && multiply_control.destination == DEST_MATRIX
+                             && multiply_control.row == 5'(knot);
+        matrix_columns[knot] <= multiply_control.column == 5'(knot);
+        level1_words[knot] <= multiply_control.valid && multiply_control.destination == DEST_LEVEL1
+                              && multiply_control.destination_index == 5'(knot);
+        level2_words[knot] <= multiply_control.valid && multiply_control.destination == DEST_LEVEL2
+                              && multiply_control.destination_index == 5'(knot);
+      end
+      for (int word = 0; word < LEVEL0_WORDS; word++) begin
+        level0_words[word] <= multiply_control.valid && multiply_control.destination == DEST_LEVEL0
+                              && multiply_control.destination_index == 5'(word);
+      end
+      depth_valid <= multiply_control.valid && multiply_control.destination == DEST_DEPTH_GAIN;
+      column_valid <= multiply_control.valid && multiply_control.destination == DEST_COLUMN_TERM;
+      column_slot <= multiply_control.slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_a <= a_next;
-    operand_b <= b_next;
+    operand_a <= square_active ? 32'(square_operand) : a_next;
+    operand_b <= square_active ? 32'(square_operand) : b_next;
     base_fetch <= base_next;
     base_multiply <= base_fetch;
     base_product <= base_multiply;
@@ -409,45 +503,40 @@ module fit_engine
 
   // accumulate stage
   always_comb begin
-    case (product_control.shift)
-      SHIFT_8:  shifted = product[39:8];
-      SHIFT_10: shifted = product[41:10];
-      SHIFT_16: shifted = product[47:16];
-      SHIFT_18: shifted = product[49:18];
-      SHIFT_24: shifted = 32'($signed(product[55:24]));
-      SHIFT_28: shifted = product[59:28];
-      default:  shifted = product[31:0];
-    endcase
+    shifted = (product_shift[SHIFT_0] ? product[31:0] : 32'd0)
+              | (product_shift[SHIFT_8] ? product[39:8] : 32'd0)
+              | (product_shift[SHIFT_10] ? product[41:10] : 32'd0)
+              | (product_shift[SHIFT_16] ? product[47:16] : 32'd0)
+              | (product_shift[SHIFT_18] ? product[49:18] : 32'd0)
+              | (product_shift[SHIFT_24] ? 32'($signed(product[55:24])) : 32'd0)
+              | (product_shift[SHIFT_28] ? product[59:28] : 32'd0);
   end
 
-  assign term = product_control.negate ? -shifted : shifted;
-  assign result = (product_control.first ? base_product : running_sum) + term;
+  assign accumulator = product_first ? base_product : running_sum;
+  assign result = product_negate ? accumulator - shifted : accumulator + shifted;
 
   always_ff @(posedge clk) begin
-    if (product_control.valid && !product_control.hold) begin
+    if (product_accumulate) begin
       running_sum <= result;
     end
-    if (product_control.valid && product_control.destination == DEST_MEAN) begin
+    if (store_mean) begin
       mean <= result[15:0];
     end
-    if (product_control.valid && product_control.destination == DEST_CENTRED_TOTAL) begin
+    if (store_centred_total) begin
       centred_total <= result;
     end
-    if (product_control.valid && product_control.destination == DEST_TEMP) begin
+    if (store_temp) begin
       temp <= result;
     end
-    if (product_control.valid && product_control.destination == DEST_COUPLING) begin
+    if (store_coupling) begin
       coupling <= result;
     end
-    if (product_control.valid && product_control.destination == DEST_WEIGHT_PRODUCT) begin
+    if (store_weight_product) begin
       weight_product <= result;
     end
   end
 
-  assign depth_valid = product_control.valid && product_control.destination == DEST_DEPTH_GAIN;
   assign depth_gain = result[15:0];
-  assign column_valid = product_control.valid && product_control.destination == DEST_COLUMN_TERM;
   assign column_level = result[31:6];
-  assign column_slot = product_control.slot;
 
 endmodule

@@ -1,15 +1,14 @@
 module fit_matrix #(
   parameter int KNOTS = 16
 ) (
-  input  logic        clk,
-  input  logic        test_enable,
-  input  logic        write,
-  input  logic [4:0]  write_row,
-  input  logic [4:0]  write_column,
-  input  logic [31:0] write_data,
-  input  logic [4:0]  read_row,
-  input  logic [4:0]  read_column,
-  output logic [31:0] read_data
+  input  logic             clk,
+  input  logic             test_enable,
+  input  logic [KNOTS-1:0] write_rows,
+  input  logic [KNOTS-1:0] write_columns,
+  input  logic [31:0]      write_data,
+  input  logic [KNOTS-1:0] read_rows,
+  input  logic [KNOTS-1:0] read_columns,
+  output logic [31:0]      read_data
 );
 
   // upper triangle only, row by row
@@ -17,27 +16,7 @@ module fit_matrix #(
 
   logic [WORDS-1:0][31:0] words;
   logic [WORDS-1:0]       word_clk;
-  logic [KNOTS-1:0]       row_select;
-  logic [KNOTS-1:0]       column_select;
-  logic [8:0]             read_word;
-
-  function automatic logic [KNOTS-1:0][8:0] row_starts();
-    logic [KNOTS-1:0][8:0] starts;
-    starts[0] = '0;
-    for (int row = 1; row < KNOTS; row++) begin
-      starts[row] = starts[row-1] + 9'(KNOTS - row);
-    end
-    return starts;
-  endfunction
-
-  localparam logic [KNOTS-1:0][8:0] ROW_START = row_starts();
-
-  always_comb begin
-    for (int knot = 0; knot < KNOTS; knot++) begin
-      row_select[knot] = write && write_row == 5'(knot);
-      column_select[knot] = write_column == 5'(knot);
-    end
-  end
+  logic [WORDS-1:0]       word_read;
 
   for (genvar row = 0; row < KNOTS; row++) begin : g_row
     for (genvar column = row; column < KNOTS; column++) begin : g_column
@@ -45,7 +24,7 @@ module fit_matrix #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (row_select[row] & column_select[column]),
+        .enable      (write_rows[row] & write_columns[column]),
         .test_enable (test_enable),
         .gated_clk   (word_clk[WORD])
       );
@@ -57,11 +36,19 @@ module fit_matrix #(
       end
 
       assign words[WORD] = stored;
+      assign word_read[WORD] = read_rows[row] & read_columns[column];
     end
   end
 
-  // word (k, l) sits at ROW_START[k] + l, which folds in the missing lower words
-  assign read_word = ROW_START[read_row] + 9'(read_column);
-  assign read_data = (read_word < 9'(WORDS)) ? words[read_word] : '0;
+  // one-hot read, and a word below the diagonal reads as zero
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_read
+    logic [WORDS-1:0] bits;
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_word
+      assign bits[word] = words[word][bit_index];
+    end
+
+    assign read_data[bit_index] = |(bits & word_read);
+  end
 
 endmodule

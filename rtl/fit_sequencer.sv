@@ -1,37 +1,47 @@
 module fit_sequencer
   import fit_pkg::*;
 #(
-  parameter int KNOTS = 16
+  parameter int KNOTS = 16,
+  localparam int INDEX_WORDS = (KNOTS > 16) ? KNOTS : 16
 ) (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 start_toggle,
-  input  logic [4:0]           depth_rows,
-  input  logic [5:0]           tile_columns,
-  input  logic [9:0]           min_tissue,
-  input  logic [15:0]          target,
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   start_toggle,
+  input  logic [4:0]             depth_rows,
+  input  logic [5:0]             tile_columns,
+  input  logic [9:0]             min_tissue,
+  input  logic [15:0]            target,
 
-  input  logic                 segment_done,
-  input  logic [9:0]           tissue_total,
-  input  logic                 map_ready,
-  input  logic [15:0][4:0]     row_knot,
-  input  logic [KNOTS:0][4:0]  first_row,
-  input  logic                 division_finished,
-  input  logic                 pivot_low,
-  input  logic [16:0]          knot_step,
-  input  logic [31:6]          level1_data,
-  input  logic [15:0]          mean,
+  input  logic                   segment_done,
+  input  logic [9:0]             tissue_total,
+  input  logic                   map_ready,
+  input  logic [15:0][4:0]       row_knot,
+  input  logic [KNOTS:0][4:0]    first_row,
+  input  logic                   division_finished,
+  input  logic                   pivot_low,
+  input  logic [16:0]            knot_step,
+  input  logic [31:6]            level1_data,
+  input  logic [15:0]            mean,
 
-  output fit_op_t              op,
-  output logic                 fit_start,
-  output logic                 segment_start,
-  output logic                 divide_start,
-  output divide_job_t          divide_job,
-  output logic                 level1_override,
-  output logic [4:0]           level1_index,
-  output logic                 done_toggle,
-  output logic [1:0]           outcome,
-  output logic [4:0]           pivot_index
+  output fit_op_t                op,
+  // read selects that go with op, held one-hot so that no storage block decodes an index
+  output logic [15:0]            tile_row_select,
+  output logic [15:0]            pair_row_select,
+  output logic [31:0]            slot_select,
+  output logic [KNOTS-1:0]       matrix_row_select,
+  output logic [KNOTS-1:0]       matrix_column_select,
+  output logic [INDEX_WORDS-1:0] index_select,
+  output logic [KNOTS-1:0]       base_index_select,
+  output logic                   idle,
+  output logic                   fit_start,
+  output logic                   segment_start,
+  output logic                   divide_start,
+  output divide_job_t            divide_job,
+  output logic                   level1_override,
+  output logic [4:0]             level1_index,
+  output logic                   done_toggle,
+  output logic [1:0]             outcome,
+  output logic [4:0]             pivot_index
 );
 
   typedef enum logic [4:0] {
@@ -139,6 +149,7 @@ module fit_sequencer
   assign use_b = advance ? gain_c : gain_b;
 
   assign level1_override = state == TABLE_LOAD || state == TABLE;
+  assign idle = state == IDLE;
   assign level1_index = state == TABLE_LOAD ? 5'(substep) : knot + 5'd3;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -165,6 +176,13 @@ module fit_sequencer
       gain_b <= '0;
       gain_c <= '0;
       op <= OP_NONE;
+      tile_row_select <= 16'd1;
+      pair_row_select <= 16'd1;
+      slot_select <= 32'd1;
+      matrix_row_select <= KNOTS'(1);
+      matrix_column_select <= KNOTS'(1);
+      index_select <= INDEX_WORDS'(1);
+      base_index_select <= KNOTS'(1);
       fit_start <= 1'b0;
       segment_start <= 1'b0;
       divide_start <= 1'b0;
@@ -174,6 +192,13 @@ module fit_sequencer
       pivot_index <= '0;
     end else begin
       op <= OP_NONE;
+      tile_row_select <= 16'd1;
+      pair_row_select <= 16'd1;
+      slot_select <= 32'd1;
+      matrix_row_select <= KNOTS'(1);
+      matrix_column_select <= KNOTS'(1);
+      index_select <= INDEX_WORDS'(1);
+      base_index_select <= KNOTS'(1);
       fit_start <= 1'b0;
       segment_start <= 1'b0;
       divide_start <= 1'b0;
@@ -248,8 +273,9 @@ module fit_sequencer
           // g_d = (Yr'_d << 6) - sum of m Wc + ((r_d Yt') invN) >> 18, into vector 0
           RHS_ROWS: begin
             op.valid <= 1'b1;
-            op.tile_row <= d;
+            tile_row_select <= 16'(1) << d;
             op.slot <= slot;
+            slot_select <= 32'(1) << slot;
             case (substep)
               2'd0: begin
                 op.a <= A_ROW_COUNT;
@@ -301,10 +327,10 @@ module fit_sequencer
               op.destination <= DEST_LEVEL2;
             end else begin
               op.a <= A_ROW_WEIGHT;
-              op.tile_row <= gather_d;
+              tile_row_select <= 16'(1) << gather_d;
               op.weight_select <= row_knot[gather_d] != k;
               op.b <= B_LEVEL0;
-              op.index <= 5'(gather_d);
+              index_select <= INDEX_WORDS'(1) << 5'(gather_d);
               op.shift <= SHIFT_16;
               op.destination <= (inner == row_count_k - 5'd1) ? DEST_LEVEL2 : DEST_NONE;
             end
@@ -328,8 +354,8 @@ module fit_sequencer
 
           // three-cycle slots: weight product, coupling A(d, e), then the term of the previous pair
           BUILD, BUILD_LAST: begin
-            op.tile_row <= pair_d;
-            op.pair_row <= pair_e;
+            tile_row_select <= 16'(1) << pair_d;
+            pair_row_select <= 16'(1) << pair_e;
             case (substep)
               2'd0: begin
                 op.valid <= state == BUILD;
@@ -362,7 +388,9 @@ module fit_sequencer
                 op.base <= BASE_PENALTY;
                 op.first <= pending.first;
                 op.row <= pending.row;
+                matrix_row_select <= KNOTS'(1) << pending.row;
                 op.column <= pending.column;
+                matrix_column_select <= KNOTS'(1) << pending.column;
                 op.destination <= pending.last ? DEST_MATRIX : DEST_NONE;
                 substep <= '0;
                 pending.valid <= state == BUILD;
@@ -409,9 +437,11 @@ module fit_sequencer
               op.valid <= 1'b1;
               op.a <= A_MATRIX;
               op.row <= inner;
+              matrix_row_select <= KNOTS'(1) << inner;
               op.column <= j;
+              matrix_column_select <= KNOTS'(1) << j;
               op.b <= B_LEVEL1;
-              op.index <= inner;
+              index_select <= INDEX_WORDS'(1) << inner;
               op.shift <= SHIFT_16;
               op.first <= 1'b1;
               op.hold <= 1'b1;
@@ -436,7 +466,9 @@ module fit_sequencer
             if (substep == '0) begin
               op.base <= BASE_MATRIX;
               op.row <= j;
+              matrix_row_select <= KNOTS'(1) << j;
               op.column <= i;
+              matrix_column_select <= KNOTS'(1) << i;
               op.first <= 1'b1;
               op.destination <= (j == '0) ? DEST_LEVEL1 : DEST_NONE;
               op.pivot <= j == '0 && i == j;
@@ -446,9 +478,11 @@ module fit_sequencer
             end else begin
               op.a <= A_MATRIX;
               op.row <= inner;
+              matrix_row_select <= KNOTS'(1) << inner;
               op.column <= i;
+              matrix_column_select <= KNOTS'(1) << i;
               op.b <= B_LEVEL0;
-              op.index <= inner;
+              index_select <= INDEX_WORDS'(1) << inner;
               op.shift <= SHIFT_16;
               op.negate <= 1'b1;
               op.destination <= (inner == j - 5'd1) ? DEST_LEVEL1 : DEST_NONE;
@@ -486,18 +520,21 @@ module fit_sequencer
               op.first <= 1'b1;
               op.hold <= 1'b1;
               op.row <= j;
+              matrix_row_select <= KNOTS'(1) << j;
               op.destination <= DEST_MATRIX;
               if (i != 5'(KNOTS)) begin
                 op.a <= A_LEVEL1;
-                op.index <= i;
+                index_select <= INDEX_WORDS'(1) << i;
                 op.b <= B_QUOTIENT;
                 op.shift <= SHIFT_28;
                 op.column <= i;
+                matrix_column_select <= KNOTS'(1) << i;
                 i <= i + 5'd1;
               end else begin
                 op.a <= A_QUOTIENT;
                 op.b <= B_ONE;
                 op.column <= j;
+                matrix_column_select <= KNOTS'(1) << j;
                 inner <= '0;
                 if (j == LAST_KNOT) begin
                   state <= FORWARD;
@@ -515,7 +552,7 @@ module fit_sequencer
           FORWARD: begin
             op.valid <= 1'b1;
             op.base <= BASE_LEVEL2;
-            op.base_index <= i;
+            base_index_select <= KNOTS'(1) << i;
             op.first <= inner == '0;
             op.destination_index <= i;
             if (i == '0) begin
@@ -523,9 +560,11 @@ module fit_sequencer
             end else begin
               op.a <= A_MATRIX;
               op.row <= inner;
+              matrix_row_select <= KNOTS'(1) << inner;
               op.column <= i;
+              matrix_column_select <= KNOTS'(1) << i;
               op.b <= B_LEVEL1;
-              op.index <= inner;
+              index_select <= INDEX_WORDS'(1) << inner;
               op.shift <= SHIFT_16;
               op.negate <= 1'b1;
               op.destination <= (inner == i - 5'd1) ? DEST_LEVEL1 : DEST_NONE;
@@ -549,10 +588,12 @@ module fit_sequencer
           SCALE: begin
             op.valid <= 1'b1;
             op.a <= A_LEVEL1;
-            op.index <= i;
+            index_select <= INDEX_WORDS'(1) << i;
             op.b <= B_MATRIX;
             op.row <= i;
+            matrix_row_select <= KNOTS'(1) << i;
             op.column <= i;
+            matrix_column_select <= KNOTS'(1) << i;
             op.shift <= SHIFT_28;
             op.first <= 1'b1;
             op.destination <= DEST_LEVEL2;
@@ -570,7 +611,7 @@ module fit_sequencer
           BACK: begin
             op.valid <= 1'b1;
             op.base <= BASE_LEVEL2;
-            op.base_index <= i;
+            base_index_select <= KNOTS'(1) << i;
             op.first <= inner == LAST_KNOT;
             op.destination_index <= i;
             if (i == LAST_KNOT) begin
@@ -578,9 +619,11 @@ module fit_sequencer
             end else begin
               op.a <= A_MATRIX;
               op.row <= i;
+              matrix_row_select <= KNOTS'(1) << i;
               op.column <= inner;
+              matrix_column_select <= KNOTS'(1) << inner;
               op.b <= B_LEVEL1;
-              op.index <= inner;
+              index_select <= INDEX_WORDS'(1) << inner;
               op.shift <= SHIFT_16;
               op.negate <= 1'b1;
               op.destination <= (inner == i + 5'd1) ? DEST_LEVEL1 : DEST_NONE;
@@ -605,16 +648,16 @@ module fit_sequencer
           ROW_LEVEL: begin
             op.valid <= 1'b1;
             op.a <= A_ROW_WEIGHT;
-            op.tile_row <= d;
+            tile_row_select <= 16'(1) << d;
             op.b <= B_LEVEL1;
             op.shift <= SHIFT_16;
             if (substep == '0) begin
-              op.index <= row_knot[d];
+              index_select <= INDEX_WORDS'(1) << row_knot[d];
               op.first <= 1'b1;
               substep <= 2'd1;
             end else begin
               op.weight_select <= 1'b1;
-              op.index <= row_knot[d] + 5'd1;
+              index_select <= INDEX_WORDS'(1) << (row_knot[d] + 5'd1);
               op.destination <= DEST_LEVEL0;
               op.destination_index <= 5'(d);
               substep <= '0;
@@ -634,10 +677,11 @@ module fit_sequencer
             op.valid <= 1'b1;
             if (substep == '0) begin
               op.a <= A_LEVEL0;
-              op.index <= 5'(d);
-              op.tile_row <= d;
+              index_select <= INDEX_WORDS'(1) << 5'(d);
+              tile_row_select <= 16'(1) << d;
               op.b <= B_MASK;
               op.slot <= slot;
+              slot_select <= 32'(1) << slot;
               op.negate <= 1'b1;
               op.first <= d == '0;
               op.base <= BASE_COLUMN_SUM;
@@ -656,6 +700,7 @@ module fit_sequencer
               op.a <= A_TEMP;
               op.b <= B_RECIPROCAL;
               op.slot <= slot - 5'd1;
+              slot_select <= 32'(1) << (slot - 5'd1);
               op.shift <= SHIFT_16;
               op.first <= 1'b1;
               op.hold <= 1'b1;
@@ -676,6 +721,7 @@ module fit_sequencer
             op.a <= A_TEMP;
             op.b <= B_RECIPROCAL;
             op.slot <= 5'd31;
+            slot_select <= 32'(1) << 5'd31;
             op.shift <= SHIFT_16;
             op.first <= 1'b1;
             op.hold <= 1'b1;

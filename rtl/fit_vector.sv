@@ -1,13 +1,12 @@
 module fit_vector #(
   parameter int WORDS = 16
 ) (
-  input  logic        clk,
-  input  logic        test_enable,
-  input  logic        write,
-  input  logic [4:0]  write_index,
-  input  logic [31:0] write_data,
-  input  logic [4:0]  read_index,
-  output logic [31:0] read_data
+  input  logic             clk,
+  input  logic             test_enable,
+  input  logic [WORDS-1:0] write_words,
+  input  logic [31:0]      write_data,
+  input  logic [WORDS-1:0] read_words,
+  output logic [31:0]      read_data
 );
 
   logic [WORDS-1:0][31:0] words;
@@ -17,7 +16,7 @@ module fit_vector #(
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && write_index == 5'(word)),
+      .enable      (write_words[word]),
       .test_enable (test_enable),
       .gated_clk   (word_clk[word])
     );
@@ -31,6 +30,14 @@ module fit_vector #(
     assign words[word] = stored;
   end
 
-  assign read_data = (read_index < 5'(WORDS)) ? words[read_index] : '0;
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [WORDS-1:0] bits;
+      for (int word = 0; word < WORDS; word++) begin
+        bits[word] = words[word][bit_index];
+      end
+      read_data[bit_index] = |(bits & read_words);
+    end
+  end
 
 endmodule

@@ -31,16 +31,18 @@ module gain_optimizer
   logic          reset_n;
   logic          test_enable;
 
-  logic          classify_forward;
   logic          classify_frame_start;
+  logic          classify_line_start;
+  logic          classify_in_line;
   logic          classify_stats_swap;
-  logic [8:0]    classify_beat;
-  logic [7:0]    classify_line;
+  logic [8:0]    current_beat;
+  logic [7:0]    current_line;
   logic [4:0]    opening_depth_rows;
   logic [5:0]    opening_tile_columns;
 
   logic          beat_valid;
   logic [31:0]   beat_samples;
+  logic [31:0]   statistics_samples;
   logic          beat_frame_start;
   logic          beat_line_start;
   logic          beat_last;
@@ -128,15 +130,17 @@ module gain_optimizer
     .s_axis_tvalid        (s_axis_tvalid),
     .s_axis_tuser         (s_axis_tuser),
     .s_axis_tlast         (s_axis_tlast),
-    .classify_forward     (classify_forward),
     .classify_frame_start (classify_frame_start),
+    .classify_line_start  (classify_line_start),
+    .classify_in_line     (classify_in_line),
     .classify_stats_swap  (classify_stats_swap),
-    .classify_beat        (classify_beat),
-    .classify_line        (classify_line),
+    .current_beat         (current_beat),
+    .current_line         (current_line),
     .opening_depth_rows   (opening_depth_rows),
     .opening_tile_columns (opening_tile_columns),
     .beat_valid           (beat_valid),
     .beat_samples         (beat_samples),
+    .statistics_samples   (statistics_samples),
     .beat_frame_start     (beat_frame_start),
     .beat_line_start      (beat_line_start),
     .beat_last            (beat_last),
@@ -162,7 +166,7 @@ module gain_optimizer
     .reset_n         (reset_n),
     .sample_valid    (beat_valid),
     .segment_first   (beat_index[4:0] == 5'd0),
-    .sample          (beat_samples[15:0]),
+    .sample          (statistics_samples[15:0]),
     .segment_sum     (even_sum),
     .segment_squares (even_squares)
   );
@@ -172,7 +176,7 @@ module gain_optimizer
     .reset_n         (reset_n),
     .sample_valid    (beat_valid),
     .segment_first   (beat_index[4:0] == 5'd0),
-    .sample          (beat_samples[31:16]),
+    .sample          (statistics_samples[31:16]),
     .segment_sum     (odd_sum),
     .segment_squares (odd_squares)
   );
@@ -263,10 +267,11 @@ module gain_optimizer
     .reset_n              (reset_n),
     .test_enable          (test_enable),
     .fit_phase            (fit_phase),
-    .classify_forward     (classify_forward),
     .classify_frame_start (classify_frame_start),
-    .classify_beat        (classify_beat),
-    .classify_line        (classify_line),
+    .classify_line_start  (classify_line_start),
+    .classify_in_line     (classify_in_line),
+    .current_beat         (current_beat),
+    .current_line         (current_line),
     .opening_depth_rows   (opening_depth_rows),
     .opening_tile_columns (opening_tile_columns),
     .depth_gain_even      (depth_gain_even),

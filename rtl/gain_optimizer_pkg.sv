@@ -76,4 +76,15 @@ package gain_optimizer_pkg;
     return RECIPROCAL_TABLE[count];
   endfunction
 
+  // product of a 16-bit and an 8-bit value as a sum of AND rows
+  // Synthesis maps a '*' to radix-4 Booth, which is slower than a plain array at these widths.
+  function automatic logic [23:0] array_product(input logic [15:0] multiplicand, input logic [7:0] multiplier);
+    logic [23:0] total;
+    total = '0;
+    for (int row = 0; row < 8; row++) begin
+      total = total + (multiplier[row] ? 24'(multiplicand) << row : 24'd0);
+    end
+    return total;
+  endfunction
+
 endpackage

@@ -4,11 +4,12 @@ module gain_tables (
   input  logic          test_enable,
   input  logic          fit_phase,
 
-  // beat in classification (stage 1)
-  input  logic          classify_forward,
+  // beat in classification (stage 1), with the line and beat counts of the open frame before it
   input  logic          classify_frame_start,
-  input  logic [8:0]    classify_beat,
-  input  logic [7:0]    classify_line,
+  input  logic          classify_line_start,
+  input  logic          classify_in_line,
+  input  logic [8:0]    current_beat,
+  input  logic [7:0]    current_line,
   input  logic [4:0]    opening_depth_rows,
   input  logic [5:0]    opening_tile_columns,
 
@@ -30,13 +31,6 @@ module gain_tables (
   output logic          fit_done
 );
 
-  typedef enum logic [1:0] {
-    LINE_GAIN0,
-    LINE_GAIN1,
-    LINE_READ,
-    LINE_PREVIOUS
-  } line_select_t;
-
   logic             depth_previous_clk;
   logic             lateral_previous_clk;
   logic             line_gain_clk;
@@ -50,10 +44,12 @@ module gain_tables (
   logic             done_sampled;
 
   logic             swap;
+  logic             start_bank;
   logic             next_active_bank;
   logic             next_has_table;
   logic [4:0]       next_depth_rows;
   logic [5:0]       next_tile_columns;
+  logic             start_uses_gains;
   logic             next_uses_gains;
   logic             depth_read;
   logic [7:0]       depth_read_address;
@@ -91,16 +87,19 @@ module gain_tables (
 
   logic [1:0]       depth_tag_next;
   logic [1:0]       lateral_tag_next;
-  line_select_t     line_select_next;
-  logic             depth_half;
-  logic             depth_select_word0;
-  logic             depth_select_read;
+  logic             line_depth_read;
+  logic             line_lateral_read;
+  logic [4:0]       beat_source;
+  logic [6:0]       line_source;
+  logic [9:0]       depth_choice_next;
+  logic [7:0]       line_choice_next;
+  logic [9:0]       depth_choice;
+  logic [7:0]       line_choice;
   logic             line_first;
-  line_select_t     line_select;
-  logic [63:0]      depth_word;
+  logic [4:0][63:0] depth_sources;
+  logic [7:0][15:0] line_sources;
   logic [31:0]      depth_pair;
   logic [15:0]      line_gain_selected;
-  logic [15:0]      line_gain_beat;
 
   // fit completion, sampled on the core edge after each fit edge
   always_ff @(posedge clk or negedge reset_n) begin
@@ -116,15 +115,20 @@ module gain_tables (
   end
 
   // buffer swap at a start of frame
+  // Every term below is formed from registers, and the beat type only picks among them at the end, because the
+  // port registers sit at the far edge of the die.
   assign swap = classify_frame_start & table_pending;
+  assign start_bank = active_bank ^ table_pending;
   assign next_active_bank = active_bank ^ swap;
   assign next_has_table = has_table | swap;
   assign next_depth_rows = swap ? pending_depth_rows : table_depth_rows;
   assign next_tile_columns = swap ? pending_tile_columns : table_tile_columns;
-  assign next_uses_gains = classify_frame_start ? next_has_table
-                                                  && next_depth_rows == opening_depth_rows
-                                                  && next_tile_columns == opening_tile_columns
-                                                : frame_uses_gains;
+  assign start_uses_gains = table_pending ? pending_depth_rows == opening_depth_rows
+                                            && pending_tile_columns == opening_tile_columns
+                                          : has_table
+                                            && table_depth_rows == opening_depth_rows
+                                            && table_tile_columns == opening_tile_columns;
+  assign next_uses_gains = classify_frame_start ? start_uses_gains : frame_uses_gains;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -153,12 +157,17 @@ module gain_tables (
   end
 
   // an even beat prefetches the word after its own, and a line start the line gain two lines on
-  assign depth_read = classify_forward & next_uses_gains & ~classify_beat[0]
-                      & classify_beat[8:1] != {4'(next_depth_rows - 5'd1), 4'hf};
-  assign depth_read_address = classify_beat[8:1] + 8'd1;
-  assign lateral_read = classify_forward & next_uses_gains & classify_beat == 9'd0
-                        & {1'b0, classify_line} + 9'd2 < {next_tile_columns, 3'd0};
-  assign lateral_read_address = classify_line + 8'd2;
+  assign line_depth_read = frame_uses_gains & ~current_beat[0]
+                           & current_beat[8:1] != {4'(table_depth_rows - 5'd1), 4'hf};
+  assign line_lateral_read = frame_uses_gains & {1'b0, current_line} + 9'd3 < {table_tile_columns, 3'd0};
+
+  assign depth_read = classify_frame_start & start_uses_gains
+                      | classify_line_start & frame_uses_gains
+                      | classify_in_line & line_depth_read;
+  assign depth_read_address = classify_in_line ? current_beat[8:1] + 8'd1 : 8'd1;
+  assign lateral_read = classify_frame_start & start_uses_gains
+                        | classify_line_start & line_lateral_read;
+  assign lateral_read_address = classify_frame_start ? 8'd2 : current_line + 8'd3;
 
   // table writes go to the back buffer
   assign take_write = table_write & ~fit_phase;
@@ -341,61 +350,81 @@ module gain_tables (
     end
   end
 
-  // selects for stage 2, decided with the beat's classification from the tags the read registers will hold
+  // one-hot selects for stage 2, decided with the beat's classification from the tags the read registers will hold
   assign depth_tag_next = (depth_landing & depth_landing_odd) | (~depth_landing & depth_tag);
   assign lateral_tag_next = (lateral_landing & lateral_landing_odd) | (~lateral_landing & lateral_tag);
 
   always_comb begin
-    if (classify_line == 8'd0) begin
-      line_select_next = LINE_GAIN0;
-    end else if (classify_line == 8'd1) begin
-      line_select_next = LINE_GAIN1;
-    end else if (lateral_tag_next[next_active_bank] == classify_line[0]) begin
-      line_select_next = LINE_READ;
+    if (current_beat[8:1] == 8'd0) begin
+      beat_source = 5'(1) << active_bank;
+    end else if (depth_tag_next[active_bank] == current_beat[1]) begin
+      beat_source = 5'(4) << active_bank;
     end else begin
-      line_select_next = LINE_PREVIOUS;
+      beat_source = 5'b10000;
+    end
+    if (current_line == 8'd0) begin
+      line_source = 7'(4) << active_bank;
+    end else if (lateral_tag_next[active_bank] != current_line[0]) begin
+      line_source = 7'(16) << active_bank;
+    end else begin
+      line_source = 7'b1000000;
+    end
+  end
+
+  always_comb begin
+    depth_choice_next = '0;
+    line_choice_next = '0;
+    if (classify_frame_start) begin
+      depth_choice_next[2 * start_bank] = start_uses_gains;
+      line_choice_next[3'(start_bank)] = start_uses_gains;
+    end else if (classify_line_start) begin
+      depth_choice_next[2 * active_bank] = frame_uses_gains;
+      line_choice_next[6:0] = frame_uses_gains ? line_source : 7'd0;
+    end else if (classify_in_line) begin
+      for (int source = 0; source < 5; source++) begin
+        depth_choice_next[2 * source + 1] = frame_uses_gains && beat_source[source] && current_beat[0];
+        depth_choice_next[2 * source] = frame_uses_gains && beat_source[source] && !current_beat[0];
+      end
+      line_choice_next[7] = frame_uses_gains;
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      depth_half <= 1'b0;
-      depth_select_word0 <= 1'b0;
-      depth_select_read <= 1'b0;
+      depth_choice <= '0;
+      line_choice <= '0;
       line_first <= 1'b0;
-      line_select <= LINE_GAIN0;
     end else begin
-      depth_half <= classify_beat[0];
-      depth_select_word0 <= classify_beat[8:1] == 8'd0;
-      depth_select_read <= depth_tag_next[next_active_bank] == classify_beat[1];
-      line_first <= classify_forward & classify_beat == 9'd0;
-      line_select <= line_select_next;
+      depth_choice <= depth_choice_next;
+      line_choice <= line_choice_next;
+      line_first <= classify_frame_start | classify_line_start;
     end
   end
 
-  // gain selection for the beat in stage 2
+  // gain selection for the beat in stage 2, where depth choice bit 2 * source + half picks one half of a word
+  assign depth_sources = {depth_previous, depth_read_register[1], depth_read_register[0],
+                          depth_word0[1], depth_word0[0]};
+  assign line_sources = {line_gain_current, lateral_previous, lateral_read_register[1], lateral_read_register[0],
+                         line_gain1[1], line_gain1[0], line_gain0[1], line_gain0[0]};
+
   always_comb begin
-    if (depth_select_word0) begin
-      depth_word = depth_word0[active_bank];
-    end else if (depth_select_read) begin
-      depth_word = depth_read_register[active_bank];
-    end else begin
-      depth_word = depth_previous;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [9:0] halves;
+      for (int source = 0; source < 5; source++) begin
+        halves[2 * source] = depth_sources[source][bit_index];
+        halves[2 * source + 1] = depth_sources[source][32 + bit_index];
+      end
+      depth_pair[bit_index] = |(halves & depth_choice);
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      logic [7:0] gains;
+      for (int source = 0; source < 8; source++) begin
+        gains[source] = line_sources[source][bit_index];
+      end
+      line_gain_selected[bit_index] = |(gains[6:0] & line_choice[6:0]);
+      line_gain[bit_index] = |(gains & line_choice);
     end
   end
-
-  assign depth_pair = depth_half ? depth_word[63:32] : depth_word[31:0];
-
-  always_comb begin
-    case (line_select)
-      LINE_GAIN0: line_gain_selected = line_gain0[active_bank];
-      LINE_GAIN1: line_gain_selected = line_gain1[active_bank];
-      LINE_READ: line_gain_selected = lateral_read_register[active_bank];
-      default: line_gain_selected = lateral_previous;
-    endcase
-  end
-
-  assign line_gain_beat = line_first ? line_gain_selected : line_gain_current;
 
   clock_gate u_line_gain_gate (
     .clk         (clk),
@@ -412,8 +441,7 @@ module gain_tables (
     end
   end
 
-  assign depth_gain_even = frame_uses_gains ? depth_pair[15:0] : 16'd0;
-  assign depth_gain_odd = frame_uses_gains ? depth_pair[31:16] : 16'd0;
-  assign line_gain = frame_uses_gains ? line_gain_beat : 16'd0;
+  assign depth_gain_even = depth_pair[15:0];
+  assign depth_gain_odd = depth_pair[31:16];
 
 endmodule

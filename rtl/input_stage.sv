@@ -11,17 +11,19 @@ module input_stage
   input  logic          s_axis_tlast,
 
   // classification of the beat in the port registers, before stage 1
-  output logic          classify_forward,
   output logic          classify_frame_start,
+  output logic          classify_line_start,
+  output logic          classify_in_line,
   output logic          classify_stats_swap,
-  output logic [8:0]    classify_beat,
-  output logic [7:0]    classify_line,
+  output logic [8:0]    current_beat,
+  output logic [7:0]    current_line,
   output logic [4:0]    opening_depth_rows,
   output logic [5:0]    opening_tile_columns,
 
   // stage 1
   output logic          beat_valid,
   output logic [31:0]   beat_samples,
+  output logic [31:0]   statistics_samples,
   output logic          beat_frame_start,
   output logic          beat_line_start,
   output logic          beat_last,
@@ -57,8 +59,11 @@ module input_stage
 
   logic          port_valid;
   logic [31:0]   port_data;
-  logic [2:0]    port_user;
+  logic [2:1]    port_user;
   logic          port_last;
+  logic          port_frame_start;
+  logic          port_line_start;
+  logic          port_continuation;
 
   logic          frame_open;
   logic          frame_closed;
@@ -80,7 +85,6 @@ module input_stage
   frame_config_t active_offset;
 
   logic          config_beat;
-  logic          sample_beat;
   logic          start_of_frame;
   logic          start_of_line;
   logic          continuation;
@@ -102,17 +106,25 @@ module input_stage
   logic [9:0]    min_tissue_field;
 
   // port registers (stage 0)
+  // The sample beat types are also decoded ahead of their own port registers, because their classification
+  // travels to the gain tables at the east end of the die within the same cycle.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       port_valid <= 1'b0;
       port_data <= '0;
       port_user <= '0;
       port_last <= 1'b0;
+      port_frame_start <= 1'b0;
+      port_line_start <= 1'b0;
+      port_continuation <= 1'b0;
     end else begin
       port_valid <= s_axis_tvalid;
       port_data <= s_axis_tdata;
-      port_user <= s_axis_tuser;
+      port_user <= s_axis_tuser[2:1];
       port_last <= s_axis_tlast;
+      port_frame_start <= s_axis_tvalid & ~s_axis_tuser[2] & s_axis_tuser[0];
+      port_line_start <= s_axis_tvalid & ~s_axis_tuser[2] & ~s_axis_tuser[0] & s_axis_tuser[1];
+      port_continuation <= s_axis_tvalid & ~s_axis_tuser[2] & ~s_axis_tuser[0] & ~s_axis_tuser[1];
     end
   end
 
@@ -121,10 +133,9 @@ module input_stage
 
   // beat classification
   assign config_beat = port_valid & port_user[2];
-  assign sample_beat = port_valid & ~port_user[2];
-  assign start_of_frame = sample_beat & port_user[0];
-  assign start_of_line = sample_beat & ~port_user[0] & port_user[1];
-  assign continuation = sample_beat & ~port_user[0] & ~port_user[1];
+  assign start_of_frame = port_frame_start;
+  assign start_of_line = port_line_start;
+  assign continuation = port_continuation;
 
   assign last_line = line_count[7:3] == 5'(frame_config.tile_columns - 6'd1) && line_count[2:0] == 3'd7;
   assign line_full = beat_count == {frame_config.depth_rows, 5'd0};
@@ -140,19 +151,23 @@ module input_stage
   // the first beat of a line is never its last, since a line holds at least 256 beats
   assign tlast_error = in_line ? port_last != line_last_beat : port_last;
 
-  assign classify_forward = start_of_frame | opens_line | in_line;
   assign classify_frame_start = start_of_frame;
+  assign classify_line_start = opens_line;
+  assign classify_in_line = in_line;
   assign classify_stats_swap = start_of_frame & frame_closed & frame_complete;
-  assign classify_beat = in_line ? beat_count[8:0] : 9'd0;
-  assign classify_line = start_of_frame ? 8'd0 : opens_line ? line_count + 8'd1 : line_count;
+  assign current_beat = beat_count[8:0];
+  assign current_line = line_count;
   assign opening_depth_rows = shadow_offset.depth_rows ^ DEFAULT_DEPTH_ROWS;
   assign opening_tile_columns = shadow_offset.tile_columns ^ DEFAULT_TILE_COLUMNS;
 
   // stage 1 registers
+  // The samples are held twice, once for the squarer lanes at the west end and once for the apply lanes at the east
+  // end, and the statistics copy takes only forwarded beats so that synthesis keeps both.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
       beat_samples <= '0;
+      statistics_samples <= '0;
       beat_frame_start <= 1'b0;
       beat_line_start <= 1'b0;
       beat_last <= 1'b0;
@@ -160,13 +175,16 @@ module input_stage
       beat_line <= '0;
       frame_end <= 1'b0;
     end else begin
-      beat_valid <= classify_forward;
+      beat_valid <= start_of_frame | opens_line | in_line;
       beat_samples <= port_data;
+      if (start_of_frame | opens_line | in_line) begin
+        statistics_samples <= port_data;
+      end
       beat_frame_start <= start_of_frame;
       beat_line_start <= port_user[1];
       beat_last <= port_last;
-      beat_index <= classify_beat;
-      beat_line <= classify_line;
+      beat_index <= in_line ? beat_count[8:0] : 9'd0;
+      beat_line <= start_of_frame ? 8'd0 : opens_line ? line_count + 8'd1 : line_count;
       frame_end <= ends_normally | ends_by_line;
     end
   end

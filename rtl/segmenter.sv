@@ -16,7 +16,7 @@ module segmenter
   output logic [7:0]          stats_address,
   input  logic [127:0]        stats_data,
 
-  // shared multiplier, squares one tile sum every second cycle
+  // shared multiplier, squares one tile sum every second cycle, its operand given a cycle ahead
   output logic                square_active,
   output logic [24:0]         square_operand,
   input  logic [49:0]         product,
@@ -26,9 +26,9 @@ module segmenter
   output logic [9:0]          tissue_total,
   output logic [24:0]         tissue_sum,
   output logic [9:0]          anechoic_total,
-  input  logic [3:0]          row_a,
-  input  logic [3:0]          row_b,
-  input  logic [4:0]          slot,
+  input  logic [15:0]         row_a_select,
+  input  logic [15:0]         row_b_select,
+  input  logic [31:0]         slot_select,
   output logic [31:0]         mask_row_a,
   output logic [31:0]         mask_row_b,
   output logic [5:0]          row_count_a,
@@ -218,9 +218,11 @@ module segmenter
   assign total_odd = pair_word[88:64];
 
   // label inputs of the tile in its phase
+  // The multiplier's operand register is loaded at the end of phase 3 with the even tile of the pair that is being
+  // captured, and at the end of phase 1 with the odd tile.
   assign tile_total = phase[1] ? total_odd : total_even;
   assign square_active = !done;
-  assign square_operand = tile_total;
+  assign square_operand = (phase == 2'd3) ? stats_data[24:0] : total_odd;
   assign tile_anechoic = tile_total == '0 || tile_total < {noise_floor, 9'd0};
 
   log2_unit u_log2 (
@@ -346,14 +348,55 @@ module segmenter
                     reciprocals[31:2]};
   end
 
-  // read ports
-  assign mask_row_a = mask[row_a];
-  assign mask_row_b = mask[row_b];
-  assign row_count_a = row_count[row_a];
-  assign row_count_b = row_count[row_b];
-  assign row_sum_a = row_sum[row_a];
-  assign column_sum = column_sums[slot];
-  assign column_count = column_counts[slot];
-  assign reciprocal = reciprocals[slot];
+  // read ports, selected one-hot: each bit is the OR over the rows or columns of that bit under the select
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [15:0] rows;
+      for (int row = 0; row < 16; row++) begin
+        rows[row] = mask[row][bit_index];
+      end
+      mask_row_a[bit_index] = |(rows & row_a_select);
+      mask_row_b[bit_index] = |(rows & row_b_select);
+    end
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      logic [15:0] rows;
+      for (int row = 0; row < 16; row++) begin
+        rows[row] = row_count[row][bit_index];
+      end
+      row_count_a[bit_index] = |(rows & row_a_select);
+      row_count_b[bit_index] = |(rows & row_b_select);
+    end
+    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+      logic [15:0] rows;
+      for (int row = 0; row < 16; row++) begin
+        rows[row] = row_sum[row][bit_index];
+      end
+      row_sum_a[bit_index] = |(rows & row_a_select);
+    end
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      logic [31:0] columns;
+      for (int column = 0; column < 32; column++) begin
+        columns[column] = column_sums[column][bit_index];
+      end
+      column_sum[bit_index] = |(columns & slot_select);
+    end
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      logic [31:0] columns;
+      for (int column = 0; column < 32; column++) begin
+        columns[column] = column_counts[column][bit_index];
+      end
+      column_count[bit_index] = |(columns & slot_select);
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      logic [31:0] columns;
+      for (int column = 0; column < 32; column++) begin
+        columns[column] = reciprocals[column][bit_index];
+      end
+      reciprocal[bit_index] = |(columns & slot_select);
+    end
+  end
 
 endmodule

@@ -1,4 +1,6 @@
-module square_lane (
+module square_lane
+  import gain_optimizer_pkg::*;
+(
   input  logic        clk,
   input  logic        reset_n,
   input  logic        sample_valid,
@@ -33,9 +35,9 @@ module square_lane (
       product_valid <= sample_valid;
       product_first <= segment_first;
       product_sample <= sample;
-      product_high <= sample[15:8] * sample[15:8];
-      product_cross <= sample[15:8] * sample[7:0];
-      product_low <= sample[7:0] * sample[7:0];
+      product_high <= 16'(array_product(16'(sample[15:8]), sample[15:8]));
+      product_cross <= 16'(array_product(16'(sample[15:8]), sample[7:0]));
+      product_low <= 16'(array_product(16'(sample[7:0]), sample[7:0]));
     end
   end
 

@@ -24,15 +24,30 @@ module table_writer (
   logic [3:0]       lines_left;
   logic [7:0]       line;
   logic [15:0]      line_gain;
+  logic             column_ready;
+  logic [25:0]      column_ready_level;
+  logic [4:0]       column_ready_slot;
   logic [26:0]      negated;
   logic [15:0]      column_gain;
   logic [4:0]       column;
 
-  // gc = sat16(-(b >> 6)), written to the eight lines of its column
-  assign negated = -27'($signed(column_level));
+  // column terms are registered before gc = sat16(-(b >> 6)), which is written to the eight lines of its column
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      column_ready <= 1'b0;
+      column_ready_level <= '0;
+      column_ready_slot <= '0;
+    end else begin
+      column_ready <= column_valid;
+      column_ready_level <= column_level;
+      column_ready_slot <= column_slot;
+    end
+  end
+
+  assign negated = -27'($signed(column_ready_level));
   assign column_gain = ($signed(negated) > 27'sd32767) ? 16'h7fff :
                        ($signed(negated) < -27'sd32768) ? 16'h8000 : negated[15:0];
-  assign column = column_slot - 5'(6'd32 - tile_columns);
+  assign column = column_ready_slot - 5'(6'd32 - tile_columns);
 
   // four depth gains a word, the shallowest in the low lane
   assign depth_ready = depth_valid && lane == 2'd3;
@@ -63,7 +78,7 @@ module table_writer (
         if (depth_valid && lane != 2'd3) begin
           depth_lanes[lane] <= depth_gain;
         end
-        if (column_valid) begin
+        if (column_ready) begin
           lines_left <= 4'd8;
           line <= {column, 3'd0};
           line_gain <= column_gain;
@@ -74,7 +89,7 @@ module table_writer (
           table_address <= depth_address;
           table_data <= depth_word;
           depth_address <= depth_address + 8'd1;
-        end else if (lines_left != '0 && !column_valid) begin
+        end else if (lines_left != '0 && !column_ready) begin
           table_write <= 1'b1;
           table_lateral <= 1'b1;
           table_address <= line;

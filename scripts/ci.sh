@@ -1,0 +1,56 @@
+#!/bin/bash
+# the landing checks, each counted; the last line is the pass and fail count
+cd "$(dirname "$0")/.."
+THREADS="${THREADS:-8}"
+CONFIG=signoff/gain_optimizer.toml
+passed=0
+failed=0
+names=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "--- $name: FAIL"
+  fi
+}
+
+verdict() {
+  # signoff exits 0 on PARTIAL and OPEN as well, so its last line is read too
+  local log="$1"
+  shift
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+
+tools() {
+  local missing=0
+  for tool in signoff yosys openroad verilator iverilog python3 tclsh; do
+    command -v "$tool" > /dev/null || { echo "missing tool: $tool"; missing=1; }
+  done
+  [ -n "${PDK_ROOT:-}" ] && [ -d "$PDK_ROOT/ihp-sg13g2" ] || { echo "missing kit: \$PDK_ROOT/ihp-sg13g2"; missing=1; }
+  [ "$missing" -eq 0 ]
+}
+
+mkdir -p build/ci
+step tools tools
+step cases make cases-check
+step fit-accuracy python3 model/check_fit.py
+step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,mutants
+step four-state make four-state
+step place make ci-place THREADS="$THREADS"
+step early verdict build/ci/early.log signoff run "$CONFIG" --early build/gain_optimizer/3_1_place_gp.odb
+step floorplan-bad make floorplan-check-bad THREADS="$THREADS"
+
+for name in "${names[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
