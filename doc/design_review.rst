@@ -45,7 +45,7 @@ outcomes are from the signoff bench run of the twelve cases at K = 12.
        swap only after a complete frame, so the fit set is always complete.
      - Bench runs ``errors`` and ``reset``, and the four-state simulation
        after reset
-     - passes (bench); the four-state simulation waits for Icarus-readable RTL
+     - passes (bench); four-state simulation of the synthesized netlist passes
    * - R4
      - A configuration packet between reset and the first start of frame was
        discarded.

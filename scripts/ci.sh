@@ -2,6 +2,7 @@
 # the landing checks, each counted; the last line is the pass and fail count
 cd "$(dirname "$0")/.."
 THREADS="${THREADS:-8}"
+BUILD="${BUILD:-build/gain_optimizer}"
 CONFIG=signoff/gain_optimizer.toml
 passed=0
 failed=0
@@ -44,10 +45,11 @@ step tools tools
 step cases make cases-check
 step fit-accuracy python3 model/check_fit.py
 step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,mutants
-step four-state make four-state
-step place make ci-place THREADS="$THREADS"
-step early verdict build/ci/early.log signoff run "$CONFIG" --early build/gain_optimizer/3_1_place_gp.odb
-step floorplan-bad make floorplan-check-bad THREADS="$THREADS"
+step place make ci-place THREADS="$THREADS" BUILD="$BUILD"
+step four-state make four-state BUILD="$BUILD"
+step four-state-bad make four-state-bad BUILD="$BUILD"
+step early verdict build/ci/early.log signoff run "$CONFIG" --early "$BUILD/3_1_place_gp.odb"
+step floorplan-bad make floorplan-check-bad THREADS="$THREADS" BUILD="$BUILD"
 
 for name in "${names[@]}"; do
   echo "failed: $name"

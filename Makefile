@@ -1,0 +1,186 @@
+# physical flow: synthesis to GDS, one saved database per stage under $(BUILD)
+SHELL = /bin/bash
+
+DESIGN ?= gain_optimizer
+THREADS ?= 8
+BUILD ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+DEPTH_KNOTS ?=
+OPENROAD ?= openroad -no_init -exit
+YOSYS ?= yosys
+
+FLOW_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS)
+SETUP = flow/open.tcl flow/$(DESIGN)/setup.tcl
+FUNC_SDC = constraints/$(DESIGN).func.sdc
+SHIFT_SDC = constraints/$(DESIGN).shift.sdc
+
+.PHONY: synth floorplan ci-place place cts grt route finish floorplan-check floorplan-check-bad FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage reruns on a
+# change of content and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage with its log beside the databases, and show the end of the log when it fails.
+define stage
+	@echo "$(notdir $@)"
+	@$(FLOW_ENV) $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(2).log; exit 1; }
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/$(DESIGN)/setup.tcl,DEPTH_KNOTS=$(DEPTH_KNOTS))
+
+$(BUILD)/floorplan.stamp: FORCE
+	$(call stamp,$(SETUP) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(FUNC_SDC))
+
+$(BUILD)/pdn.stamp: FORCE
+	$(call stamp,$(SETUP) flow/pdn.tcl flow/$(DESIGN)/pdn.tcl)
+
+$(BUILD)/global_place.stamp: FORCE
+	$(call stamp,$(SETUP) flow/global_place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/tie_split.tcl $(FUNC_SDC))
+
+$(BUILD)/place.stamp: FORCE
+	$(call stamp,$(SETUP) flow/place.tcl $(FUNC_SDC))
+
+$(BUILD)/cts.stamp: FORCE
+	$(call stamp,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
+
+$(BUILD)/grt.stamp: FORCE
+	$(call stamp,$(SETUP) flow/global_route.tcl $(FUNC_SDC))
+
+$(BUILD)/route.stamp: FORCE
+	$(call stamp,$(SETUP) flow/route.tcl $(FUNC_SDC))
+
+$(BUILD)/finish.stamp: FORCE
+	$(call stamp,$(SETUP) flow/finish.tcl)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	$(call stage,TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" DEPTH_KNOTS=$(DEPTH_KNOTS) $(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan.stamp
+	$(call stage,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(BUILD)/pdn.stamp
+	$(call stage,$(OPENROAD) flow/pdn.tcl,2_2_pdn)
+
+$(BUILD)/3_1_place_gp.odb: $(BUILD)/2_floorplan.odb $(BUILD)/global_place.stamp
+	$(call stage,$(OPENROAD) flow/global_place.tcl,3_1_place_gp)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_1_place_gp.odb $(BUILD)/place.stamp
+	$(call stage,$(OPENROAD) flow/place.tcl,3_2_place)
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.stamp
+	$(call stage,$(OPENROAD) flow/cts.tcl,4_cts)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
+	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
+	$(call stage,$(OPENROAD) flow/route.tcl,5_2_route)
+
+$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(BUILD)/finish.stamp
+	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
+
+# CI: synthesis through global placement, then the floorplan and scan targets on the placed database
+ci-place: $(BUILD)/3_1_place_gp.odb
+	$(MAKE) floorplan-check PLACED_DB=$(BUILD)/3_1_place_gp.odb
+
+PLACED_DB ?= $(BUILD)/3_place.odb
+floorplan-check:
+	$(FLOW_ENV) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/floorplan_check.tcl
+
+# The check must fail on a placed database with a turned macro, a pin on the wrong edge and a chain cut short.
+floorplan-check-bad: $(BUILD)/3_1_place_gp.odb
+	$(FLOW_ENV) $(OPENROAD) tests/cases/floorplan_bad.tcl
+	@if $(FLOW_ENV) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/floorplan_bad.odb \
+	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad database"; exit 1; fi
+	@grep -E "^FAIL" $(BUILD)/floorplan_bad.log
+	@for item in bank1 pins scan; do grep -q "^FAIL   $$item" $(BUILD)/floorplan_bad.log || \
+	  { echo "floorplan check missed $$item"; exit 1; }; done
+
+# project targets
+
+PYTHON_EXE ?= python3
+CONFIG = signoff/$(DESIGN).toml
+CHECKS = build/checks
+SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb $(BUILD)/3_1_place_gp.odb))
+CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
+
+.PHONY: ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
+	clock-report clock-report-bad own-checks signoff
+
+ci:
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/ci.sh
+
+cases:
+	python3 model/make_cases.py
+
+# the committed cases must be exactly what the generator writes
+cases-check:
+	rm -rf build/ci/cases
+	python3 model/make_cases.py --out build/ci/cases > /dev/null
+	for file in build/ci/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+four-state: $(BUILD)/1_synth.v
+	scripts/four_state.sh $(BUILD)/1_synth.v
+
+four-state-bad: $(BUILD)/1_synth.v
+	mkdir -p $(CHECKS)
+	python3 tests/cases/four_state_no_reset.py $(BUILD)/1_synth.v $(CHECKS)/four_state_bad.v
+	! scripts/four_state.sh $(CHECKS)/four_state_bad.v $(CHECKS)/four_state_bad > $(CHECKS)/four_state_bad.log
+	grep "^FAIL four_state: m_axis_tdata unknown while tvalid is high" $(CHECKS)/four_state_bad.log
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB)
+
+scan-shift-bad:
+	mkdir -p $(CHECKS)/scan_cut
+	SCAN_DB=$(SCAN_DB) SCAN_CUT=$(CHECKS)/scan_cut/scan_cut.odb $(OPENROAD) tests/cases/scan_cut.tcl
+	! scripts/scan_shift.sh $(CHECKS)/scan_cut/scan_cut.odb $(CHECKS)/scan_cut/run > $(CHECKS)/scan_cut.log
+	grep "^FAIL scan_shift: chain [0-7] never passes the pattern" $(CHECKS)/scan_cut.log
+
+topmetal2:
+	$(PYTHON_EXE) scripts/topmetal2_check.py $(BUILD)/6_final.gds
+
+topmetal2-bad:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(CHECKS)/topmetal2_bad.gds
+	! $(PYTHON_EXE) scripts/topmetal2_check.py $(CHECKS)/topmetal2_bad.gds > $(CHECKS)/topmetal2_bad.log
+	grep "^FAIL topmetal2: .* shapes on TopMetal2" $(CHECKS)/topmetal2_bad.log
+	grep "^FAIL topmetal2: TM2.bR, .*: 1$$" $(CHECKS)/topmetal2_bad.log
+
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-bad:
+	mkdir -p $(CHECKS)/clock_fanout
+	CLOCK_SOURCE_DB=$(CLOCK_DB) CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) tests/cases/clock_fanout.tcl
+	! CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_fanout.log
+	grep "^slow: FAIL clock_report: clock net .* drives" $(CHECKS)/clock_fanout.log
+
+# each own check, then its bad-input run; all are run, and the target fails if any failed
+own-checks:
+	@failed=0; for target in four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
+	  clock-report clock-report-bad floorplan-check floorplan-check-bad; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; failed=1; }; done; \
+	  exit $$failed
+
+# the whole design from a clean checkout to GDS, then sign-off and the own checks
+signoff: finish
+	signoff run $(CONFIG) -v | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) own-checks

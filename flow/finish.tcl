@@ -1,0 +1,31 @@
+source flow/open.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# metal fill for the density rules
+density_fill -rules $platform_dir/fill.json
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $filler_cells $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc
+
+# parasitics from the kit's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# GDS from the DEF, merged with the cells' and macros' own layouts
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/sg13g2.lyt \
+  --output $build/6_final.lyt --lef-files {*}$lef_files --reference-dir $build --map-files $platform_dir/sg13g2.map
+set gds_files [concat $platform_dir/gds/sg13g2_stdcell.gds [lmap master $sram_masters {string cat $sram_dir/gds/$master.gds}]]
+set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
+exec klayout -zz -rd design_name=$top_module -rd in_def=$build/6_final.def -rd in_files=[join $gds_files] \
+  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/6_final.lyt \
+  -rd layer_map=$platform_dir/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

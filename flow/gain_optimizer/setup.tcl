@@ -1,0 +1,74 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set lef_files [list $tech_lef $platform_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+  lappend lef_files $sram_dir/lef/$master.lef
+}
+
+# corners
+# The SRAM views stop at -55 C, which is the nearest to the cells' fast corner.
+set corners {slow fast}
+set lib_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set lib_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend lib_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend lib_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# constraints
+set func_sdc constraints/gain_optimizer.func.sdc
+set shift_sdc constraints/gain_optimizer.shift.sdc
+
+# synthesis
+set top_module gain_optimizer
+set clock_period_ps 7270
+set synth_split_units {u_fit_domain}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+# delay cells are for hold repair, and the tri-state cells must never reach the netlist
+set synth_dont_use {
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_2 sg13g2_sdf*
+}
+# Delay-oriented mapping without ABC's own buffering, which repair after placement redoes with real wires.
+set abc_script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c}
+
+# floorplan
+set site CoreSite
+set core_utilization 0.52
+set core_aspect 0.5
+set core_margin 10.0
+set macro_halo 8.0
+set pair_channel 60.0
+set macro_gap 5.0
+set place_dont_use {sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
+
+# scan
+set scan_chains 8
+set scan_band 40.0
+set scan_first_stages {*u_reset_sync.stage1*}
+
+# placement
+set place_density 0.62
+set global_place_options {}
+set port_buffer sg13g2_buf_4
+set setup_margin 0.0
+set max_utilization 75
+# Setup repair is bounded, since a path that sizing cannot close otherwise holds it for an hour at global route.
+set repair_iterations 3000
+set hold_margin 0.05
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+set route_iterations 64
+
+# finish
+# The SRAM layouts hold empty placeholder cells, which the GDS merge must accept.
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

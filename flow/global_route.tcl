@@ -1,0 +1,45 @@
+source flow/open.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $place_dont_use
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -max_utilization $max_utilization
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_enable]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+
+# antennas
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
+report_checks -path_delay min -corner fast -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+write_db $build/5_1_grt.odb

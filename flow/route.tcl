@@ -1,0 +1,18 @@
+source flow/open.tcl
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# fill cells go in before detailed routing, and decap cells stay out because they break Metal1 spacing
+filler_placement $filler_cells
+check_placement -verbose
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/5_2_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $build/5_2_antennas.rpt
+
+global_connect
+write_db $build/5_route.odb
