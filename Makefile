@@ -118,7 +118,7 @@ CHECKS = build/checks
 SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb $(BUILD)/3_1_place_gp.odb))
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
 
-.PHONY: ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
+.PHONY: views ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
 	clock-report clock-report-bad own-checks signoff
 
 ci:
@@ -172,6 +172,18 @@ clock-report-bad:
 	CLOCK_SOURCE_DB=$(CLOCK_DB) CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) tests/cases/clock_fanout.tcl
 	! CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_fanout.log
 	grep "^slow: FAIL clock_report: clock net .* drives" $(CHECKS)/clock_fanout.log
+
+# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout
+VIEWS = build/views
+views: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  $(FLOW_ENV) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || \
+	  { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; done
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 own-checks:
