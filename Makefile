@@ -54,7 +54,7 @@ $(BUILD)/place.stamp: FORCE
 	$(call stamp,$(SETUP) flow/place.tcl $(FUNC_SDC))
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
 
 $(BUILD)/grt.stamp: FORCE
 	$(call stamp,$(SETUP) flow/global_route.tcl $(FUNC_SDC))
@@ -118,7 +118,7 @@ CHECKS = build/checks
 SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb $(BUILD)/3_1_place_gp.odb))
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
 
-.PHONY: views ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
+.PHONY: power-sources views ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
 	clock-report clock-report-bad own-checks signoff
 
 ci:
@@ -192,7 +192,11 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; failed=1; }; done; \
 	  exit $$failed
 
+# the feed points of the IR-drop check, from the final layout's TopMetal1 straps
+power-sources: $(BUILD)/6_final.gds
+	POWER_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/power_sources.tcl
+
 # the whole design from a clean checkout to GDS, then sign-off and the own checks
-signoff: finish
+signoff: finish power-sources
 	signoff run $(CONFIG) -v | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) own-checks

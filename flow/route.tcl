@@ -9,9 +9,8 @@ set_propagated_clock [all_clocks]
 filler_placement $filler_cells
 check_placement -verbose
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/5_2_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
-  -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build/5_2_antennas.rpt
 
 global_connect

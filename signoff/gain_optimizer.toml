@@ -1,4 +1,4 @@
-include = "signoff/gain_optimizer.limits.toml"
+include = ["signoff/gain_optimizer.limits.toml", "signoff/gain_optimizer.power.toml"]
 design = "design.json"
 patience = 4
 
