@@ -50,3 +50,13 @@ measure the figure.
      - -
      - 1.37
      - first_placement.rst
+   * - r04
+     - 468ba56
+     - global route
+     - +0.048
+     - 0.0
+     - +0.051
+     - 0
+     - -
+     - -
+     - clock_tree.rst
