@@ -560,4 +560,12 @@ The power grid is Metal1 rails, horizontal Metal5 straps that cross the
 macros' Metal4 supply pins, and vertical TopMetal1 straps that are the block's
 supply pins. TopMetal2 carries nothing of the block.
 
-The outline figures are given at RTL freeze.
+RTL freeze
+----------
+
+The RTL is frozen at commit 468ba56, with ``DEPTH_KNOTS`` = 12. Its
+synthesized netlist holds 71,531 cells and 1.10 mm2 of cell area, and
+1.265 mm2 after scan replacement. With the macros (0.615 mm2) that gives, at
+52% starting utilization and a 2:1 aspect, a core of 2,686.56 x 1,345.68 um
+and a die of 2,736.72 x 1,368.36 um. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test.

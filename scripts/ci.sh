@@ -44,7 +44,7 @@ mkdir -p build/ci
 step tools tools
 step cases make cases-check
 step fit-accuracy python3 model/check_fit.py
-step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,mutants
+step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
 step place make ci-place THREADS="$THREADS" BUILD="$BUILD"
 step four-state make four-state BUILD="$BUILD"
 step four-state-bad make four-state-bad BUILD="$BUILD"

@@ -32,7 +32,7 @@ signed off**.
 | Port budgets | 2.9 ns in, 3.3 ns out (func); 40% / 45% (shift) | constrained; `signoff --early` passes sdc and constrained | CI |
 | Static IR drop | at most 3% per rail | not run | |
 | Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,531 after synthesis, K = 12 | synthesis with per-unit mapping |
-| Coverage | 90% of lines and branches | 99.34% lines, 99.10% branches | signoff coverage, bench of twelve runs |
+| Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | signoff coverage on the frozen RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI |
 | Banned cells after the kit-update ECO | none | ECO not started | |
 
@@ -65,7 +65,11 @@ Open:
   (`doc/fit_constants.rst`), which keeps the previous gains on such frames.
 - Four mutant survivors are listed in `tb/pending`, two of them not analysed
   yet.
-- RTL freeze, hand-off views, the kit-update ECO.
+- Hand-off views (`make views` exists, not run yet) and the kit-update ECO.
+
+RTL freeze: commit 468ba56, K = 12, 71,531 cells after synthesis, die
+2,736.72 x 1,368.36 um (core 2,686.56 x 1,345.68 um) at 52% starting
+utilization. CI runs coverage from then on.
 
 The design is one flat level, so no flat-timing script across levels is
 needed.
@@ -101,7 +105,7 @@ The test command, run by CI on every landing:
 
 It checks that the committed cases equal the generator's output, runs the fit
 accuracy check, runs `signoff run signoff/gain_optimizer.toml --only
-lock,design,bench,mutants`, the four-state simulation, the flow through global
+lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and
 scan check with its bad-input run.
 
