@@ -103,7 +103,7 @@ outcomes are from the signoff bench run of the twelve cases at K = 12.
      - minor
      - Delay cells on their drivers, bit masks tied high.
      - Hold at both corners in the first full layout, again in the ECO
-     - not run yet
+     - slow corner met; fast -0.035 ns on 10 gain-table SRAM data inputs (run r05)
    * - S1
      - The level shared by the knots and the column terms was fixed only by
        the ridge, so the last pivot stayed under (Tc + K) ridges on any frame

@@ -60,3 +60,13 @@ measure the figure.
      - -
      - -
      - clock_tree.rst
+   * - r05
+     - 7b3e89b
+     - detailed route, GDS, whole sign-off run
+     - -0.995
+     - -19.74
+     - -0.035
+     - 0
+     - 0
+     - -
+     - first_signoff.rst

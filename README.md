@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![placed layout](runs/place.png)
+![routed layout: SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -18,22 +18,27 @@ the fit constants in `doc/fit_constants.rst`, and the review findings in
 
 ## Targets and results
 
-Figures are from the commit that carries this README unless a row names a run
-in `runs/`. Sign-off of the layout has not run yet, so the design is **not
-signed off**.
+Figures are from commit 7b3e89b: the bench rows from the signoff bench, the
+layout rows from the first whole `signoff run` on the routed layout (run r05,
+`runs/first_signoff.rst`). The design is **not signed off**: that run ended
+SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Throughput | 2 samples per cycle | 2.0 | bench run `workload` (signoff bench) |
+| Throughput | 2 samples per cycle | 2.0 | bench run `workload` |
 | Sample latency | at most 10 cycles | 10 | bench, all runs |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | bench run `workload` |
-| core_clk setup, slow corner, OCV | 7.27 ns, slack >= 0 | -0.34 ns worst (fit_clk group), -0.06 ns core_clk, ideal clocks at placement | run r03 (before the RTL timing fixes) |
-| fit_clk, scan_clk, hold, both corners | slack >= 0 | not measured on a routed layout | |
-| Port budgets | 2.9 ns in, 3.3 ns out (func); 40% / 45% (shift) | constrained; `signoff --early` passes sdc and constrained | CI |
-| Static IR drop | at most 3% per rail | not run | |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,531 after synthesis, K = 12 | synthesis with per-unit mapping |
-| Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | signoff coverage on the frozen RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI |
+| Setup, slow corner, OCV, func | slack >= 0 at 7.27 / 14.54 ns | -0.995 ns, 72 endpoints (tile writer to statistics address) | r05 |
+| Hold, fast and typical corners | slack >= 0 | -0.035 ns at fast on 10 SRAM data inputs; shift outputs -0.17 ns | r05 |
+| Port budgets and port-register skew | 2.9 / 3.3 ns (func), 40% / 45% (shift) | sdc and constrained pass; fit_clk port skew 0.59 ns against 0.5 | r05 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 454 fF against 300 fF, slew 4.15 ns at slow; clock fanout within 8 (own report) | r05 |
+| Static IR drop | at most 3% per rail | not measured: the final netlist does not read into Yosys | r05 |
+| DRC and LVS | no marker, every pin matched | pass, pass | r05 |
+| Routing | no open, short or router marker | pass; 25 antenna nets fail | r05 |
+| TopMetal2 | nothing of the block | 34,608 fill shapes (own check fails) | r05 |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,451 | r05, size |
+| Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | r05 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r05 |
 | Banned cells after the kit-update ECO | none | ECO not started | |
 
 ## What is closed and what is open
@@ -47,18 +52,26 @@ Closed:
 - The RTL at full size, with `DEPTH_KNOTS` = 12 set from the first synthesis
   (`runs/first_synthesis.rst`), and the self-checking testbench: all twelve
   runs pass, coverage and mutant bars are met.
-- The flow through placement, with scan stitched into eight chains, the
-  floorplan of the plan, and the placement target of the first pass
-  (`runs/first_placement.rst`).
+- The flow to GDS, with scan stitched into eight chains, the floorplan of
+  the plan, the placement target of the first pass
+  (`runs/first_placement.rst`), and one whole sign-off run recorded
+  (`runs/first_signoff.rst`).
+- The own checks: scan shift through all eight chains of the final netlist,
+  clock fanout, four-state simulation, floorplan and scan targets; each has
+  been seen to fail on its bad input.
 - CI: `make ci` (cases, fit accuracy, signoff lock, design, bench and mutants,
   the flow through global placement, the four-state simulation and its bad
   input, `signoff --early`, the floorplan and scan check and its bad input).
 
 Open:
 
-- Clock tree, routing, GDS and the first whole `signoff run`: in progress.
-  The first tree had five gated clock nets over the fanout limit of 8 and
-  1.47 ns of core_clk skew at the slow corner (own clock report).
+- The first complete layout is routed with no router violation and passes
+  DRC and LVS, but misses setup, hold, slew, capacitance, antennas and port
+  skew, and its final netlist does not read into Yosys because split tie
+  nets share their cells' names, so gate-level simulation, equivalence,
+  structure, crossings, power and IR drop could not run. The fill covers
+  TopMetal2. Causes and fixes are in `runs/first_signoff.rst`, figures in
+  `signoff/pending`.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`).
 - A fit is skipped when the deepest depth rows hold no tissue
