@@ -78,7 +78,12 @@ Open:
   (`doc/fit_constants.rst`), which keeps the previous gains on such frames.
 - Four mutant survivors are listed in `tb/pending`, two of them not analysed
   yet.
-- Hand-off views (`make views` exists, not run yet) and the kit-update ECO.
+- Hand-off views: `flow/views.tcl` wrote the LEF abstract and the slow,
+  typical and fast Liberty models of run r05's layout, each corner in its
+  own session. They are read with the func SDC, whose driving cell
+  `write_timing_model` counts into every arc, and the SPEF lacks the split
+  tie nets. `make signoff` has not yet been run from a clean checkout.
+- The kit-update ECO.
 
 RTL freeze: commit 468ba56, K = 12, 71,531 cells after synthesis, die
 2,736.72 x 1,368.36 um (core 2,686.56 x 1,345.68 um) at 52% starting
