@@ -76,7 +76,7 @@ Open:
   `runs/first_synthesis.rst`).
 - A fit is skipped when the deepest depth rows hold no tissue
   (`doc/fit_constants.rst`), which keeps the previous gains on such frames.
-- Four mutant survivors are listed in `tb/pending`, two of them not analysed
+- Four mutant survivors are listed in `signoff/pending`, two of them not analysed
   yet.
 - Hand-off views: `flow/views.tcl` wrote the LEF abstract and the slow,
   typical and fast Liberty models of run r05's layout, each corner in its
