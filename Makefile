@@ -54,7 +54,7 @@ $(BUILD)/place.stamp: FORCE
 	$(call stamp,$(SETUP) flow/place.tcl $(FUNC_SDC))
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
 
 $(BUILD)/grt.stamp: FORCE
 	$(call stamp,$(SETUP) flow/global_route.tcl $(FUNC_SDC))

@@ -6,6 +6,7 @@ set_dont_use $place_dont_use
 
 source flow/$::env(DESIGN)/clock.tcl
 source flow/clock_gates.tcl
+source flow/clock_fanout.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -23,6 +24,12 @@ repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterati
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_case_analysis 0 [get_ports scan_enable]
+
+# Delay cells from hold repair are slow to switch, so slew and fanout are repaired once more, with the scan
+# controls free because repair leaves constant nets alone.
+unset_case_analysis [get_ports {test_mode scan_enable}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
 detailed_placement
 check_placement -verbose
 

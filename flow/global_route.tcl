@@ -14,7 +14,11 @@ global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on routed wires
+# The scan controls are free during repair, since repair leaves constant nets alone and hold repair must see the
+# shift paths into the scan inputs.
+unset_case_analysis [get_ports {test_mode scan_enable}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
@@ -22,7 +26,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-set_case_analysis 0 [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt

@@ -22,11 +22,30 @@ foreach {cell port} [concat $tie_high $tie_low] {
       }
     }
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    for {set start 0} {$start < [llength $keyed]} {incr start 8} {
-      set group [lrange $keyed $start [expr {$start + 7}]]
+
+    # a group also ends where the next pin lies more than 40 um from its first one
+    set groups {}
+    set group {}
+    foreach item $keyed {
+      lassign $item row key x y iterm
+      if {[llength $group] == 8 || ([llength $group] && abs($x - $first_x) + abs($y - $first_y) > 40 * $dbu)} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set first_x $x
+        set first_y $y
+      }
+      lappend group $item
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+
+    foreach group $groups {
       set name tie_split_[incr tie_index]
       set split [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_out]
       [$split findITerm $port] connect $output
       set x_sum 0
       set y_sum 0

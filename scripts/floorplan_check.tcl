@@ -251,16 +251,16 @@ foreach port [$block getBTerms] {
   }
 }
 set high_nets {}
-set shape [odb::dbShape]
+set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > 4} {
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in $starts && [lsearch $layer_order [[$decoder getLayer] getName]] > 4} {
       lappend high_nets [$net getName]
       break
     }

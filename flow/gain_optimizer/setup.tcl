@@ -55,11 +55,11 @@ set scan_first_stages {*u_reset_sync.stage1*}
 set place_density 0.62
 set global_place_options {}
 set port_buffer sg13g2_buf_4
-set setup_margin 0.0
+set setup_margin 0.15
 set max_utilization 75
 # Setup repair is bounded, since a path that sizing cannot close otherwise holds it for an hour at global route.
 set repair_iterations 3000
-set hold_margin 0.05
+set hold_margin 0.1
 
 # routing
 set signal_layers Metal2-Metal5
@@ -68,6 +68,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 set route_iterations 64
+set antenna_rounds 3
 
 # finish
 # The SRAM layouts hold empty placeholder cells, which the GDS merge must accept.
