@@ -14,7 +14,7 @@ SETUP = flow/open.tcl flow/$(DESIGN)/setup.tcl
 FUNC_SDC = constraints/$(DESIGN).func.sdc
 SHIFT_SDC = constraints/$(DESIGN).shift.sdc
 
-.PHONY: synth floorplan ci-place place cts grt route finish floorplan-check floorplan-check-bad FORCE
+.PHONY: synth floorplan ci-place place cts grt route eco finish floorplan-check floorplan-check-bad FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -22,6 +22,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_5_eco.odb
 finish: $(BUILD)/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage reruns on a
@@ -62,8 +63,11 @@ $(BUILD)/grt.stamp: FORCE
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SETUP) flow/route.tcl $(FUNC_SDC))
 
+$(BUILD)/eco.stamp: FORCE
+	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
 $(BUILD)/finish.stamp: FORCE
-	$(call stamp,$(SETUP) flow/finish.tcl)
+	$(call stamp,$(SETUP) flow/kit.tcl flow/finish.tcl)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	$(call stage,TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" DEPTH_KNOTS=$(DEPTH_KNOTS) $(YOSYS) -c flow/synth.tcl,1_synth)
@@ -89,8 +93,71 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call stage,$(OPENROAD) flow/route.tcl,5_2_route)
 
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(BUILD)/finish.stamp
+# ECO rounds on the routed database, one corner each: setup and electrical at slow, then hold at fast in both modes
+define eco_round
+	$(call stage,EXTRACT_IN=$(1) EXTRACT_OUT=$(2)_in $(OPENROAD) flow/extract.tcl,$(2)_extract)
+	$(call stage,ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) $(OPENROAD) flow/eco.tcl,$(2))
+endef
+
+$(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_route.odb $(BUILD)/eco.stamp
+	$(call eco_round,5_route,5_3_eco_setup,func,slow)
+
+$(BUILD)/5_4_eco_hold.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/eco.stamp
+	$(call eco_round,5_3_eco_setup,5_4_eco_hold,func,fast)
+
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco_hold.odb $(BUILD)/eco.stamp
+	$(call eco_round,5_4_eco_hold,5_5_eco,shift,fast)
+
+$(BUILD)/6_final.gds: $(BUILD)/5_5_eco.odb $(BUILD)/finish.stamp
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
+
+# kit-update ECO on the frozen final database, in a build folder of its own
+KIT_UPDATE = build/kit_update
+ECO_BUILD = build/$(DESIGN)_eco
+ECO_ENV = DESIGN=$(DESIGN) BUILD=$(ECO_BUILD) THREADS=$(THREADS) KIT_UPDATE=$(abspath $(KIT_UPDATE))
+
+.PHONY: kit-update kit-eco kit-eco-finish banned-cells banned-cells-bad
+
+kit-update: $(KIT_UPDATE)/banned_cells.txt
+kit-eco: $(ECO_BUILD)/6_final.gds
+
+$(KIT_UPDATE)/banned_cells.txt: eco/kit_update.py
+	python3 eco/kit_update.py --out $(KIT_UPDATE)
+
+$(ECO_BUILD)/kit.stamp: FORCE
+	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl \
+	  flow/$(DESIGN)/eco.tcl flow/finish.tcl eco/kit_start.tcl eco/kit_update.py $(FUNC_SDC) $(SHIFT_SDC))
+
+define kit_stage
+	@echo "$(2)"
+	@$(ECO_ENV) $(1) > $(ECO_BUILD)/$(2).log 2>&1 || { tail -n 30 $(ECO_BUILD)/$(2).log; exit 1; }
+endef
+
+define kit_round
+	$(call kit_stage,EXTRACT_IN=$(1) EXTRACT_OUT=$(2)_in $(OPENROAD) flow/extract.tcl,$(2)_extract)
+	$(call kit_stage,ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) \
+	  $(OPENROAD) flow/eco.tcl,$(2))
+endef
+
+# the start, then the same three rounds as the frozen design's, under the updated kit
+$(ECO_BUILD)/7_3_eco.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/kit.stamp
+	$(call kit_stage,FROZEN_DB=$(BUILD)/6_final.odb $(OPENROAD) eco/kit_start.tcl,7_0_start)
+	$(call kit_round,7_0_start,7_1_eco_setup,func,slow)
+	$(call kit_round,7_1_eco_setup,7_2_eco_hold,func,fast)
+	$(call kit_round,7_2_eco_hold,7_3_eco,shift,fast)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_3_eco.odb
+	$(call kit_stage,FINISH_IN=7_3_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_4_finish)
+
+# the ECO netlist holds no banned cell; the check must fail on a netlist with one
+banned-cells: $(ECO_BUILD)/6_final.gds
+	python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/6_final.v
+
+banned-cells-bad: $(KIT_UPDATE)/banned_cells.txt $(BUILD)/6_final.gds
+	mkdir -p $(CHECKS)
+	python3 tests/cases/banned_cell_bad.py $(BUILD)/6_final.v $(CHECKS)/banned_cell_bad.v
+	! python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(CHECKS)/banned_cell_bad.v > $(CHECKS)/banned_cells_bad.log
+	grep "^FAIL banned_cells: 1 banned instances" $(CHECKS)/banned_cells_bad.log
 
 # CI: synthesis through global placement, then the floorplan and scan targets on the placed database
 ci-place: $(BUILD)/3_1_place_gp.odb
@@ -188,7 +255,7 @@ views: $(BUILD)/6_final.gds
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 own-checks:
 	@failed=0; for target in four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
-	  clock-report clock-report-bad floorplan-check floorplan-check-bad; do \
+	  clock-report clock-report-bad floorplan-check floorplan-check-bad banned-cells banned-cells-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; failed=1; }; done; \
 	  exit $$failed
 
@@ -196,7 +263,11 @@ own-checks:
 power-sources: $(BUILD)/6_final.gds
 	POWER_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/power_sources.tcl
 
-# the whole design from a clean checkout to GDS, then sign-off and the own checks
-signoff: finish power-sources
-	signoff run $(CONFIG) -v | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0
-	$(MAKE) own-checks
+# the whole design from a clean checkout to GDS and through the kit-update ECO, then sign-off of both and the own
+# checks; every part runs, and the target fails if any failed
+signoff: finish power-sources kit-eco
+	@failed=0; \
+	  signoff run $(CONFIG) -v | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml -v | tee $(ECO_BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	  $(MAKE) own-checks || failed=1; \
+	  exit $$failed

@@ -1,11 +1,16 @@
 source flow/open.tcl
-read_db $build/5_route.odb
+set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_5_eco"}]
+read_db $build/$finish_in.odb
+source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# metal fill for the density rules
-density_fill -rules $platform_dir/fill.json
+# Metal fill for the density rules on every layer but TopMetal2, which the SoC keeps for its own straps: the fill
+# rules are a run-time copy of the kit's without that layer.
+exec python3 -c {import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
+  json.dump(rules, open(sys.argv[2], "w"), indent=2)} $platform_dir/fill.json $build/6_fill.json
+density_fill -rules $build/6_fill.json
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
@@ -14,7 +19,7 @@ write_sdc -no_timestamp $build/6_final.sdc
 
 # parasitics from the kit's extraction rules
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 report_worst_slack -max

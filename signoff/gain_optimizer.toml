@@ -1,35 +1,6 @@
-include = ["signoff/gain_optimizer.limits.toml", "signoff/gain_optimizer.power.toml"]
-design = "design.json"
-patience = 4
+include = ["signoff/gain_optimizer.limits.toml", "signoff/gain_optimizer.power.toml", "signoff/gain_optimizer.common.toml"]
 
 [files]
 synth = "build/gain_optimizer/1_synth.v"
 odb = "build/gain_optimizer/6_final.odb"
 gds = "build/gain_optimizer/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gain_optimizer.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gain_optimizer.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# reset
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage synchronizer on core_clk"
-
-[[inserted]]
-hold = { scan_enable = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by placement after synthesis"

@@ -1,0 +1,18 @@
+# ECO rounds on the routed database, timed on the flow's own extraction. The nets that a round routes again are
+# timed on global-route estimates until the next round, so setup and hold are repaired with margin.
+set eco_setup_margin 0.25
+set eco_hold_margin 0.08
+# Nets routed again are timed on global-route estimates during the round, which read up to 20% below their
+# extraction where they cross an SRAM on Metal5, so slew and capacitance get a 25% margin.
+set eco_slew_margin 25
+set eco_cap_margin 25
+# port registers more than port_clock_lead ahead of their clock's mean arrival (ns, slow corner) get clock buffers,
+# port_clock_step each, until within port_clock_target
+set port_clock_lead 0.35
+set port_clock_target 0.2
+set port_clock_step 0.15
+set port_clock_buffer sg13g2_buf_2
+# Register clock pins over clock_slew_bound (ns) at the slow corner get a buffer among them; typical's limit of 0.15 ns
+# is about 0.19 ns at the slow corner on this tree.
+set clock_slew_bound 0.17
+set clock_slew_buffer sg13g2_buf_8

@@ -1,0 +1,29 @@
+design = "design.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gain_optimizer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gain_optimizer.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage synchronizer on core_clk"
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement after synthesis"

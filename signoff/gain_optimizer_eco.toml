@@ -1,0 +1,25 @@
+include = ["signoff/gain_optimizer.limits.toml", "signoff/gain_optimizer.power.toml", "signoff/gain_optimizer.common.toml"]
+name = "gain_optimizer-eco"
+
+[files]
+synth = "build/gain_optimizer/1_synth.v"
+odb = "build/gain_optimizer_eco/6_final.odb"
+gds = "build/gain_optimizer_eco/6_final.gds"
+
+# the kit update raises wire capacitance in extraction
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[frozen]
+start = "build/gain_optimizer/6_final.odb"
+keep = ["logic", "pins", "pin_order", "outline"]
+reason = "the kit-update ECO may only resize, buffer and reroute; the outline, pins, macros and grid stay"
