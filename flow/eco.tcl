@@ -81,16 +81,15 @@ if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $repair_iterations \
     -max_utilization $max_utilization
 } else {
-  # hold, with the shift paths into the scan inputs in view in the functional mode too
+  # Hold, with the shift paths into the scan inputs in view in the functional mode too. Slew is not repaired again
+  # after it, because repair_design then stops on nets whose global routes the round has not rebuilt (RSZ-0074).
   if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_enable]
   }
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-
-  # delay cells from hold repair switch slowly, so slew is repaired once more
-  unset_case_analysis [get_ports [expr {$mode eq "func" ? "test_mode" : "test_mode scan_enable"}]]
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports {test_mode scan_enable}]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_enable]
+  }
 }
 
 # Only new and resized cells move during legalisation. A resized cell that was fixed (a register at a macro pin) is

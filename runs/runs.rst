@@ -70,3 +70,13 @@ measure the figure.
      - 0
      - -
      - first_signoff.rst
+   * - r06
+     - 9acff77 and working tree
+     - two ECO rounds (probe), GDS, whole sign-off run
+     - -0.540
+     - -6.55
+     - +0.045
+     - 0
+     - 0
+     - 1.55
+     - closure.rst

@@ -1,0 +1,83 @@
+Closure by ECO rounds
+=====================
+
+Runs r06 and r07 take the first layout's misses (run r05) through ECO rounds on
+the routed database. Both start from the same detailed route of commit
+9acff77 (no router violation, no antenna violation after two diode rounds),
+whose split tie nets now have names of their own.
+
+Run r06: a probe of the rounds
+------------------------------
+
+Run r06 was made from the working tree between commits 9acff77 and 33cf542:
+one shift-mode hold round and one functional round, each timed in a session
+with the slow and fast corners loaded, on the flow's own extraction at
+nominal capacitance, then the finish stage with TopMetal2 left out of the
+fill. Its whole ``signoff run`` (7 cores, 55 minutes) gave SIGNOFF FAIL with
+17 checks passing and these results against run r05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r05
+     - r06
+   * - Setup, func, slow
+     - -0.995 ns, 72 endpoints
+     - -0.540 ns, 27 endpoints (fit engine, coupling sum)
+   * - Hold, fast; shift output hold
+     - -0.035 ns; -0.17 ns
+     - +0.045 ns; pass
+   * - fit_clk port skew, slow
+     - 0.59 ns
+     - pass
+   * - Clock-pin slew, typical
+     - 437 ps
+     - 128 ps
+   * - Capacitance, slow
+     - 88 pins, 454 fF
+     - 60 pins, 387 fF (read registers)
+   * - Antennas
+     - 25 nets
+     - 0
+   * - Final netlist read by Yosys (gatesim, equiv, structure, crossings)
+     - error
+     - pass
+   * - Power; IR drop
+     - error
+     - 58.0 mW at typical; 0.093% (VSS), 0.084% (VDD)
+   * - TopMetal2 (own check)
+     - 34,608 fill shapes
+     - pass
+
+Two causes were read from the reports for what stayed open.
+
+* The flow's sessions read the slow corner too fast. Sign-off reads one
+  extraction and times the slow corner with ``*C_UNIT 1.12 PF`` and the fast
+  one with 0.88, while the flow read the same SPEF at nominal. The fit
+  engine's path from ``tile_row_select[7]`` to ``coupling_sum[16]`` read
+  +0.29 ns in the flow and -0.54 ns in sign-off, with the same parasitics
+  and the same required time (15.75 against 15.80 ns), because every
+  capacitance-bound stage was 6 to 9% slower (``fanout3837`` 0.72 against
+  0.79 ns).
+* Capacitance. Repair ran before hold repair, which then hung delay cells on
+  read-register nets (``hold9784`` on ``read_register[80]``), and the 10%
+  margin was below the 12% of the slow corner.
+
+Fixes in commit 33cf542: each ECO round loads one corner and reads the
+extraction at sign-off's scale for it; the functional round is split into a
+setup round at slow and a hold round at fast, followed by the shift-mode hold
+round; slew and capacitance are repaired again after hold repair, with a 25%
+margin.
+
+Own checks on r06: scan shift through all eight chains (1,721 cycles),
+clock fanout and TopMetal2 pass.
+
+The rtl check found 688 of 11,597 registers' next states differing from the
+RTL. It pairs registers by name, and 166 registers of the RTL (for example
+``done_tc[0]``) have no partner in the final netlist, while 159 of the
+netlist (for example ``u_fit_domain.done_tc[0]``) have none in the RTL.
+Outputs, clocks, resets and macro inputs were all proved equal, equivalence
+of the final netlist to the synthesized one passes, and gate-level simulation
+of the final netlist passes. The cause of the unpaired names was not analysed
+further, and the item stays listed.
