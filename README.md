@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout: SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of run r05: SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -18,9 +18,9 @@ the fit constants in `doc/fit_constants.rst`, and the review findings in
 
 ## Targets and results
 
-Figures are from commit 7b3e89b: the bench rows from the signoff bench, the
-layout rows from the first whole `signoff run` on the routed layout (run r05,
-`runs/first_signoff.rst`). The design is **not signed off**: that run ended
+Figures are from run r06 (`runs/closure.rst`): the flow of commit 9acff77
+with ECO rounds from the working tree before commit 33cf542, and one whole
+`signoff run` on its layout. The design is **not signed off**: that run ended
 SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
 
 | Target | Limit | Measured | From |
@@ -28,18 +28,20 @@ SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
 | Throughput | 2 samples per cycle | 2.0 | bench run `workload` |
 | Sample latency | at most 10 cycles | 10 | bench, all runs |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | bench run `workload` |
-| Setup, slow corner, OCV, func | slack >= 0 at 7.27 / 14.54 ns | -0.995 ns, 72 endpoints (tile writer to statistics address) | r05 |
-| Hold, fast and typical corners | slack >= 0 | -0.035 ns at fast on 10 SRAM data inputs; shift outputs -0.17 ns | r05 |
-| Port budgets and port-register skew | 2.9 / 3.3 ns (func), 40% / 45% (shift) | sdc and constrained pass; fit_clk port skew 0.59 ns against 0.5 | r05 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 454 fF against 300 fF, slew 4.15 ns at slow; clock fanout within 8 (own report) | r05 |
-| Static IR drop | at most 3% per rail | not measured: the final netlist does not read into Yosys | r05 |
-| DRC and LVS | no marker, every pin matched | pass, pass | r05 |
-| Routing | no open, short or router marker | pass; 25 antenna nets fail | r05 |
-| TopMetal2 | nothing of the block | 34,608 fill shapes (own check fails) | r05 |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,451 | r05, size |
-| Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | r05 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r05 |
-| Banned cells after the kit-update ECO | none | ECO not started | |
+| Setup, slow corner, OCV, func | slack >= 0 at 7.27 / 14.54 ns | -0.540 ns, 27 fit-engine endpoints | r06 |
+| Hold, every corner, both modes | slack >= 0 | +0.045 ns (fast) | r06 |
+| Port budgets and port-register skew | 2.9 / 3.3 ns (func), 40% / 45% (shift), skew 0.5 ns | pass; fit_clk skew within 0.5 ns | r06 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 387 fF against 300 fF on 60 read-register pins at slow | r06 |
+| Clock-pin slew at typical | 150 ps | 128 ps | r06 |
+| Static IR drop | at most 3% per rail | 0.093% VSS, 0.084% VDD, with the SoC's TopMetal2 feed points | r06 |
+| Power | none set | 58.0 mW at typical on the `workload` run | r06 |
+| DRC and LVS | no marker, every pin matched | pass, pass | r06 |
+| Routing and antennas | no open, short, router marker or antenna violation | pass | r06 |
+| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | r06 |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,451 | r06, size |
+| Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | r06 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r06 |
+| Banned cells after the kit-update ECO | none | ECO not run yet; the frozen layout holds none of them | own check |
 
 ## What is closed and what is open
 
@@ -53,37 +55,48 @@ Closed:
   (`runs/first_synthesis.rst`), and the self-checking testbench: all twelve
   runs pass, coverage and mutant bars are met.
 - The flow to GDS, with scan stitched into eight chains, the floorplan of
-  the plan, the placement target of the first pass
-  (`runs/first_placement.rst`), and one whole sign-off run recorded
-  (`runs/first_signoff.rst`).
+  the plan, and ECO rounds on the routed database that repair setup,
+  capacitance and slew at the slow corner and hold at the fast corner in both
+  modes, each timed on the flow's own extraction at sign-off's capacitance
+  scale for that corner (`runs/closure.rst`).
+- Whole sign-off runs recorded for runs r05 and r06: DRC, LVS, routing,
+  antennas, grid, IR drop, power, hold, port skew, clock slew, gate-level
+  simulation and equivalence of the final netlist, structure and crossings
+  pass.
 - The own checks: scan shift through all eight chains of the final netlist,
-  clock fanout, four-state simulation, floorplan and scan targets; each has
-  been seen to fail on its bad input.
-- CI: `make ci` (cases, fit accuracy, signoff lock, design, bench and mutants,
-  the flow through global placement, the four-state simulation and its bad
-  input, `signoff --early`, the floorplan and scan check and its bad input).
+  clock fanout, TopMetal2 and TM2.bR, four-state simulation, floorplan and
+  scan targets, banned cells; each has been seen to fail on its bad input.
+- CI: `make ci` (cases, fit accuracy, signoff lock, design, bench, coverage
+  and mutants, the flow through global placement, the four-state simulation
+  and its bad input, `signoff --early`, the floorplan and scan check and its
+  bad input).
 
 Open:
 
-- The first complete layout is routed with no router violation and passes
-  DRC and LVS, but misses setup, hold, slew, capacitance, antennas and port
-  skew, and its final netlist does not read into Yosys because split tie
-  nets share their cells' names, so gate-level simulation, equivalence,
-  structure, crossings, power and IR drop could not run. The fill covers
-  TopMetal2. Causes and fixes are in `runs/first_signoff.rst`, figures in
-  `signoff/pending`.
+- Run r07, the committed rounds (one corner a session, capacitance scaled as
+  in sign-off) on r06's detailed route, was still running at this commit.
+  Its setup round left -0.33 ns on the flow's own timing of the slow corner.
+- Setup at slow (-0.540 ns in r06) and read-register capacitance (387 fF
+  against 300 fF) in r06; see `signoff/pending`.
+- The rtl check reports 688 registers differing from the RTL, with 166 RTL
+  registers that pair with no netlist register by name; equivalence with the
+  synthesized netlist and gate-level simulation pass. Not analysed yet.
+- `runs/signoff.csv` is not written, so the record check fails.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`).
 - A fit is skipped when the deepest depth rows hold no tissue
   (`doc/fit_constants.rst`), which keeps the previous gains on such frames.
 - Four mutant survivors are listed in `signoff/pending`, two of them not analysed
   yet.
-- Hand-off views: `flow/views.tcl` wrote the LEF abstract and the slow,
-  typical and fast Liberty models of run r05's layout, each corner in its
-  own session. They are read with the func SDC, whose driving cell
-  `write_timing_model` counts into every arc, and the SPEF lacks the split
-  tie nets. `make signoff` has not yet been run from a clean checkout.
-- The kit-update ECO.
+- `make signoff` has not been run from a clean checkout; runs r06 and r07
+  were made stage by stage in the build folder.
+- The kit-update ECO: the kit update (`eco/kit_update.py`), the ECO start and
+  rounds (`make kit-eco`), the banned-cell check and the ECO's sign-off
+  configuration (`signoff/gain_optimizer_eco.toml`, with the same limits and
+  a `[frozen]` table) are written. `make kit-update` was run, and the
+  banned-cell check and its bad input were run by hand on run r06's final
+  netlist (no banned cell; one planted delay gate found). The ECO itself has
+  not been run to the end.
 
 RTL freeze: commit 468ba56, K = 12, 71,531 cells after synthesis, die
 2,736.72 x 1,368.36 um (core 2,686.56 x 1,345.68 um) at 52% starting
@@ -133,9 +146,13 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stage by stage, one database each under `build/gain_optimizer/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, one database each under `build/gain_optimizer/` |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the whole flow from a clean checkout, `signoff run`, and the own checks |
+| `make eco` | the three ECO rounds on the routed database |
+| `make kit-update` | the kit update into `build/kit_update`: banned cells, raised placement RC and extraction rules |
+| `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
+| `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
+| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
 their inputs changes. `THREADS` (default 8) pins the thread count.
