@@ -65,10 +65,9 @@ Two causes were read from the reports for what stayed open.
   margin was below the 12% of the slow corner.
 
 Fixes in commit 33cf542: each ECO round loads one corner and reads the
-extraction at sign-off's scale for it; the functional round is split into a
-setup round at slow and a hold round at fast, followed by the shift-mode hold
-round; slew and capacitance are repaired again after hold repair, with a 25%
-margin.
+extraction at sign-off's scale for it, and the functional round is split into
+a setup round at slow and a hold round at fast, followed by the shift-mode
+hold round. Slew and capacitance are repaired with a 25% margin.
 
 Own checks on r06: scan shift through all eight chains (1,721 cycles),
 clock fanout and TopMetal2 pass.
@@ -81,3 +80,60 @@ Outputs, clocks, resets and macro inputs were all proved equal, equivalence
 of the final netlist to the synthesized one passes, and gate-level simulation
 of the final netlist passes. The cause of the unpaired names was not analysed
 further, and the item stays listed.
+
+Run r07: three rounds of one corner each
+----------------------------------------
+
+Run r07 ran the rounds of commit ffdc9df on the same detailed route: setup,
+slew and capacitance at slow (x1.12 capacitance), hold at fast (x0.88) in the
+func mode, then hold at fast in the shift mode, then the finish stage. The
+setup round ran with the script of commit 33cf542, whose slow-corner branch
+the later commit left as it was. A hold round that repaired slew again after
+hold repair stopped with ``RSZ-0074`` (no global route for a net that hold
+repair had split) and was dropped.
+
+.. list-table:: The flow's own timing at slow, x1.12 capacitance, before each round
+   :header-rows: 1
+
+   * - Database
+     - WNS (ns)
+     - TNS (ns)
+     - Slew, capacitance and fanout violators
+     - Round's repair
+   * - detailed route
+     - -1.44
+     - -20.46
+     - 188
+     - 111 buffers, 217 resized; 64 fixed read registers resized; 838 nets routed again
+   * - after the setup round
+     - -0.33
+     - -1.15
+     - 34
+     - 71 hold buffers (129 endpoints), 217 nets routed again
+   * - after the hold round
+     - -0.33
+     - -1.17
+     - 34
+     - 1 hold buffer in shift, 114 nets routed again
+
+``signoff run`` on r07's layout, with ``--record`` (7 cores), read the same
+setup slack as the flow.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.33405 ns (at least 0), u_fit_domain.u_multiplier.product[18]$_DFF_P_/Q
+        to u_fit_domain.u_table_writer.depth_lanes[30]$_DFFE_PN0P_/D; 4 of 24073 endpoints miss, by 1.174 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.003016 ns (at least 0), u_gain_tables.write_data[12]$_DFF_PN0_/Q
+        to u_gain_tables.u_depth1.u_macro/A_DIN[12]; 1 of 24073 endpoints miss, by 0.003016 ns in all
+   fail slew/func/slow_1p08V_125C: 20 pins over; worst u_stats_banks.u_bank0.u_macro/A_DIN[33] 0.6937 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst hold9193/X 355 fF (at most 300), wire11004/X 318.9 fF
+
+What is left is the work of one more pair of rounds. The setup round ended
+its repair at -0.045 ns, reading the nets it had changed on global-route
+estimates. Once they were routed the slack was -0.33 ns, on four fit-domain
+paths from the multiplier to the table writer. The slew misses are
+SRAM data and enable pins that one register drives on both macros of a pair,
+and the capacitance misses are nets of delay cells and wire buffers that the
+hold round left, since its slew repair was dropped. The next round repairs
+slew, capacitance and setup at slow again in a fresh session, followed by a
+hold round.
