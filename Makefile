@@ -22,7 +22,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_5_eco.odb
+eco: $(BUILD)/5_7_eco.odb
 finish: $(BUILD)/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage reruns on a
@@ -93,7 +93,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call stage,$(OPENROAD) flow/route.tcl,5_2_route)
 
-# ECO rounds on the routed database, one corner each: setup and electrical at slow, then hold at fast in both modes
+# ECO rounds on the routed database, one corner each: setup and electrical at slow, then hold at fast in both modes,
+# then setup and hold once more
 define eco_round
 	$(call stage,EXTRACT_IN=$(1) EXTRACT_OUT=$(2)_in $(OPENROAD) flow/extract.tcl,$(2)_extract)
 	$(call stage,ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) $(OPENROAD) flow/eco.tcl,$(2))
@@ -108,7 +109,14 @@ $(BUILD)/5_4_eco_hold.odb: $(BUILD)/5_3_eco_setup.odb $(BUILD)/eco.stamp
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco_hold.odb $(BUILD)/eco.stamp
 	$(call eco_round,5_4_eco_hold,5_5_eco,shift,fast)
 
-$(BUILD)/6_final.gds: $(BUILD)/5_5_eco.odb $(BUILD)/finish.stamp
+# a second pair for what the first rounds' new routes changed
+$(BUILD)/5_6_eco_setup.odb: $(BUILD)/5_5_eco.odb $(BUILD)/eco.stamp
+	$(call eco_round,5_5_eco,5_6_eco_setup,func,slow)
+
+$(BUILD)/5_7_eco.odb: $(BUILD)/5_6_eco_setup.odb $(BUILD)/eco.stamp
+	$(call eco_round,5_6_eco_setup,5_7_eco,func,fast)
+
+$(BUILD)/6_final.gds: $(BUILD)/5_7_eco.odb $(BUILD)/finish.stamp
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
 
 # kit-update ECO on the frozen final database, in a build folder of its own
@@ -139,15 +147,17 @@ define kit_round
 	  $(OPENROAD) flow/eco.tcl,$(2))
 endef
 
-# the start, then the same three rounds as the frozen design's, under the updated kit
-$(ECO_BUILD)/7_3_eco.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/kit.stamp
+# the start, then the same rounds as the frozen design's, under the updated kit
+$(ECO_BUILD)/7_5_eco.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/kit.stamp
 	$(call kit_stage,FROZEN_DB=$(BUILD)/6_final.odb $(OPENROAD) eco/kit_start.tcl,7_0_start)
 	$(call kit_round,7_0_start,7_1_eco_setup,func,slow)
 	$(call kit_round,7_1_eco_setup,7_2_eco_hold,func,fast)
-	$(call kit_round,7_2_eco_hold,7_3_eco,shift,fast)
+	$(call kit_round,7_2_eco_hold,7_3_eco_shift,shift,fast)
+	$(call kit_round,7_3_eco_shift,7_4_eco_setup,func,slow)
+	$(call kit_round,7_4_eco_setup,7_5_eco,func,fast)
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_3_eco.odb
-	$(call kit_stage,FINISH_IN=7_3_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_4_finish)
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_5_eco.odb
+	$(call kit_stage,FINISH_IN=7_5_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_6_finish)
 
 # the ECO netlist holds no banned cell; the check must fail on a netlist with one
 banned-cells: $(ECO_BUILD)/6_final.gds

@@ -1,5 +1,5 @@
 source flow/open.tcl
-set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_5_eco"}]
+set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_7_eco"}]
 read_db $build/$finish_in.odb
 source flow/kit.tcl
 set ::clock_tree_built 1

@@ -137,3 +137,10 @@ and the capacitance misses are nets of delay cells and wire buffers that the
 hold round left, since its slew repair was dropped. The next round repairs
 slew, capacitance and setup at slow again in a fresh session, followed by a
 hold round.
+
+A trial of that pair, made by hand on r07's database in a build folder of its
+own and not through sign-off, took the flow's slow-corner timing from -0.33 ns
+(TNS -1.17 ns) to +0.10 ns (TNS 0) with 69 nets routed again, and left 22
+slew, capacitance and fanout violators. The Makefile after this record runs
+that pair after the shift-mode round, in the frozen flow and in the
+kit-update ECO alike.

@@ -76,9 +76,11 @@ Open:
 - Setup at slow (-0.334 ns on four fit-domain paths), hold at fast (-0.003 ns
   on one SRAM data input), and slew on 20 SRAM pins and capacitance on 5
   nets in run r07, after one setup round and the hold rounds. The flow's own
-  timing of the slow corner read the same -0.33 ns. The next step is a
-  second setup round at slow with slew and capacitance repair, then a hold
-  round (`runs/closure.rst`).
+  timing of the slow corner read the same -0.33 ns. The flow now adds a
+  second setup round at slow and a second hold round at fast; a trial of
+  that pair on r07's database reached +0.10 ns on the flow's own timing, with
+  22 slew, capacitance and fanout violators left, and has not been through
+  sign-off (`runs/closure.rst`).
 - The rtl check reports 688 registers differing from the RTL, with 166 RTL
   registers that pair with no netlist register by name; equivalence with the
   synthesized netlist and gate-level simulation pass. Not analysed yet.
