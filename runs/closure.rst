@@ -116,8 +116,13 @@ repair had split) and was dropped.
      - 34
      - 1 hold buffer in shift, 114 nets routed again
 
-``signoff run`` on r07's layout, with ``--record`` (7 cores), read the same
-setup slack as the flow.
+``signoff run`` on r07's layout, with ``--record`` (7 cores, 64 minutes),
+ended SIGNOFF FAIL with 26 checks passing, among them DRC (3,483 s), LVS,
+routing, antennas, clocks, power (58.0 mW), IR drop (0.095%), gate-level
+simulation and equivalence of the final netlist. It read the same setup
+slack as the flow, and wrote ``runs/signoff.csv``. Own checks on r07's
+layout: scan shift through all eight chains, clock fanout, TopMetal2 and the
+banned-cell check pass.
 
 .. code-block:: text
 

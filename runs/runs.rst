@@ -5,7 +5,8 @@ Each row is one run of the flow on the committed sources of the commit named.
 Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
-measure the figure.
+measure the figure. ``runs/signoff.csv`` is written by ``signoff run
+--record`` and holds the figures of run r07.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,16 @@ measure the figure.
      - -0.540
      - -6.55
      - +0.045
+     - 0
+     - 0
+     - 1.55
+     - closure.rst
+   * - r07
+     - ffdc9df
+     - three ECO rounds, GDS, whole sign-off run with --record
+     - -0.334
+     - -1.17
+     - -0.003
      - 0
      - 0
      - 1.55

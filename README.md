@@ -20,8 +20,10 @@ the fit constants in `doc/fit_constants.rst`, and the review findings in
 
 Figures are from run r07 (`runs/closure.rst`): the flow of commit ffdc9df on
 the detailed route of commit 9acff77, and one whole `signoff run` on its
-layout. The design is **not signed off**: that run ended SIGNOFF FAIL, and
-every miss is listed in `signoff/pending`.
+layout (26 checks pass; slack fails; electrical and rtl are open). The design
+is **not signed off**: that run ended SIGNOFF FAIL, and every miss is listed
+in `signoff/pending`. `runs/signoff.csv` holds r07's figures, written by
+`signoff run --record`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -33,14 +35,14 @@ every miss is listed in `signoff/pending`.
 | Port budgets and port-register skew | 2.9 / 3.3 ns (func), 40% / 45% (shift), skew 0.5 ns | pass | r07 |
 | Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 20 SRAM pins over the slew limit at slow (0.694 ns against 0.595), 5 nets over 300 fF | r07 |
 | Clock-pin slew at typical | 150 ps | pass | r07 |
-| Static IR drop | at most 3% per rail | 0.093% VSS, 0.084% VDD, with the SoC's TopMetal2 feed points | r06 |
-| Power | none set | 58.0 mW at typical on the `workload` run | r06 |
-| DRC and LVS | no marker, every pin matched | pass, pass | r06 |
+| Static IR drop | at most 3% per rail | 0.095% VSS, 0.084% VDD, with the SoC's TopMetal2 feed points | r07 |
+| Power | none set | 58.0 mW at typical on the `workload` run | r07 |
+| DRC and LVS | no marker, every pin matched | pass, pass | r07 |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | r07 |
 | TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | r07 |
 | Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,451 | r07, size |
 | Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | r07 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r06 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r07 |
 | Banned cells after the kit-update ECO | none | ECO not run yet; r07's netlist holds none of them | own check |
 
 ## What is closed and what is open
@@ -84,7 +86,6 @@ Open:
 - The rtl check reports 688 registers differing from the RTL, with 166 RTL
   registers that pair with no netlist register by name; equivalence with the
   synthesized netlist and gate-level simulation pass. Not analysed yet.
-- `runs/signoff.csv` is not written, so the record check fails.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`).
 - A fit is skipped when the deepest depth rows hold no tissue
