@@ -263,21 +263,43 @@ views: $(BUILD)/6_final.gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 
 # each own check, then its bad-input run; all are run, and the target fails if any failed
-own-checks:
-	@failed=0; for target in four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
-	  clock-report clock-report-bad floorplan-check floorplan-check-bad banned-cells banned-cells-bad; do \
+FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
+	clock-report-bad floorplan-check floorplan-check-bad
+ECO_CHECKS = banned-cells banned-cells-bad
+
+define own_checks
+	@failed=0; for target in $(1); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; failed=1; }; done; \
 	  exit $$failed
+endef
+
+.PHONY: own-checks-frozen own-checks-eco signoff-frozen signoff-eco
+
+own-checks: own-checks-frozen own-checks-eco
+
+own-checks-frozen:
+	$(call own_checks,$(FROZEN_CHECKS))
+
+own-checks-eco:
+	$(call own_checks,$(ECO_CHECKS))
 
 # the feed points of the IR-drop check, from the final layout's TopMetal1 straps
 power-sources: $(BUILD)/6_final.gds
 	POWER_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/power_sources.tcl
 
-# the whole design from a clean checkout to GDS and through the kit-update ECO, then sign-off of both and the own
-# checks; every part runs, and the target fails if any failed
-signoff: finish power-sources kit-eco
+# The whole design from a clean checkout to GDS and through the kit-update ECO, then sign-off of both and the own
+# checks. Every part runs, and the target fails if any failed.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: finish power-sources
 	@failed=0; \
-	  signoff run $(CONFIG) -v | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	  signoff run signoff/$(DESIGN)_eco.toml -v | tee $(ECO_BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	  $(MAKE) own-checks || failed=1; \
+	  signoff run $(CONFIG) -j $(THREADS) -v --record | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	  $(MAKE) own-checks-frozen || failed=1; \
+	  exit $$failed
+
+signoff-eco: kit-eco
+	@failed=0; \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -v | tee $(ECO_BUILD)/signoff.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	  $(MAKE) own-checks-eco || failed=1; \
 	  exit $$failed

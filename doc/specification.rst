@@ -543,9 +543,13 @@ a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, at 52% starting
-utilization (standard cells after scan replacement plus macros, over the
-core). Every SRAM has its pins on one long edge and blocks Metal1 to Metal4,
+The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze
+(see below). The die is 2,736.72 x 1,368.36 um and the core runs from
+(24.96, 11.34) to (2,711.52, 1,357.02) um, so the core edges lie on the
+0.48 um site grid and the 3.78 um row grid. The flow draws exactly this
+outline, and its floorplan log and the floorplan check report the starting
+utilization (standard cells after scan replacement plus macros, over the core)
+that a netlist gives in it. Every SRAM has its pins on one long edge and blocks Metal1 to Metal4,
 so the macros line the north and south edges with pins toward a central
 east-west street of logic. The four statistics banks stand in the west half as
 two facing pairs, one at the north-west corner and one at the south-west, each
@@ -567,5 +571,8 @@ The RTL is frozen at commit 468ba56, with ``DEPTH_KNOTS`` = 12. Its
 synthesized netlist holds 71,531 cells and 1.10 mm2 of cell area, and
 1.265 mm2 after scan replacement. With the macros (0.615 mm2) that gives, at
 52% starting utilization and a 2:1 aspect, a core of 2,686.56 x 1,345.68 um
-and a die of 2,736.72 x 1,368.36 um. From freeze on, an RTL change needs a
-reason from a report, a review or a failing test.
+and a die of 2,736.72 x 1,368.36 um. The core keeps a margin of three rows
+(11.34 um) to the die at north and south, and is centred east-west with its
+width rounded down to whole sites. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the outline stays as it
+is.

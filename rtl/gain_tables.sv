@@ -65,7 +65,8 @@ module gain_tables (
   logic [1:0]       lateral_enable;
   logic [1:0]       lateral_write;
   logic [1:0][7:0]  lateral_address;
-  logic [63:0]      write_data;
+  logic [1:0][63:0] depth_write_data;
+  logic [1:0][15:0] lateral_write_data;
 
   logic [1:0][63:0] depth_read_data;
   logic [1:0][63:0] depth_read_register;
@@ -177,6 +178,7 @@ module gain_tables (
   assign lateral_write_bank[1] = take_write & table_lateral & ~active_bank;
 
   // macro input registers
+  // Each macro has its own write data register at its pins, loaded only by its own writes.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       depth_enable <= '0;
@@ -185,7 +187,8 @@ module gain_tables (
       lateral_enable <= '0;
       lateral_write <= '0;
       lateral_address <= '0;
-      write_data <= '0;
+      depth_write_data <= '0;
+      lateral_write_data <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         depth_enable[bank] <= depth_write_bank[bank] | depth_read & next_active_bank == 1'(bank);
@@ -194,8 +197,13 @@ module gain_tables (
         lateral_enable[bank] <= lateral_write_bank[bank] | lateral_read & next_active_bank == 1'(bank);
         lateral_write[bank] <= lateral_write_bank[bank];
         lateral_address[bank] <= lateral_write_bank[bank] ? table_address : lateral_read_address;
+        if (depth_write_bank[bank]) begin
+          depth_write_data[bank] <= table_data;
+        end
+        if (lateral_write_bank[bank]) begin
+          lateral_write_data[bank] <= table_data[15:0];
+        end
       end
-      write_data <= table_data;
     end
   end
 
@@ -204,7 +212,7 @@ module gain_tables (
     .enable     (depth_enable[0]),
     .write      (depth_write[0]),
     .address    (depth_address[0]),
-    .write_data (write_data),
+    .write_data (depth_write_data[0]),
     .read_data  (depth_read_data[0])
   );
 
@@ -213,7 +221,7 @@ module gain_tables (
     .enable     (depth_enable[1]),
     .write      (depth_write[1]),
     .address    (depth_address[1]),
-    .write_data (write_data),
+    .write_data (depth_write_data[1]),
     .read_data  (depth_read_data[1])
   );
 
@@ -222,7 +230,7 @@ module gain_tables (
     .enable     (lateral_enable[0]),
     .write      (lateral_write[0]),
     .address    (lateral_address[0]),
-    .write_data (write_data[15:0]),
+    .write_data (lateral_write_data[0]),
     .read_data  (lateral_read_data[0])
   );
 
@@ -231,7 +239,7 @@ module gain_tables (
     .enable     (lateral_enable[1]),
     .write      (lateral_write[1]),
     .address    (lateral_address[1]),
-    .write_data (write_data[15:0]),
+    .write_data (lateral_write_data[1]),
     .read_data  (lateral_read_data[1])
   );
 

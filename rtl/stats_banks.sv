@@ -36,10 +36,10 @@ module stats_banks
   logic [1:0]       set_access;
   logic [3:0]       bank_access;
   logic [1:0]       fit_access;
-  logic [1:0][7:0]  set_address;
+  logic [3:0][7:0]  bank_address;
   logic [3:0]       bank_enable;
   logic [3:0]       bank_write;
-  logic [63:0]      bank_write_data;
+  logic [3:0][63:0] bank_write_data;
   logic [3:0][63:0] bank_read_data;
   logic [3:0][63:0] read_register;
   logic             start_pending;
@@ -58,21 +58,24 @@ module stats_banks
   assign fit_access[1] = fit_read & ~fit_phase & ~fill_set;
 
   // macro input registers
+  // Every macro has its own address and write data registers, placed at its pins, because one register driving
+  // the same pin of two or four macros missed the slew limit. Write data loads only on a write to its bank, which
+  // also keeps the copies from being merged in synthesis.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      set_address <= '0;
+      bank_address <= '0;
       bank_enable <= '0;
       bank_write <= '0;
       bank_write_data <= '0;
     end else begin
-      for (int set = 0; set < 2; set++) begin
-        set_address[set] <= set_access[set] ? access_address : fit_address;
-      end
       for (int bank = 0; bank < 4; bank++) begin
+        bank_address[bank] <= bank_access[bank] ? access_address : fit_address;
         bank_enable[bank] <= bank_access[bank] | fit_access[bank / 2];
         bank_write[bank] <= bank_access[bank] & write_request;
+        if (bank_access[bank] & write_request) begin
+          bank_write_data[bank] <= write_data;
+        end
       end
-      bank_write_data <= write_data;
     end
   end
 
@@ -80,8 +83,8 @@ module stats_banks
     .clk        (clk),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
-    .address    (set_address[0]),
-    .write_data (bank_write_data),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
   );
 
@@ -89,8 +92,8 @@ module stats_banks
     .clk        (clk),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
-    .address    (set_address[0]),
-    .write_data (bank_write_data),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])
   );
 
@@ -98,8 +101,8 @@ module stats_banks
     .clk        (clk),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
-    .address    (set_address[1]),
-    .write_data (bank_write_data),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data[2]),
     .read_data  (bank_read_data[2])
   );
 
@@ -107,8 +110,8 @@ module stats_banks
     .clk        (clk),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
-    .address    (set_address[1]),
-    .write_data (bank_write_data),
+    .address    (bank_address[3]),
+    .write_data (bank_write_data[3]),
     .read_data  (bank_read_data[3])
   );
 

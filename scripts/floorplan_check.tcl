@@ -40,8 +40,9 @@ foreach inst [$start getInsts] {
 }
 set core [$start getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-verdict utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 0.5}] \
-  [format "%.2f%% of the core at the floorplan, target %.0f%%" $utilization [expr {100.0 * $core_utilization}]]
+verdict utilization [expr {$utilization <= 100.0 * $place_density}] \
+  [format "%.2f%% of the core at the floorplan, at most the placement density %.0f%%" $utilization \
+  [expr {100.0 * $place_density}]]
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -49,9 +50,19 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # outline
-set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($aspect - 2.0) <= 0.002}] \
-  [format "die %.2f x %.2f um, aspect %.3f" [microns [$die dx]] [microns [$die dy]] $aspect]
+set frozen [list 0 0 $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+set found {}
+foreach value [concat [corners $die] [corners $core]] {
+  lappend found [format %.2f [microns $value]]
+}
+set same 1
+foreach value $found expected $frozen {
+  if {abs($value - $expected) > 0.001} {
+    set same 0
+  }
+}
+verdict outline $same [format "die %.2f x %.2f um, core %.2f x %.2f um, frozen %.2f x %.2f" \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $die_width $die_height]
 
 # macros
 proc macro {pattern} {

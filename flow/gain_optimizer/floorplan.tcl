@@ -3,15 +3,11 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-proc snap {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# outline from the scan netlist
+# starting utilization in the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,17 +19,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area * $core_aspect)}] $row_height]
-set core_y0 [snap $core_margin $row_height]
-set die_height [expr {$core_height + 2 * $core_y0}]
-set die_width [expr {$die_height / $core_aspect}]
-set core_x0 [snap [expr {($die_width - $core_area / $core_height) / 2.0}] $site_width]
-set core_width [snap_down [expr {$die_width - 2 * $core_x0}] $site_width]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {100.0 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

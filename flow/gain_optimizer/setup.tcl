@@ -38,9 +38,13 @@ set abc_script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c}
 
 # floorplan
 set site CoreSite
-set core_utilization 0.52
-set core_aspect 0.5
-set core_margin 10.0
+# The outline was frozen at RTL freeze (derivation in the specification, "Floorplan"), so that later netlists keep it.
+set die_width 2736.72
+set die_height 1368.36
+set core_x0 24.96
+set core_y0 11.34
+set core_x1 2711.52
+set core_y1 1357.02
 set macro_halo 8.0
 set pair_channel 60.0
 set macro_gap 5.0
