@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # fixed-point fit against a floating-point solve of the same problem: python3 model/check_fit.py [--weight 512]
-# a wrong ridge in the fixed-point fit (--ridge 8192) makes it fail
+# a wrong ridge in the fixed-point fit (--ridge 8192) makes it fail, and so does the old pivot floor
+# (--pivot-floor 16384), which skips frames whose deepest rows hold no tissue
 
 import argparse
 import math
@@ -73,8 +74,9 @@ def float_fit(seg, params, knots):
     return knot_gain, column_gain
 
 
-def synthetic_frame(generator, rows, columns, style):
+def synthetic_frame(generator, rows, columns, style, free=0):
     # level profile and lateral shading, with anechoic and noise patches in the patched style
+    # the deepest free rows hold no tissue, anechoic in even frames and noise in odd ones
     top = generator.uniform(8, 14)
     fall = generator.uniform(0, 0.6) if style != "flat" else 0.0
     shading = [generator.uniform(-0.5, 0.5) for _ in range(columns)]
@@ -87,6 +89,8 @@ def synthetic_frame(generator, rows, columns, style):
             kind = "tissue"
             if style == "patches" and generator.random() < 0.15:
                 kind = generator.choice(["anechoic", "noise"])
+            if d >= rows - free:
+                kind = "anechoic" if free % 2 == 0 else "noise"
             if kind == "anechoic":
                 total = generator.randint(0, 512 * 20)
             elif kind == "noise":
@@ -104,9 +108,34 @@ def frames():
                 yield rows, columns, style, synthetic_frame(generator, rows, columns, style)
 
 
+def deep_frames(knots):
+    # every count of free rows from one to all but one, at the geometries of the pivot floor finding
+    generator = random.Random(2025 + knots)
+    for rows in (8, 16):
+        for columns in (8, 32):
+            for free in range(1, rows):
+                for style in ("flat", "slope"):
+                    yield rows, columns, free, style, synthetic_frame(generator, rows, columns, style, free)
+
+
+def compare(result, params, knots):
+    seg = result.trace["segmentation"]
+    knot_gain, column_gain = float_fit(seg, params, knots)
+    knot_error = max(abs(q / 1024 - ref) for q, ref in zip(result.knot_gain, knot_gain))
+    column_error = max(abs(g / 1024 - ref) for g, ref in zip(result.column_gain, column_gain))
+    return knot_error * 1024 * DB_PER_LSB, column_error * 1024 * DB_PER_LSB
+
+
+def deep_rise(result, rows, free):
+    # largest depth gain below the deepest tissue row, over the gain at that row's centre
+    deepest = 64 * (rows - free - 1) + 32
+    return (max(result.depth_gain[deepest:]) - result.depth_gain[deepest]) * DB_PER_LSB
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ridge", type=int, default=gm.RIDGE, help="ridge of the fixed-point fit")
+    parser.add_argument("--pivot-floor", type=int, default=gm.PIVOT_FLOOR, help="pivot floor of the fixed-point fit")
     parser.add_argument("--knots", type=int, action="append")
     parser.add_argument("--weight", type=int, action="append")
     args = parser.parse_args()
@@ -121,23 +150,54 @@ def main():
             for rows, columns, style, words in frames():
                 config = gm.committed(dict(gm.DEFAULT_CONFIG, weight=weight, min_tissue=1))
                 params = gm.fit_params(config, rows, columns)
-                result = gm.fit(words, params, knots, ridge=args.ridge)
+                result = gm.fit(words, params, knots, ridge=args.ridge, pivot_floor=args.pivot_floor)
                 if result.outcome != gm.OUTCOME_WRITTEN:
                     continue
                 count += 1
-                seg = result.trace["segmentation"]
-                knot_gain, column_gain = float_fit(seg, params, knots)
+                knot_error, column_error = compare(result, params, knots)
                 label = "K=%d Td=%d Tc=%d %s" % (knots, rows, columns, style)
-                knot_error = max(abs(q / 1024 - ref) for q, ref in zip(result.knot_gain, knot_gain))
-                column_error = max(abs(g / 1024 - ref) for g, ref in zip(result.column_gain, column_gain))
-                worst_knot = max(worst_knot, (knot_error * 1024 * DB_PER_LSB, label))
-                worst_column = max(worst_column, (column_error * 1024 * DB_PER_LSB, label))
+                worst_knot = max(worst_knot, (knot_error, label))
+                worst_column = max(worst_column, (column_error, label))
         print("%6d  %6d  %7.3f %-22s %7.3f %s" % (params["weight"], count, worst_knot[0], worst_knot[1],
                                                  worst_column[0], worst_column[1]))
         if count == 0 or max(worst_knot[0], worst_column[0]) > BOUND_DB:
             failed = True
+
+    # deepest rows free of tissue
+    print("\nDeepest 1 to Td-1 rows free of tissue, Td 8 and 16, Tc 8 and 32; rise is the largest depth gain below"
+          " the deepest tissue row over the gain there, pivot the smallest pivot")
+    print("   K  weight  frames  skipped  knot gain error               column gain error (largest, dB)"
+          "     rise (dB)  pivot")
+    for knots in args.knots or [12, 16, 24]:
+        for weight in args.weight or [gm.LAMBDA_MIN, 1024, 2048, gm.LAMBDA_MAX]:
+            worst_knot = (0.0, None)
+            worst_column = (0.0, None)
+            rise = 0.0
+            pivot = None
+            count = 0
+            skipped = 0
+            for rows, columns, free, style, words in deep_frames(knots):
+                config = gm.committed(dict(gm.DEFAULT_CONFIG, weight=weight, min_tissue=1))
+                params = gm.fit_params(config, rows, columns)
+                result = gm.fit(words, params, knots, ridge=args.ridge, pivot_floor=args.pivot_floor)
+                count += 1
+                if result.outcome != gm.OUTCOME_WRITTEN:
+                    skipped += 1
+                    continue
+                knot_error, column_error = compare(result, params, knots)
+                label = "Td=%d Tc=%d n=%d %s" % (rows, columns, free, style)
+                worst_knot = max(worst_knot, (knot_error, label))
+                worst_column = max(worst_column, (column_error, label))
+                rise = max(rise, deep_rise(result, rows, free))
+                smallest = min(result.trace["pivot"])
+                pivot = smallest if pivot is None else min(pivot, smallest)
+            print("  %2d  %6d  %6d  %7d  %7.3f %-22s %7.3f %-22s %5.1f  %6s" % (
+                knots, params["weight"], count, skipped, worst_knot[0], worst_knot[1], worst_column[0],
+                worst_column[1], rise, pivot))
+            if skipped or max(worst_knot[0], worst_column[0]) > BOUND_DB:
+                failed = True
     if failed:
-        print("FAIL: error above %.2f dB" % BOUND_DB)
+        print("FAIL: error above %.2f dB, no frame, or a fit skipped" % BOUND_DB)
         return 1
     print("PASS: every error within %.2f dB" % BOUND_DB)
     return 0

@@ -59,6 +59,32 @@ def smallest_pivot(rows, columns, tissue, knots, weight):
     return min(run(rows, columns, tissue, knots, weight).trace["pivot"])
 
 
+def penalty_pivots(knots, weight):
+    # exact LDL pivots (Q.16) of the penalty and the ridge alone; the data only add to every pivot
+    matrix = [[0.0] * knots for _ in range(knots)]
+    gram = gm.second_difference_gram(knots)
+    for k in range(knots):
+        for l in range(knots):
+            matrix[k][l] = weight / 256 * gram[k][l] + (gm.RIDGE / 65536 if k == l else 0.0)
+    pivots = []
+    for j in range(knots):
+        pivot = matrix[j][j]
+        pivots.append(pivot * 65536)
+        for i in range(j + 1, knots):
+            factor = matrix[i][j] / pivot
+            for l in range(j + 1, knots):
+                matrix[i][l] -= factor * matrix[j][l]
+    return pivots
+
+
+def reciprocal_floor():
+    # smallest pivot whose Q.28 reciprocal floor(2^44 / D) is a positive signed 32-bit value
+    floor = 1
+    while (1 << 44) // floor >= 1 << 31:
+        floor += 1
+    return floor
+
+
 def main():
     print("Weight-0 frame at Td = 8, level 12 falling 0.5 per row, every tile tissue")
     print("largest second difference of the knot gains (dB) at weight 0, 256, LAMBDA_MIN; smallest smooth weight")
@@ -73,6 +99,19 @@ def main():
     print("  smallest weight for %.1f dB at every K: %d, LAMBDA_MIN = %d" % (SMOOTH_DB, needed, gm.LAMBDA_MIN))
 
     weight = gm.LAMBDA_MIN
+    print("\nPivot floor")
+    print("  smallest pivot with a 32-bit reciprocal: %d" % reciprocal_floor())
+    bound = min(min(penalty_pivots(knots, weight)) for knots in range(12, 25))
+    for knots in KNOTS:
+        print("  K=%2d  smallest exact pivot of the penalty and ridge alone at weight %d: %8.1f" % (
+            knots, weight, min(penalty_pivots(knots, weight))))
+    sparse = min((smallest_pivot(rows, columns, {(d, c)}, knots, weight), knots, rows, columns, d, c)
+                 for knots in KNOTS for rows in (8, 16) for columns in (8, 32) for d in (0, rows - 1)
+                 for c in (0, columns - 1))
+    print("  smallest fixed-point pivot, one tissue tile: %d (K %d, Td %d, Tc %d, tile %d, %d)" % sparse)
+    print("  lower bound for every frame, K 12 to 24: %.1f, PIVOT_FLOOR = %d, margin %.1f%%" % (
+        bound, gm.PIVOT_FLOOR, 100 * (bound / gm.PIVOT_FLOOR - 1)))
+
     print("\nSmallest pivot at weight %d, PIVOT_FLOOR = %d, ridge = %d" % (weight, gm.PIVOT_FLOOR, gm.RIDGE))
     print("  K   all tissue        two rows with the deepest   single row, not the deepest   single deepest row")
     for knots in KNOTS:

@@ -1,7 +1,7 @@
 package gain_optimizer_pkg;
 
   // fit constants
-  localparam int PIVOT_FLOOR = 16384;
+  localparam int PIVOT_FLOOR = 8193;
   localparam int LAMBDA_MIN = 512;
   localparam int LAMBDA_MAX = 4096;
   localparam int RIDGE = 4096;
