@@ -473,6 +473,7 @@ def skips(knots, outputs=False):
     small(case, 506, tissue_map(2000, 0.3), gap_after=20)
     small(case, 507, tissue_map(2000, 0.3), gap_after=20)
     case.note("Frames 5 and 6 show which gains are in use after the skips.")
+    deep_rows(case)
     case.finish()
     return case
 
@@ -680,6 +681,45 @@ def scan_clock(knots, outputs=False):
     case.finish()
     return case
 
+
+# deep rows without tissue
+
+def deep_rows(case):
+    # each part starts at a reset, so the first fit after it is on a frame whose deepest rows hold no tissue
+    case.idle(64)
+    case.reset(4)
+    case.idle(2)
+    case.config(gm.config_beats(512, 64, weight=0, min_tissue=1))
+    case.idle(10)
+    first = len(case.model.fits_run)
+    shallow = [(range(6, 8), amplitude(12)), (range(4, 8), constant(200)), (range(1, 8), amplitude(12))]
+    for index, (rows, value) in enumerate(shallow):
+        small(case, 1201 + index, paint(tissue_map(3000, 0.4), rows, range(32), value), gap_after=20)
+    small(case, 1204, tissue_map(3000, 0.4), gap_after=20)
+    small(case, 1205, tissue_map(3000, 0.4), gap_after=20)
+    case.note("After a reset, frames 0 to 2 are 512x64 (Td = 8) at weight 0, raised to LAMBDA_MIN, with tissue "
+              "falling 0.4 per depth row above deepest rows that hold none: rows 6 and 7 anechoic, rows 4 to 7 "
+              "noise, and rows 1 to 7 anechoic. Each is fitted, and frames 2 to 4 use those gains. Smallest "
+              "pivots of the three fits: %d, %d and %d." % tuple(
+                  min(job.result.trace["pivot"]) for job in case.model.fits_run[first:first + 3]))
+
+    case.idle(64)
+    case.reset(4)
+    case.idle(2)
+    case.config(gm.config_beats(1024, 64, min_tissue=1))
+    case.idle(10)
+    first = len(case.model.fits_run)
+    deep = [(range(8, 16), amplitude(12)), (range(1, 16), constant(200))]
+    for index, (rows, value) in enumerate(deep):
+        case.map(1210 + index, paint(tissue_map(5000, 0.3), rows, range(32), value))
+        case.frame(1024, 64, gap_after=20)
+    for index in range(2):
+        case.map(1212 + index, tissue_map(5000, 0.3))
+        case.frame(1024, 64, gap_after=20)
+    case.note("After another reset, frames 0 and 1 are 1024x64 (Td = 16) with rows 8 to 15 anechoic and rows 1 "
+              "to 15 noise. Frames 2 and 3 have tissue in every row and use the gains fitted on frames 0 and 1. "
+              "Smallest pivots of those two fits: %d and %d." % tuple(
+                  min(job.result.trace["pivot"]) for job in case.model.fits_run[first:first + 2]))
 
 BUILDERS = {
     "workload": workload,
