@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, from the requirements and the
 plan alone. Each finding below gives the failing case, its severity, the
 change that answers it, and the test or run that covers it. The outcome column
 names the run that showed it, or says that it has not run yet. Bench
-outcomes are from the signoff bench run of the twelve cases at K = 12.
+outcomes are from the signoff bench run of the twelve cases at K = 12. R12
+was found after the RTL freeze, and its fix changes one constant of the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,8 @@ outcomes are from the signoff bench run of the twelve cases at K = 12.
        0.5 per row: knots alternated between 0.4 and 6.1.
      - serious
      - The weight is raised to LAMBDA_MIN at commit, and a pivot below
-       PIVOT_FLOOR skips the fit. Both are derived with the reference model.
+       PIVOT_FLOOR skips the fit. Both are derived with the reference model,
+       and the floor was lowered under R12.
      - Bench run ``skips``, and the reference model's fit check
      - passes (bench and model)
    * - R6
@@ -137,6 +140,18 @@ outcomes are from the signoff bench run of the twelve cases at K = 12.
        is counted there too.
      - Bench run ``errors``
      - passes (bench)
+   * - R12
+     - K = 12 to 24, Td = 8, the deepest depth row free of tissue (beyond the
+       penetration depth): the smallest pivot was 9,100 to 14,600 against a
+       PIVOT_FLOOR of 16,384, so the fit was skipped, and a probe that images
+       to its depth limit was never fitted after reset.
+     - serious
+     - PIVOT_FLOOR lowered to 8193, where a pivot's reciprocal would overflow,
+       below the 9,081 that any frame reaches. Knots without data follow the
+       penalty's continuation drawn toward the mean level by the ridge.
+     - Bench run ``skips`` (deep rows free of tissue after each of two
+       resets), and the reference model's fit check with 1 to Td-1 free rows
+     - passes (bench and model); fails on the old floor (bench)
 
 The reset synchronizer's flip-flops in shift mode, and the scan order around
 them, were left to the design. They are bypassed in shift, and no chain ends

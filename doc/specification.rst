@@ -359,6 +359,22 @@ The fit is skipped, and the gain tables are left as they are, when
 
 The status packet gives the outcome. A fit that is skipped ends at the skip.
 
+Every pivot of a frame is at least the matching pivot of the penalty and the
+ridge alone, because the data add a positive semidefinite term to M. At
+LAMBDA_MIN that bound is 9,081 (K = 12) to 9,090 (K = 24), above
+PIVOT_FLOOR, so the second skip is taken only when the fixed-point solve
+breaks down and never because some knots lack data.
+
+Knots without data
+~~~~~~~~~~~~~~~~~~
+
+When the deepest depth rows of a frame hold no tissue, the knots below the
+deepest tissue row are set by the penalty and the ridge, in the same solve as
+every other knot. They follow the penalty's straight-line continuation of the
+fitted level, which the ridge draws back toward the mean tissue level (f = 0)
+the further a knot lies from the data. No gain is held from the deepest tissue
+row, and the fit is not skipped.
+
 Fit constants
 ~~~~~~~~~~~~~
 
@@ -372,8 +388,9 @@ Fit constants
      - 4096 (1/16)
      - Added to every diagonal of M and inside R[n]
    * - PIVOT_FLOOR
-     - 16384 (0.25)
-     - Smallest pivot accepted
+     - 8193 (0.125)
+     - Smallest pivot accepted, the smallest whose invD fits a signed 32-bit
+       word
    * - LAMBDA_MIN
      - 512 (2.0)
      - Smallest regularization weight. A configured weight below it is
@@ -385,9 +402,8 @@ Fit constants
        solve loses precision beyond it
 
 The limits are derived with the reference model in *Fit constants*
-(a document of its own). A frame whose deepest depth rows hold no tissue has
-knots that only the penalty and the ridge hold, whose pivots (about 9,100)
-lie below the floor, so such a fit is skipped and the previous gains stay.
+(a document of its own), which also gives the accuracy that the fixed-point
+fit must reach against a floating-point solve of the same problem.
 
 Fit schedule
 ~~~~~~~~~~~~

@@ -151,8 +151,9 @@ Test plan
        start between core_clk and fit_clk.
    * - skips
      - Regularization weight 0 at Td = 8, no tissue, tissue only in the top
-       rows, tissue in a single row (pivot below the floor), a zero region
-       with noise floor 0.
+       rows, tissue in a single row, a zero region with noise floor 0. Then,
+       each right after a reset, frames at Td = 8 and Td = 16 whose deepest 2
+       to 15 rows hold no tissue, all fitted, and frames that use their gains.
    * - extremes
      - Gains above the upper clamp, below the lower clamp and from 15.0 to
        16.0, output saturation, a weight above LAMBDA_MAX and below
