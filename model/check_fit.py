@@ -76,7 +76,7 @@ def float_fit(seg, params, knots):
 
 def synthetic_frame(generator, rows, columns, style, free=0):
     # level profile and lateral shading, with anechoic and noise patches in the patched style
-    # the deepest free rows hold no tissue, anechoic in even frames and noise in odd ones
+    # the deepest free rows hold no tissue, anechoic for an even count and noise for an odd one
     top = generator.uniform(8, 14)
     fall = generator.uniform(0, 0.6) if style != "flat" else 0.0
     shading = [generator.uniform(-0.5, 0.5) for _ in range(columns)]
