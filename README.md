@@ -90,8 +90,8 @@ Open:
   `runs/first_synthesis.rst`).
 - A fit is skipped when the deepest depth rows hold no tissue
   (`doc/fit_constants.rst`), which keeps the previous gains on such frames.
-- Four mutant survivors are listed in `signoff/pending`, two of them not analysed
-  yet.
+- Four mutant survivors are listed in `signoff/pending`, each with the reason
+  why no output can differ.
 - `make signoff` has not been run from a clean checkout; runs r06 and r07
   were made stage by stage in the build folder.
 - The kit-update ECO: the kit update (`eco/kit_update.py`), the ECO start and
