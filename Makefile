@@ -11,6 +11,7 @@ YOSYS ?= yosys
 
 FLOW_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS)
 SETUP = flow/open.tcl flow/$(DESIGN)/setup.tcl
+WIRE_RC = flow/kit.tcl flow/$(DESIGN)/wire_rc.tcl
 FUNC_SDC = constraints/$(DESIGN).func.sdc
 SHIFT_SDC = constraints/$(DESIGN).shift.sdc
 
@@ -49,22 +50,22 @@ $(BUILD)/pdn.stamp: FORCE
 	$(call stamp,$(SETUP) flow/pdn.tcl flow/$(DESIGN)/pdn.tcl)
 
 $(BUILD)/global_place.stamp: FORCE
-	$(call stamp,$(SETUP) flow/global_place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/tie_split.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/global_place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/tie_split.tcl $(FUNC_SDC))
 
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(SETUP) flow/place.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/place.tcl $(FUNC_SDC))
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/cts.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
 
 $(BUILD)/grt.stamp: FORCE
-	$(call stamp,$(SETUP) flow/global_route.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/global_route.tcl $(FUNC_SDC))
 
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,$(SETUP) flow/route.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/route.tcl $(FUNC_SDC))
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD)/finish.stamp: FORCE
 	$(call stamp,$(SETUP) flow/kit.tcl flow/finish.tcl)
@@ -133,7 +134,7 @@ $(KIT_UPDATE)/banned_cells.txt: eco/kit_update.py
 	python3 eco/kit_update.py --out $(KIT_UPDATE)
 
 $(ECO_BUILD)/kit.stamp: FORCE
-	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl \
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl \
 	  flow/$(DESIGN)/eco.tcl flow/finish.tcl eco/kit_start.tcl eco/kit_update.py $(FUNC_SDC) $(SHIFT_SDC))
 
 define kit_stage

@@ -1,7 +1,8 @@
 source flow/open.tcl
 read_db $build/3_place.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/kit.tcl
+source flow/$::env(DESIGN)/wire_rc.tcl
 set_dont_use $place_dont_use
 
 source flow/$::env(DESIGN)/clock.tcl

@@ -19,7 +19,7 @@ foreach lib $lib_files($corner) {
 
 read_db $build/$::env(ECO_IN).odb
 source flow/kit.tcl
-source $rc_file
+source flow/$::env(DESIGN)/wire_rc.tcl
 set ::clock_tree_built 1
 read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]

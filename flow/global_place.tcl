@@ -9,7 +9,8 @@ puts $messages
 if {[regexp {not found} $messages]} {
   error "global placement: $func_sdc names objects that do not exist"
 }
-source $platform_dir/setRC.tcl
+source flow/kit.tcl
+source flow/$::env(DESIGN)/wire_rc.tcl
 set_dont_use $place_dont_use
 
 global_placement -density $place_density {*}$global_place_options

@@ -2,7 +2,8 @@ source flow/open.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/kit.tcl
+source flow/$::env(DESIGN)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $place_dont_use
 

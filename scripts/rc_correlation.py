@@ -340,7 +340,8 @@ def main():
         f"#   {command}",
         "# Layer RC of the global-route estimate fitted by least squares over nets to the nominal extraction of the",
         "# routed database, with capacitance scaled per corner as sign-off scales the extraction (cap_scale in",
-        "# flow/kit.tcl). Units are kohm/um and pF/um, and kohm per via. Layers and vias that the global route",
+        "# flow/kit.tcl) and by the kit update's raise over the installed kit (kit_cap in flow/kit.tcl). Units are",
+        "# kohm/um and pF/um, and kohm per via. Layers and vias that the global route",
         "# leaves unused keep the platform's values. The wire RC, which the placement estimate uses, is fitted",
         "# on the Steiner lengths of the same nets.",
         "# Corners that the session does not define are skipped, so a session of one corner can source it.",
@@ -358,11 +359,11 @@ def main():
         else:
             continue
         lines.append(f"  set_layer_rc -corner $rc_corner -layer {layer} -resistance {resistance:.5e} "
-                     f"-capacitance [expr {{{capacitance:.5e} * $rc_scale}}]")
+                     f"-capacitance [expr {{{capacitance:.5e} * $rc_scale * $kit_cap({layer})}}]")
     for kind in ("signal", "clock"):
         resistance, capacitance = wire[kind]
         lines.append(f"  set_wire_rc -corner $rc_corner -{kind} -resistance {resistance / 1e3:.5e} "
-                     f"-capacitance [expr {{{capacitance:.5e} * $rc_scale}}]")
+                     f"-capacitance [expr {{{capacitance:.5e} * $rc_scale * $kit_cap({kind})}}]")
     for index, via in enumerate(VIAS):
         if index in used_vias:
             lines.append(f"  set_layer_rc -corner $rc_corner -via {via} -resistance {via_res_fit[index] / 1e3:.5e}")
