@@ -18,7 +18,9 @@ hierarchy -check -top $top_module
 
 # generic synthesis by unit
 # Booth multipliers and Kogge-Stone carry trees, because ripple carry cannot meet core_clk on the wide sums.
-synth -top $top_module -booth -run :check -noabc -extra-map +/choices/kogge-stone.v
+# State machines keep the encoding of the RTL. The RTL comparison cannot pair a state register that is recoded to
+# one-hot, and every register that its decoded outputs control then fails with it.
+synth -top $top_module -booth -nofsm -run :check -noabc -extra-map +/choices/kogge-stone.v
 
 # mapping by unit
 # ABC maps each unit on its own. Over the flat design it recovers area up to the depth of the slowest fit-domain
@@ -33,7 +35,7 @@ puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
 
-# register names survive mapping, which keeps equivalence checking simple
+# register names by unit while mapping
 yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
@@ -68,6 +70,13 @@ flatten
 setundef -zero
 splitnets
 opt_clean -purge
+
+# register names
+# Flip-flops are renamed after their output nets once the design is flat, which gives them the names that the RTL
+# comparison finds. A unit's name for a register on its output is the port's and not the net's. A register that
+# resets to 1 is mapped with inverted data and keeps a generated name, because no named net carries its value.
+yosys rename -hide t:sg13g2_df*
+yosys rename -wire -suffix {$_DFF_} t:sg13g2_df*
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
