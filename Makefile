@@ -125,7 +125,7 @@ KIT_UPDATE = build/kit_update
 ECO_BUILD = build/$(DESIGN)_eco
 ECO_ENV = DESIGN=$(DESIGN) BUILD=$(ECO_BUILD) THREADS=$(THREADS) KIT_UPDATE=$(abspath $(KIT_UPDATE))
 
-.PHONY: kit-update kit-eco kit-eco-finish banned-cells banned-cells-bad
+.PHONY: kit-update kit-eco kit-eco-finish banned-cells banned-cells-bad frozen-check frozen-check-bad
 
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 kit-eco: $(ECO_BUILD)/6_final.gds
@@ -169,6 +169,16 @@ banned-cells-bad: $(KIT_UPDATE)/banned_cells.txt $(BUILD)/6_final.gds
 	python3 tests/cases/banned_cell_bad.py $(BUILD)/6_final.v $(CHECKS)/banned_cell_bad.v
 	! python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(CHECKS)/banned_cell_bad.v > $(CHECKS)/banned_cells_bad.log
 	grep "^FAIL banned_cells: 1 banned instances" $(CHECKS)/banned_cells_bad.log
+
+# macros and power grid exactly as frozen; the check must fail on a moved macro
+frozen-check: $(ECO_BUILD)/6_final.gds
+	FROZEN_DB=$(BUILD)/6_final.odb ECO_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/frozen_check.tcl
+
+frozen-check-bad: $(BUILD)/6_final.gds
+	mkdir -p $(CHECKS)
+	FROZEN_DB=$(BUILD)/6_final.odb FROZEN_BAD=$(CHECKS)/frozen_bad.odb $(OPENROAD) tests/cases/frozen_bad.tcl
+	! FROZEN_DB=$(BUILD)/6_final.odb ECO_DB=$(CHECKS)/frozen_bad.odb $(OPENROAD) scripts/frozen_check.tcl > $(CHECKS)/frozen_bad.log
+	grep "^FAIL   macros .* lost {u_stats_banks.u_bank1.u_macro " $(CHECKS)/frozen_bad.log
 
 # CI: synthesis through global placement, then the floorplan and scan targets on the placed database
 ci-place: $(BUILD)/3_1_place_gp.odb
@@ -266,7 +276,7 @@ views: $(BUILD)/6_final.gds
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
 	clock-report-bad floorplan-check floorplan-check-bad
-ECO_CHECKS = banned-cells banned-cells-bad
+ECO_CHECKS = banned-cells banned-cells-bad frozen-check frozen-check-bad
 
 define own_checks
 	@failed=0; for target in $(1); do \

@@ -156,6 +156,7 @@ Other targets:
 | `make kit-update` | the kit update into `build/kit_update`: banned cells, raised placement RC and extraction rules |
 | `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
+| `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
 | `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
