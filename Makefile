@@ -56,7 +56,7 @@ $(BUILD)/place.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/place.tcl $(FUNC_SDC))
 
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SETUP) $(WIRE_RC) flow/cts.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/cts.tcl flow/cts_hold.tcl flow/clock_gates.tcl flow/clock_fanout.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC))
 
 $(BUILD)/grt.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/global_route.tcl $(FUNC_SDC))
@@ -86,7 +86,8 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_place_gp.odb $(BUILD)/place.stamp
 	$(call stage,$(OPENROAD) flow/place.tcl,3_2_place)
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.stamp
-	$(call stage,$(OPENROAD) flow/cts.tcl,4_cts)
+	$(call stage,$(OPENROAD) flow/cts.tcl,4_1_cts)
+	$(call stage,$(OPENROAD) flow/cts_hold.tcl,4_2_cts_hold)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)

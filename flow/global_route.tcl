@@ -24,10 +24,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
+# Hold is left to the hold rounds after detailed routing, which time the fast corner alone (see flow/cts_hold.tcl).
 repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -max_utilization $max_utilization
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {test_mode scan_enable}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 global_route -start_incremental

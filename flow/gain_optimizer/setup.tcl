@@ -48,7 +48,7 @@ set core_y1 1357.02
 set macro_halo 8.0
 set pair_channel 60.0
 set macro_gap 5.0
-set place_dont_use {sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
+set place_dont_use {sg13g2_buf_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
 
 # scan
 set scan_chains 8
