@@ -565,11 +565,14 @@ The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze
 0.48 um site grid and the 3.78 um row grid. The flow draws exactly this
 outline, and its floorplan log and the floorplan check report the starting
 utilization (standard cells after scan replacement plus macros, over the core)
-that a netlist gives in it. Every SRAM has its pins on one long edge and blocks Metal1 to Metal4,
-so the macros line the north and south edges with pins toward a central
+that a netlist gives in it.
+
+Every SRAM has its pins on one long edge and blocks Metal1 to Metal4, so the
+macros line the north and south edges with pins toward a central
 east-west street of logic. The four statistics banks stand in the west half as
 two facing pairs, one at the north-west corner and one at the south-west, each
-pair sharing a pin channel of about 60 um that holds their read registers. The
+pair sharing a pin channel of 71.82 um (19 rows) that holds the read
+registers and the address and write data registers of both macros. The
 depth banks stand at the north-east and south-east edges, and the lateral banks
 beside them at the east end. The street carries the data flow from west to
 east. The south pins sit near the centre, so the clock enters close to the

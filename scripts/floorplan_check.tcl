@@ -116,7 +116,7 @@ if {[array size box] == 8} {
   set north_channel [microns [expr {[lindex $box(bank0) 1] - [lindex $box(bank1) 3]}]]
   set south_channel [microns [expr {[lindex $box(bank2) 1] - [lindex $box(bank3) 3]}]]
   set aligned [expr {[lindex $box(bank0) 0] == [lindex $box(bank1) 0] && [lindex $box(bank2) 0] == [lindex $box(bank3) 0]}]
-  verdict channels [expr {$aligned && abs($north_channel - 60.0) <= 10.0 && abs($south_channel - 60.0) <= 10.0}] \
+  verdict channels [expr {$aligned && abs($north_channel - $pair_channel) <= 0.5 && abs($south_channel - $pair_channel) <= 0.5}] \
     "$north_channel and $south_channel um between the statistics pairs"
   verdict east_end [expr {[lindex $box(lateral0) 0] >= [lindex $box(depth0) 2] && \
     [lindex $box(lateral1) 0] >= [lindex $box(depth1) 2]}] "lateral banks east of the depth banks"

@@ -46,8 +46,12 @@ set core_y0 11.34
 set core_x1 2711.52
 set core_y1 1357.02
 set macro_halo 8.0
-set pair_channel 60.0
+# The pair channel holds every register at the pins of its two macros, and at 60 um its east end overflowed in
+# global route once each macro had its own input registers, so it is 19 rows tall.
+set pair_channel 71.82
 set macro_gap 5.0
+# buf_1 stays out of repair, because its fanout trees drove 190 to 210 fF at about 1 ns a stage at the slow corner
+# on the worst path of run r07.
 set place_dont_use {sg13g2_buf_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
 
 # scan
