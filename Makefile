@@ -196,7 +196,7 @@ CHECKS = build/checks
 SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb $(BUILD)/3_1_place_gp.odb))
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
 
-.PHONY: power-sources views ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
+.PHONY: power-sources views views-eco ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
 	clock-report clock-report-bad own-checks signoff
 
 ci:
@@ -251,17 +251,27 @@ clock-report-bad:
 	! CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_fanout.log
 	grep "^slow: FAIL clock_report: clock net .* drives" $(CHECKS)/clock_fanout.log
 
-# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout
-VIEWS = build/views
+# Hand-off views of a final layout: GDS, LEF, netlist, and for each corner its SPEF and a Liberty model per mode, and
+# the SDC of each mode. views-eco writes those of the kit-update ECO.
+VIEWS ?= build/views
+ECO_VIEWS ?= build/views_eco
+
+define write_views
+	mkdir -p $(2)
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(FLOW_ENV) BUILD=$(1) VIEWS=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	    > $(2)/$${mode}_$$corner.log 2>&1 || { tail -n 20 $(2)/$${mode}_$$corner.log; exit 1; }; done; done
+	cp $(1)/6_final.gds $(2)/$(DESIGN).gds
+	cp $(1)/6_final.v $(2)/$(DESIGN).v
+	cp $(BUILD)/scan_chains.txt $(2)/
+endef
+
 views: $(BUILD)/6_final.gds
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  $(FLOW_ENV) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || \
-	  { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; done
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	$(call write_views,$(BUILD),$(VIEWS))
+
+# the ECO keeps the frozen design's scan chains, so their listing comes from the frozen build
+views-eco: $(ECO_BUILD)/6_final.gds
+	$(call write_views,$(ECO_BUILD),$(ECO_VIEWS))
 
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \

@@ -151,7 +151,8 @@ Other targets:
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, one database each under `build/gain_optimizer/` |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | the hand-off views into `build/views`: GDS, LEF, netlist, SPEF and Liberty per corner, Liberty and SDC per mode, scan chains |
+| `make views-eco` | the same views of the kit-update ECO, into `build/views_eco` |
 | `make eco` | the three ECO rounds on the routed database |
 | `make kit-update` | the kit update into `build/kit_update`: banned cells, raised placement RC and extraction rules |
 | `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
