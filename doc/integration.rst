@@ -1,77 +1,334 @@
 Gain optimizer integration notes
 ================================
 
-The block is delivered as a hard macro: GDS, LEF abstract, Liberty timing
-models for the slow, typical and fast corners, the final netlist, its SPEF and
-the two SDC files (``make views`` writes them to ``build/views``). It is one
-flat level with eight SRAM macros inside.
+The gain optimizer is delivered to the SoC as a hard macro: one flat level,
+``gain_optimizer``, of 2,736.72 x 1,368.36 um with eight SRAM macros inside.
+It is timed by the SoC through Liberty models and placed from its LEF
+abstract. The functional ports and the packet formats are described in *Gain
+optimizer interface*.
 
-Placement and pins
-------------------
+Figures that depend on the layout are from run r07, the last layout made, and
+are marked with the run. Run r07 does not pass sign-off yet: it misses setup
+by 0.334 ns in the fit domain, hold by 0.003 ns at an SRAM input, and a few
+slew and capacitance limits. The outline, pins and power grid are frozen and
+will not change with the next layout.
 
-The outline is a 2:1 rectangle, long side east-west. The input stream and its
-flags are on the west edge, facing the envelope detector, and the output
-stream on the east edge, facing the log compressor. Clocks, reset and the
-scan ports are on the south edge near the centre. Signal pins are on Metal2
-and Metal3.
-
-Supplies
---------
-
-The block has two supplies, VDD (1.2 V nominal) and VSS. Its supply pins are
-the vertical TopMetal1 straps, 4 um wide, alternating VDD and VSS every 30 um.
-The SRAMs' array supply is joined to VDD inside the block. TopMetal2 carries
-nothing of the block and belongs to the SoC.
-
-The block's IR-drop figure assumes that the SoC feeds it only where its own
-TopMetal2 straps cross the block's TopMetal1 straps: east-west straps of each
-net every 200 um, VDD from 50 um and VSS from 150 um above the block's south
-edge. A coarser SoC grid needs the drop judged again. The SoC's own drop down
-to TopMetal2 adds to the block's, so the 3% limit is shared between the two
-levels.
-
-Clocks and reset
+Outline and pins
 ----------------
 
-.. list-table::
+The outline is a 2:1 rectangle, long side east-west. Every signal pin is on
+one of three edges, and no pin is on the north edge.
+
+.. list-table:: Pin edges
    :header-rows: 1
 
-   * - Port
-     - Requirement
-   * - core_clk
-     - 137.5 MHz (7.27 ns) in func mode
-   * - scan_clk
-     - 25 MHz (40 ns) in shift mode only, with test_mode high
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - Metal3
+     - s_axis_tdata, s_axis_tvalid, s_axis_tuser, s_axis_tlast
+     - y = 640.08 to 715.68
+   * - east
+     - Metal3
+     - m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast
+     - y = 637.98 to 747.18
+   * - south
+     - Metal2
+     - scan_in, test_mode, scan_enable, core_clk, scan_clk, rst_n, scan_out
+     - x = 1,357.92 to 1,405.92, core_clk at 1,381.92
+
+The block must be placed with its west edge toward the envelope detector and
+its east edge toward the log compressor. Its own routing uses Metal1 to Metal5, and its supply pins
+are on TopMetal1.
+
+Ports and timing budgets
+------------------------
+
+Every input is captured by a register at the port and every output leaves
+from one. Neither stream has backpressure, and the input must leave the gap
+between frames that *Gain optimizer interface* (Input stream) asks for, or
+status packets are lost. The budgets are set against the mean clock arrival at the block's
+port registers, with an ``sg13g2_buf_4`` driving each input and 20 fF on each
+output, and are the same in every corner. The minimum delays are 0, so an
+outside path may change a port right at the clock edge.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+
+   * - Ports
+     - Func (core_clk, 7.27 ns)
+     - Shift (scan_clk, 40 ns)
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tuser, s_axis_tlast
+     - Input delay 2.9 ns (40%)
+     - Input delay 16.0 ns (40%)
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast
+     - Output delay 3.3 ns (45%)
+     - Output delay 18.0 ns (45%)
+   * - scan_in
+     - Input delay 2.9 ns, reaches no register while scan_enable is low
+     - Input delay 16.0 ns (40%)
+   * - scan_out
+     - Output delay 3.3 ns (45%)
+     - Output delay 18.0 ns (45%)
    * - rst_n
-     - Asynchronous, active low, at least four core_clk cycles. Its release is
-       timed to one core_clk period by set_max_delay.
+     - Asynchronous. Release within 7.27 ns of the port at the synchronizer,
+       no hold check
+     - Held high
    * - test_mode
-     - Static: low in func, high in shift
+     - Held low
+     - Held high
    * - scan_enable
-     - Low in func, high in shift
+     - Held low
+     - Held high
 
-fit_clk is generated inside the block and needs nothing outside it.
+The SoC's logic must deliver every input within 2.9 ns of the core_clk edge
+at the block's port registers, and must capture every output with at most
+3.3 ns of its own path and setup time, in shift 16.0 and 18.0 ns of
+scan_clk. test_mode and scan_enable are constant in each
+mode and are not timed, so they may change only while the clocks are
+stopped.
 
-Port timing
------------
+Clocks
+------
 
-Inputs are budgeted 2.9 ns and outputs 3.3 ns against the mean clock arrival
-at the block's port registers, with an ``sg13g2_buf_4`` driver and a 20 fF
-load. In shift the budgets are 40% and 45% of the scan_clk period. The SoC's
-clock tree must deliver core_clk to the block's clock pin so that the
-registers that drive and receive these ports meet the same budgets.
+Both clocks enter at the south edge and meet at a clock multiplexer
+(``u_clock_reset.u_clock_mux``, an ``sg13g2_mux2_2``), which test_mode
+switches. Every register and every SRAM is clocked from its output. fit_clk is
+made inside the block by the fit gate (``u_clock_reset.u_fit_gate``, an
+``sg13g2_slgcp_1``), which passes every second rising edge of core_clk, and
+needs nothing from the SoC.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup / hold
+     - Mode
+   * - core_clk
+     - port core_clk, test_mode low
+     - 7.27 ns (137.5 MHz)
+     - 0.22 / 0.05 ns
+     - func
+   * - fit_clk
+     - fit gate output (``u_fit_gate.u_cell/GCLK``), edges 1, 2, 5 of
+       core_clk
+     - 14.54 ns
+     - 0.44 / 0.05 ns
+     - func
+   * - scan_clk
+     - port scan_clk, test_mode high
+     - 40 ns (25 MHz)
+     - 1.0 / 0.05 ns
+     - shift
+
+The block's clock tree starts at the multiplexer. Its insertion delay is in
+the Liberty models as the clock tree path of core_clk and scan_clk. In run
+r07, core_clk reaches the registers 1.59 to 2.39 ns after the pin at the slow
+corner, 1.03 to 1.63 ns at typical and 0.72 to 1.19 ns at the fast corner.
+
+The SoC must deliver core_clk at 137.5 MHz or slower, and balance its own tree
+so that the registers that drive and receive the stream ports are clocked at
+the block's insertion delay. The multiplexer is a plain cell and not a
+glitch-free switch, so test_mode may change only while both clocks are
+stopped. core_clk and scan_clk never run in the same mode, and are never
+timed against each other.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. It reaches only the two flip-flops
+of the reset synchronizer (``u_clock_reset.u_reset_sync``), and the second
+stage drives the asynchronous reset of every register that has one, in both
+clock domains. Assertion therefore clears the block with or without a running
+clock. In run r07 the reset reaches the last register 5.1 ns after the second
+stage's output falls, at the slow corner. The fit clock's enable
+(``fit_phase``) is cleared with the rest, so the fit gate closes at the next
+falling edge of core_clk and fit_clk stops without a short pulse.
+
+After rst_n rises, the first rising edge of core_clk sets the first stage and
+the second ends reset for the whole block. The third edge is the first that
+captures a beat, and the first edge of fit_clk follows at the fourth. The
+release of rst_n is timed to one core_clk period from the port to the
+synchronizer, with no hold check, because the two stages absorb a release
+that lands near a clock edge.
+
+rst_n must stay low for at least four core_clk cycles (29.1 ns). The RTL
+needs less than that. Once the second stage is cleared, the block stays in
+reset until the second core_clk edge after the release however short the
+pulse was, so the pulse itself must only meet the synchronizer cells' minimum
+reset width (``sg13g2_sdfrbpq``, 0.18 ns at the slow corner with a sharp edge
+and 4.1 ns at a 2.5 ns slew). Four cycles is the length that the testbench's
+reset run applies and that the reference model accepts, and no shorter reset
+is verified.
+
+The SoC must drive rst_n free of glitches, since any low pulse resets the
+block, and must run core_clk for two edges after the release before it sends
+the first beat. rst_n must be high in shift mode, because test_mode bypasses
+the synchronizer. After a return from shift to func mode the block must be
+reset before use.
 
 Scan
 ----
 
-Eight chains run from scan_in[i] to scan_out[i], balanced to 1,400 or 1,401
-flip-flops, through both clock domains. In shift every clock gate is open and
-the reset synchronizer is bypassed.
+The block has full scan in both clock domains. In shift mode test_mode and
+scan_enable are high, every register and SRAM is clocked by scan_clk, every
+clock gate is held open, and the reset synchronizer is bypassed. The eight
+chains are stitched in placement order and balanced. Their lengths are from
+``scan_chains.txt`` of run r07, written by the scan stitching at global
+placement, and the floorplan check traced the same lengths on run r07's final
+database. Stitching follows placement, so the lengths can change by a few
+flip-flops with the next layout.
 
-Stream protocol
----------------
+.. list-table:: Scan chains, run r07
+   :header-rows: 1
 
-The input may never be stalled and the output never stalls. The input must
-leave at least four cycles without a sample beat between frames for the
-status packet to be sent. The packet formats are in *Gain optimizer
-interface*.
+   * - Chain
+     - Input
+     - Output
+     - Flip-flops
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - 1,465
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - 1,464
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - 1,464
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - 1,464
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - 1,464
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - 1,464
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - 1,464
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - 1,464
+
+The 11,713 scan flip-flops take 1,465 scan_clk cycles to load, 58.6 us at
+25 MHz. No chain ends on a synchronizer's first stage. The block's
+constraints time the shift only. A capture cycle (test_mode high, scan_enable
+low) is not a mode of the block's sign-off.
+
+The SoC's test controller must connect all eight chains, hold rst_n high and
+test_mode high for the whole test, and switch scan_enable only while scan_clk
+is stopped. The order of the flip-flops on each chain is in the views
+(``scan_chains.txt``).
+
+Supplies and power grid
+-----------------------
+
+The block has one supply, VDD at 1.2 V nominal (1.08 V at the slow corner and
+1.32 V at the fast one), and ground VSS. The SRAMs' array supply is joined to
+VDD inside the block. The supply pins are vertical TopMetal1 straps, 4 um
+wide, over the full height of the block. They alternate every 30 um: VSS
+straps are centred at x = 44.96 + 60 n um (45 straps) and VDD straps at
+x = 74.96 + 60 n um (44 straps). Inside, Metal5 straps cross the SRAMs and
+Metal1 rails feed the cells.
+
+The block's IR-drop figure assumes that the SoC feeds it from a TopMetal2 grid
+of east-west straps, each net every 200 um: VDD straps at y = 50 + 200 n um
+and VSS straps at y = 150 + 200 n um above the block's south edge, seven of
+each across the block. The feed points are where these straps cross the
+block's TopMetal1 straps of the same net, 308 for VDD and 315 for VSS.
+``scripts/power_sources.tcl`` writes them from the final layout into
+``signoff/gain_optimizer.power.toml`` (``make power-sources``). With these
+feeds, the static IR drop of run r07 is 0.095% on the worse rail at the
+workload's power.
+
+The SoC must place its TopMetal2 straps at this pitch and these offsets or
+denser, with a TopVia2 array at every crossing of a strap with a block strap
+of the same net. A coarser grid, or a shifted one, needs the feed points
+written again and the drop judged again. The drops of the two levels add, and
+the limit is 3% per rail in all, so the SoC's own drop down to the feed points
+must stay within 3% less the block's share (2.9% with run r07's figure).
+
+TopMetal2 keep-out
+------------------
+
+The block draws nothing on TopMetal2. The metal fill leaves the layer out,
+and the project's TopMetal2 check finds no shape on it in the GDS of run r07.
+The LEF abstract blocks Metal1 to TopMetal1 over the whole outline, with the
+supply pins on TopMetal1, and leaves TopMetal2 free.
+
+The SoC may route its own TopMetal2 across the block. Its lines there,
+supply straps included, must keep the kit's TM2.bR rule: 5 um between lines
+where one is wider than 5 um and they run side by side for over 50 um. The
+SoC must not route anything on TopMetal1 or below within the outline.
+
+Power
+-----
+
+At the typical corner (1.2 V, 25 C) the block takes 58.0 mW with the activity
+of the testbench's sustained workload, two samples in and out every core_clk
+cycle, in run r07 (``runs/signoff.csv``). That is about 48 mA from VDD. Power
+at the slow and fast corners was not reported.
+
+The SoC must budget its supply and its grid for this current. The figure will
+change with the next layout.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the frozen design's final layout from
+``$(BUILD)`` (``build/gain_optimizer``) into ``$(VIEWS)`` (``build/views``),
+and ``make views-eco`` writes those of the kit-update ECO from
+``build/gain_optimizer_eco`` into ``$(ECO_VIEWS)`` (``build/views_eco``). Both
+depend on their layout's GDS, so a stale flow is rebuilt first. To write the
+views of a layout as it stands, the GDS is marked old, for example
+``make -o build/gain_optimizer/6_final.gds views VIEWS=build/r07_views``.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - gain_optimizer.gds
+     - Layout, with the standard cells' and SRAMs' layouts merged in
+   * - gain_optimizer.lef
+     - Abstract: pins, supply straps and obstructions
+   * - gain_optimizer.v
+     - Final netlist, fill cells left out
+   * - gain_optimizer_slow_1p08V_125C.spef, gain_optimizer_typ_1p20V_25C.spef,
+       gain_optimizer_fast_1p32V_m40C.spef
+     - Parasitics for each corner: the nominal extraction with ``*C_UNIT``
+       1.12, 1 and 0.88, the scales that sign-off uses
+   * - gain_optimizer_func_CORNER.lib, gain_optimizer_shift_CORNER.lib
+     - Liberty timing model for each mode at each of the three corners, timed
+       on that corner's SPEF
+   * - gain_optimizer.func.sdc, gain_optimizer.shift.sdc
+     - Constraints of each mode, with the port budgets resolved against the
+       layout's port registers
+   * - scan_chains.txt
+     - Each chain's input, length, flip-flops in shift order, and output, as
+       stitched (the ECO keeps the frozen design's chains)
+
+Each Liberty model is written in a session of its own with one corner loaded,
+from the mode's SDC without its driving cell, because the model would
+otherwise carry the driver's delay into every input arc and show the block's
+hold as better than it is. The models carry no driving cell, so the SoC's own
+drivers are timed in full. The ECO's views are timed on the ECO's own
+extraction, made with the kit update's raised wire capacitance.
+
+Run r07's views were written with ``make -o`` into a build folder of their
+own. All six sessions ended without an error, and each reported 516
+drivers without parasitics, all of them the clock tree's load cells
+(``clkload``), which drive no routed wire.
