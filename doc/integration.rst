@@ -86,9 +86,8 @@ outside path may change a port right at the clock edge.
 The SoC's logic must deliver every input within 2.9 ns of the core_clk edge
 at the block's port registers, and must capture every output with at most
 3.3 ns of its own path and setup time, in shift 16.0 and 18.0 ns of
-scan_clk. test_mode and scan_enable are constant in each
-mode and are not timed, so they may change only while the clocks are
-stopped.
+scan_clk. test_mode and scan_enable are constant in each mode and are not
+timed, so they may change only while the clocks are stopped.
 
 Clocks
 ------
