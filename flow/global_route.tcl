@@ -7,6 +7,22 @@ source flow/$::env(DESIGN)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $place_dont_use
 
+# Repair may resize a register fixed at a macro pin into its fixed neighbour, so the fixed registers join
+# legalisation and are fixed again after it.
+proc legalize {} {
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -21,7 +37,7 @@ unset_case_analysis [get_ports {test_mode scan_enable}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 # Hold is left to the hold rounds after detailed routing, which time the fast corner alone (see flow/cts_hold.tcl).
@@ -30,7 +46,7 @@ unset_case_analysis [get_ports {test_mode scan_enable}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
 
 # antennas
