@@ -6,7 +6,7 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r07.
+--record`` and holds the figures of run r08.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,13 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 0
      - 1.55
      - closure.rst
+   * - r08
+     - 4db1d9b, from a clean checkout
+     - five ECO rounds, GDS, whole sign-off run with --record
+     - +0.276
+     - 0
+     - -0.074
+     - 0
+     - 0
+     - 1.58
+     - closure_r08.rst

@@ -9,65 +9,73 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of run r07: SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of run r08: SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
-the fit constants in `doc/fit_constants.rst`, and the review findings in
-`doc/design_review.rst`.
+the fit constants in `doc/fit_constants.rst`, the review findings in
+`doc/design_review.rst`, and the notes for chip integration in
+`doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from run r07 (`runs/closure.rst`): the flow of commit ffdc9df on
-the detailed route of commit 9acff77, and one whole `signoff run` on its
-layout (26 checks pass; slack fails; electrical and rtl are open). The design
-is **not signed off**: that run ended SIGNOFF FAIL, and every miss is listed
-in `signoff/pending`. `runs/signoff.csv` holds r07's figures, written by
-`signoff run --record`.
+Figures are from run r08 (`runs/closure_r08.rst`): `make signoff-frozen` at
+commit 4db1d9b from a clean checkout, to GDS and through one whole `signoff
+run` with `--record` (`runs/signoff.csv`). The design is **not signed off**:
+that run ended SIGNOFF FAIL (25 checks passed), with hold on one scan-port path and fit_clk
+port-register skew missed, both listed in `signoff/pending`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 | bench run `workload` |
 | Sample latency | at most 10 cycles | 10 | bench, all runs |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | bench run `workload` |
-| Setup, slow corner, OCV, func | slack >= 0 at 7.27 / 14.54 ns | -0.334 ns, 4 fit-domain endpoints; core_clk met | r07 |
-| Hold, every corner, both modes | slack >= 0 | -0.003 ns on one SRAM data input at fast | r07 |
-| Port budgets and port-register skew | 2.9 / 3.3 ns (func), 40% / 45% (shift), skew 0.5 ns | pass | r07 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | 20 SRAM pins over the slew limit at slow (0.694 ns against 0.595), 5 nets over 300 fF | r07 |
-| Clock-pin slew at typical | 150 ps | pass | r07 |
-| Static IR drop | at most 3% per rail | 0.095% VSS, 0.084% VDD, with the SoC's TopMetal2 feed points | r07 |
-| Power | none set | 58.0 mW at typical on the `workload` run | r07 |
-| DRC and LVS | no marker, every pin matched | pass, pass | r07 |
-| Routing and antennas | no open, short, router marker or antenna violation | pass | r07 |
-| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | r07 |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 71,451 | r07, size |
-| Coverage | 90% of lines and branches | 99.54% lines, 99.29% branches | r07 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r07 |
-| Banned cells after the kit-update ECO | none | ECO not run yet; r07's netlist holds none of them | own check |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.276 ns at slow (core_clk) | r08 |
+| Hold, every corner, both modes | slack >= 0 | -0.074 ns at fast in func on one path, scan_in[5] to a fit-domain scan input; shift +0.043 ns | r08 |
+| Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | r08 |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.171 ns; fit_clk 0.518 ns at slow, 2 of 8 registers over | r08 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.313 ns against 0.595 at slow | r08 |
+| Clock-pin slew at typical | 150 ps | 108 ps | r08 |
+| Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | r08 |
+| Power | none set | 57.9 mW at typical on the `workload` run | r08 |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 2,923 s), pass | r08 |
+| Routing and antennas | no open, short, router marker or antenna violation | pass | r08 |
+| RTL against netlist | rtl and equiv | pass, pass | r08 |
+| Outline | die at most 3,745,000 um2 | 2,736.72 x 1,368.36 um, 52.7% starting utilization | r08 |
+| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | r08 |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 72,903 | r08, size |
+| Coverage | 90% of lines and branches | 99.20% lines, 98.95% branches | r08 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r08 |
+| Banned cells after the kit-update ECO | none | ECO of record not run; none in the trial on r07 | own check |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface and verification documents, the fit constants
-  and the review table (`doc/`).
+- The specification, interface, verification and integration documents, the
+  fit constants and the review table (`doc/`).
 - The bit-exact reference model and its twelve bench cases, and the
-  fixed-point fit check against a floating-point solve (0.13 dB at most).
-- The RTL at full size, with `DEPTH_KNOTS` = 12 set from the first synthesis
-  (`runs/first_synthesis.rst`), and the self-checking testbench: all twelve
-  runs pass, coverage and mutant bars are met.
-- The flow to GDS, with scan stitched into eight chains, the floorplan of
-  the plan, and ECO rounds on the routed database that repair setup,
-  capacitance and slew at the slow corner and hold at the fast corner in both
-  modes, each timed on the flow's own extraction at sign-off's capacitance
-  scale for that corner (`runs/closure.rst`).
-- Whole sign-off runs recorded for runs r05, r06 and r07: DRC, LVS, routing,
-  antennas, grid, IR drop, power, hold, port skew, clock slew, gate-level
-  simulation and equivalence of the final netlist, structure and crossings
-  pass.
+  fixed-point fit check against a floating-point solve (0.137 dB at most,
+  frames with the deepest rows free of tissue included).
+- The RTL at full size, with `DEPTH_KNOTS` = 12, and the self-checking
+  testbench: all twelve runs pass, coverage and mutant bars are met.
+- The review's findings on the first full pass, each fixed at its cause and
+  rebuilt in run r08 (`runs/closure_r08.rst`): a fit is no longer skipped
+  when the deepest rows hold no tissue (pivot floor 8,193, review row R12);
+  the outline is the frozen one; placement, tree and global route time each
+  corner on a wire RC calibrated layer by layer against the extraction
+  (`runs/rc_correlation.rst`); every SRAM has its own address and write data
+  registers at its pins; synthesis keeps the RTL's state encoding and
+  register names, so the rtl check can pair every register.
+- The flow to GDS from a clean checkout (`make signoff-frozen`), with scan
+  stitched into eight chains, hold repair after the tree in a session of the
+  fast corner alone, and five ECO rounds on the routed database, each timed
+  on the flow's own extraction at sign-off's capacitance scale for its
+  corner.
 - The own checks: scan shift through all eight chains of the final netlist,
   clock fanout, TopMetal2 and TM2.bR, four-state simulation, floorplan and
-  scan targets, banned cells; each has been seen to fail on its bad input.
+  scan targets, banned cells, and macros and grid of the ECO against the
+  frozen layout; each has been seen to fail on its bad input.
 - CI: `make ci` (cases, fit accuracy, signoff lock, design, bench, coverage
   and mutants, the flow through global placement, the four-state simulation
   and its bad input, `signoff --early`, the floorplan and scan check and its
@@ -75,36 +83,46 @@ Closed:
 
 Open:
 
-- Setup at slow (-0.334 ns on four fit-domain paths), hold at fast (-0.003 ns
-  on one SRAM data input), and slew on 20 SRAM pins and capacitance on 5
-  nets in run r07, after one setup round and the hold rounds. The flow's own
-  timing of the slow corner read the same -0.33 ns. The flow now adds a
-  second setup round at slow and a second hold round at fast; a trial of
-  that pair on r07's database reached +0.10 ns on the flow's own timing, with
-  22 slew, capacitance and fanout violators left, and has not been through
-  sign-off (`runs/closure.rst`).
-- The rtl check reports 688 registers differing from the RTL, with 166 RTL
-  registers that pair with no netlist register by name; equivalence with the
-  synthesized netlist and gate-level simulation pass. Not analysed yet.
+- Run r08's whole `signoff run` ended SIGNOFF FAIL (25 checks passed) with two misses, both
+  in func mode at the scan ports and both in `signoff/pending`: hold of
+  -0.074 ns at fast (-0.045 at slow, -0.066 at typical) on one path, from
+  scan_in[5] to the scan input of a fit-domain port register whose clock
+  the port-clock step had delayed by three buffers, and fit_clk port-register
+  skew of 0.518 ns against 0.5 at slow, from two late fit-domain port
+  registers. The flow's own hold rounds read nothing below +0.04 ns, so
+  they and sign-off disagree on that port path by at least 0.11 ns; the
+  cause is not analysed. `make signoff-frozen` was one run from a clean
+  checkout, resumed once at global route after a fix to that stage
+  (`runs/closure_r08.rst`). Its rtl and electrical checks failed only
+  because run r07's pending rows had nothing left to fail under them; those
+  rows are removed.
 - The cell count is about twice the requirements' 31,000 (see
-  `runs/first_synthesis.rst`).
-- A fit is skipped when the deepest depth rows hold no tissue
-  (`doc/fit_constants.rst`), which keeps the previous gains on such frames.
+  `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
-  why no output can differ.
-- `make signoff` has not been run from a clean checkout; runs r06 and r07
-  were made stage by stage in the build folder.
-- The kit-update ECO: the kit update (`eco/kit_update.py`), the ECO start and
-  rounds (`make kit-eco`), the banned-cell check and the ECO's sign-off
-  configuration (`signoff/gain_optimizer_eco.toml`, with the same limits and
-  a `[frozen]` table) are written. `make kit-update` was run, and the
-  banned-cell check and its bad input were run by hand on run r06's final
-  netlist (no banned cell; one planted delay gate found). The ECO itself has
-  not been run to the end.
+  why no output can differ; neither reason is proved formally.
+- The fit's pivot skip can no longer be reached by a valid frame, so its two
+  branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested, and a
+  mutant drawn there would survive.
+- Below the deepest tissue row, the penalty's extrapolation gives noise up to
+  11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
+- The knot map's `ready` stays high from the previous fit until the new knot
+  step is computed, so a fit could start on stale knot positions; the knot
+  step's division ends long before segmentation does, but no test covers it.
+- The integration notes (`doc/integration.rst`) still give run r07's layout
+  figures (insertion delay, scan chain lengths, IR drop, power), and the
+  views have not been written from r08.
+- Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
+  constant (`doc/integration.rst`).
+- The kit-update ECO: its stages ran to the end once, as a trial on run r07's
+  layout (`runs/kit_eco_trial.rst`: setup from -1.21 to +0.05 ns on the
+  flow's timing, no banned cell, macros and grid unchanged). The ECO of
+  record from run r08's frozen database, its `signoff run`, the views of
+  both layouts and `signoff run --release` have not been run.
 
-RTL freeze: commit 468ba56, K = 12, 71,531 cells after synthesis, die
-2,736.72 x 1,368.36 um (core 2,686.56 x 1,345.68 um) at 52% starting
-utilization. CI runs coverage from then on.
+RTL freeze: commit 468ba56, K = 12, die 2,736.72 x 1,368.36 um (core
+2,686.56 x 1,345.68 um). Two RTL changes followed it, each with its reason:
+the pivot floor (review row R12) and the SRAM input registers (run r07's
+slew report). CI runs coverage from then on.
 
 The design is one flat level, so no flat-timing script across levels is
 needed.
@@ -153,12 +171,13 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, one database each under `build/gain_optimizer/` |
 | `make views` | the hand-off views into `build/views`: GDS, LEF, netlist, SPEF and Liberty per corner, Liberty and SDC per mode, scan chains |
 | `make views-eco` | the same views of the kit-update ECO, into `build/views_eco` |
-| `make eco` | the three ECO rounds on the routed database |
+| `make eco` | the five ECO rounds on the routed database (setup at slow, hold at fast in func and shift, then setup and hold once more) |
 | `make kit-update` | the kit update into `build/kit_update`: banned cells, raised placement RC and extraction rules |
 | `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
 | `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
 | `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
+| `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design (`signoff run --record` and its own checks), and the kit-update ECO (its `signoff run` and own checks) |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
 their inputs changes. `THREADS` (default 8) pins the thread count.
