@@ -198,6 +198,9 @@ ns, for a cause not yet found. The fit_clk skew comes from two port
 registers that arrive late (u_fit_domain.reciprocals[321] 0.52 ns after the
 mean at slow); the port-clock step only holds back early ones.
 
+With the new pending rows, ``signoff run --only slack,clocks,electrical``
+on r08's layout gave OPEN for slack and clocks and PASS for electrical.
+
 The own checks on r08's layout passed, each with its bad input failing:
 four-state simulation, scan shift through the eight chains of 1,500
 flip-flops, TopMetal2 and TM2.bR, the clock report (no clock net over 8
