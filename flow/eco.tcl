@@ -20,6 +20,9 @@ foreach lib $lib_files($corner) {
 read_db $build/$::env(ECO_IN).odb
 source flow/kit.tcl
 source flow/$::env(DESIGN)/wire_rc.tcl
+# The extraction is read before the SDC, because the port delays count from the register at the mean clock
+# arrival, which the SDC picks as it is read; on unextracted wires it picked one 0.16 ns late at fast in run r08.
+read_spef -corner $corner $build/$::env(ECO_SPEF)_$corner.spef
 set ::clock_tree_built 1
 read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]
@@ -31,7 +34,6 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-read_spef -corner $corner $build/$::env(ECO_SPEF)_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -11,9 +11,6 @@ foreach lib $lib_files(slow) {
 }
 read_db $build/$::env(EXTRACT_IN).odb
 source flow/kit.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
@@ -23,6 +20,9 @@ foreach corner {slow fast} {
     > $build/$::env(EXTRACT_OUT)_$corner.spef
 }
 read_spef -corner slow $build/$::env(EXTRACT_OUT)_slow.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_tns

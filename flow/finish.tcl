@@ -2,9 +2,6 @@ source flow/open.tcl
 set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_7_eco"}]
 read_db $build/$finish_in.odb
 source flow/kit.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 
 # Metal fill for the density rules on every layer but TopMetal2, which the SoC keeps for its own straps: the fill
 # rules are a run-time copy of the kit's without that layer.
@@ -15,13 +12,16 @@ density_fill -rules $build/6_fill.json
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $filler_cells $build/6_final.v
-write_sdc -no_timestamp $build/6_final.sdc
 
 # parasitics from the kit's extraction rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/6_final.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

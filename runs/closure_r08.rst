@@ -192,9 +192,16 @@ Both misses are at the scan ports in func mode. slot[0] is the register
 behind scan_in[5], and the port-clock step of the setup rounds put three
 buf_2 on its clock to bring it within the port skew of its clock's mean
 arrival. That made its scan input's hold from the port 0.074 ns short at
-fast. The hold rounds, timing the same path at fast alone, read nothing
-below +0.04 ns, so the flow and sign-off disagree there by at least 0.11
-ns, for a cause not yet found. The fit_clk skew comes from two port
+fast. The hold rounds read the same path at +0.085 ns. They read the SDC
+before the extraction, and the SDC's port delays count from the register at
+the mean clock arrival, which it picks as it is read: on unextracted wires
+that was u_stats_banks.bank_address[20] at 1.040 ns at fast, where sign-off,
+reading the extraction first, picks u_input_stage.committed_config[52] at
+0.881 ns. A session on r08's layout with sign-off's fast parasitics read
++0.0847 ns in the flow's order and -0.0740 ns, sign-off's figure, with the
+extraction read first. After r08, the ECO rounds, extraction, finish and
+views read the extraction before the SDC; that change has not been run
+through the flow yet. The fit_clk skew comes from two port
 registers that arrive late (u_fit_domain.reciprocals[321] 0.52 ns after the
 mean at slow); the port-clock step only holds back early ones.
 

@@ -89,9 +89,13 @@ Open:
   scan_in[5] to the scan input of a fit-domain port register whose clock
   the port-clock step had delayed by three buffers, and fit_clk port-register
   skew of 0.518 ns against 0.5 at slow, from two late fit-domain port
-  registers. The flow's own hold rounds read nothing below +0.04 ns, so
-  they and sign-off disagree on that port path by at least 0.11 ns; the
-  cause is not analysed. `make signoff-frozen` was one run from a clean
+  registers. The hold miss was hidden from the flow: its ECO rounds read
+  the SDC before the extraction, so the register at the mean clock arrival,
+  from which every port delay counts, was picked on unextracted wires, 0.16
+  ns later than sign-off's at fast. Read in sign-off's order, the flow gives
+  sign-off's -0.074 ns exactly. The ECO rounds, extraction, finish and views
+  now read the extraction first (commit after r08); no run has been made
+  with that change yet. `make signoff-frozen` was one run from a clean
   checkout, resumed once at global route after a fix to that stage
   (`runs/closure_r08.rst`). Its rtl and electrical checks failed only
   because run r07's pending rows had nothing left to fail under them; those
