@@ -94,7 +94,7 @@ Open:
   from which every port delay counts, was picked on unextracted wires, 0.16
   ns later than sign-off's at fast. Read in sign-off's order, the flow gives
   sign-off's -0.074 ns exactly. The ECO rounds, extraction, finish and views
-  now read the extraction first (commit after r08); no run has been made
+  now read the extraction first (commit 8194956); no run has been made
   with that change yet. `make signoff-frozen` was one run from a clean
   checkout, resumed once at global route after a fix to that stage
   (`runs/closure_r08.rst`). Its rtl and electrical checks failed only
@@ -103,7 +103,7 @@ Open:
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
-  why no output can differ; neither reason is proved formally.
+  why no output can differ; none of the reasons is proved formally.
 - The fit's pivot skip can no longer be reached by a valid frame, so its two
   branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested, and a
   mutant drawn there would survive.
@@ -115,6 +115,13 @@ Open:
 - The integration notes (`doc/integration.rst`) still give run r07's layout
   figures (insertion delay, scan chain lengths, IR drop, power), and the
   views have not been written from r08.
+- Antenna repair at global route comes after the stage's last electrical
+  repair, and in r08 it left three write data nets at 0.79 pF and 5 ns of
+  slew for the first ECO round to buffer; diodes placed by the ECO rounds'
+  antenna repair also raised two nets from 8 to 11 loads, which the second
+  setup round mended.
+- The finish stage's own timing report loads both corners, and its hold
+  figure (-0.44 ns in r08) mixes them; sign-off's per-corner figures stand.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
 - The kit-update ECO: its stages ran to the end once, as a trial on run r07's
