@@ -2,6 +2,10 @@
 # are held back by a chain of clock buffers ahead of their clock pins, one chain for each clock net, long enough to
 # bring them within port_clock_target of the mean. Port registers are those on a path from a data input or to an
 # output. The port budgets of the SDC count from the mean arrival, so an early port register eats into them.
+# Port registers more than port_clock_lead behind the mean move up their own branch of the tree: the clock pin leaves
+# its leaf net for the first net upstream, through buffers only and never past a clock gate, whose driver's arrival is
+# within port_clock_target of the mean and which stays under the fanout limit. In run r08 the two scan-out registers
+# of the fit domain sat at the leaves of the segmenter's gated subtree, 0.52 ns behind fit_clk's mean.
 set registers [dict create]
 foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] 1
@@ -16,6 +20,7 @@ foreach inst [concat [get_fanin -to [all_outputs] -flat -startpoints_only -only_
 puts "port clock: [dict size $port_pins] port registers"
 
 set port_clock_chains 0
+set port_clock_moves 0
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means slow]} {
@@ -23,12 +28,16 @@ foreach clock [all_clocks] {
   }
   set mean [dict get $means slow]
   set early [dict create]
+  set late {}
   dict for {pin corners} $pins {
     set inst [sta::get_full_name [$pin instance]]
     if {![dict exists $port_pins $inst] || ![dict exists $corners slow]} {
       continue
     }
     set lead [expr {$mean - [dict get $corners slow]}]
+    if {-$lead * 1e9 > $port_clock_lead} {
+      lappend late [list [sta::get_full_name $pin] [expr {-$lead * 1e9}]]
+    }
     if {$lead * 1e9 > $port_clock_lead} {
       set net [get_full_name [get_nets -of_objects [sta::get_full_name $pin]]]
       dict lappend early $net [list [sta::get_full_name $pin] [expr {$lead * 1e9}]]
@@ -63,5 +72,49 @@ foreach clock [all_clocks] {
       set load_pins [list [get_full_name $buffer]/A]
     }
   }
+  foreach item $late {
+    lassign $item pin lag
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    set chosen NULL
+    set chosen_arrival 0.0
+    while {true} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match $port_clock_tree_buffers [[$buffer getMaster] getName]]} {
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set upstream [$net getFirstOutput]
+      if {$upstream eq "NULL"} {
+        break
+      }
+      set upstream_pin [get_pins "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"]
+      set arrival [expr {[get_property $upstream_pin arrival_max_rise] * 1e-9}]
+      if {[llength [$net getITerms]] - 1 >= $port_clock_max_fanout} {
+        continue
+      }
+      set chosen $net
+      set chosen_arrival $arrival
+      if {($arrival - $mean) * 1e9 <= $port_clock_target} {
+        break
+      }
+    }
+    if {$chosen eq "NULL"} {
+      puts [format "port clock: %s is %.3f ns behind the mean and has no earlier net on its branch" $pin $lag]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    incr port_clock_moves
+    puts [format "port clock: %s, %.3f ns behind the mean %.3f ns, moved to %s (driver at %.3f ns)" \
+      $pin $lag [expr {$mean * 1e9}] [$chosen getName] [expr {$chosen_arrival * 1e9}]]
+  }
 }
-puts "port clock: $port_clock_chains buffers"
+puts "port clock: $port_clock_chains buffers, $port_clock_moves clock pins moved up their branch"

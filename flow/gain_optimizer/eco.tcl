@@ -7,11 +7,15 @@ set eco_hold_margin 0.08
 set eco_slew_margin 25
 set eco_cap_margin 25
 # port registers more than port_clock_lead ahead of their clock's mean arrival (ns, slow corner) get clock buffers,
-# port_clock_step each, until within port_clock_target
+# port_clock_step each, until within port_clock_target; those as far behind it move up their branch of the tree
 set port_clock_lead 0.35
 set port_clock_target 0.2
 set port_clock_step 0.15
 set port_clock_buffer sg13g2_buf_2
+# a late port register's clock pin moves up through these tree buffers only, onto a net with fewer loads than the
+# kit's fanout limit
+set port_clock_tree_buffers sg13g2_buf_*
+set port_clock_max_fanout 8
 # Register clock pins over clock_slew_bound (ns) at the slow corner get a buffer among them; typical's limit of 0.15 ns
 # is about 0.19 ns at the slow corner on this tree.
 set clock_slew_bound 0.17
