@@ -136,6 +136,13 @@ dict for {name pins} $after_nets {
   }
 }
 puts "eco: $rerouted nets to route again"
+if {$rerouted == 0} {
+  # No cell, pin or connection changed, so the round's result is its input database as read, fillers and routes
+  # included; in run r08 two such rounds routed again anyway, 10 to 12 minutes each.
+  puts "eco: nothing changed, the input database is the result"
+  file copy -force $build/$::env(ECO_IN).odb $build/$stage.odb
+  exit
+}
 global_route -end_incremental -congestion_report_file $build/${stage}_congestion.rpt
 
 filler_placement $filler_cells
