@@ -311,17 +311,20 @@ power-sources: $(BUILD)/6_final.gds
 
 # The whole design from a clean checkout to GDS and through the kit-update ECO, then sign-off of both and the own
 # checks. Every part runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs
+SIGNOFF_FLAGS ?=
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen: finish power-sources
 	@failed=0; \
-	  signoff run $(CONFIG) -j $(THREADS) -v --record | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	  signoff run $(CONFIG) -j $(THREADS) -v --record $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	  $(MAKE) own-checks-frozen || failed=1; \
 	  exit $$failed
 
 signoff-eco: kit-eco
 	@failed=0; \
-	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -v | tee $(ECO_BUILD)/signoff.log; \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -v --record $(SIGNOFF_FLAGS) | tee $(ECO_BUILD)/signoff.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	  $(MAKE) own-checks-eco || failed=1; \
 	  exit $$failed

@@ -6,6 +6,9 @@ import sys
 
 # wire capacitance factors of the update, by routing layer
 CAP_FACTORS = {"Metal1": 1.10, "Metal2": 1.10, "Metal3": 1.10, "Metal4": 1.10, "Metal5": 1.10, "TopMetal1": 1.06}
+# sign-off's capacitance scale of the kit's nominal extraction rules at its slow and fast corners; sign-off reads a
+# project's own rules as they are, so the update writes one file for each corner
+CORNER_SCALES = {"slow": 1.12, "fast": 0.88}
 # layer numbers of the extraction rules, from the bottom
 RULE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -76,8 +79,9 @@ def top_metal_rc(tech_lef):
     return f"set_layer_rc -layer TopMetal1 -capacitance {capacitance:.6E}\n"
 
 
-def scale_rules(source, target):
-    """Raise the coupling and fringe capacitance of every table of a Metal 1..6 pattern; resistance stays."""
+def scale_rules(source, target, corner_scale=1.0):
+    """Raise the coupling and fringe capacitance of every table of a Metal 1..6 pattern by the update's factor, and
+    every table's by corner_scale; resistance stays."""
     factor = 1.0
     rows = 0
     with open(source) as handle, open(target, "w") as out:
@@ -85,7 +89,7 @@ def scale_rules(source, target):
             words = line.split()
             if words[:1] == ["Metal"] and len(words) >= 3:
                 layer = RULE_LAYERS[int(words[1]) - 1]
-                factor = 1.0 if words[2] == "RESOVER" else CAP_FACTORS.get(layer, 1.0)
+                factor = 1.0 if words[2] == "RESOVER" else CAP_FACTORS.get(layer, 1.0) * corner_scale
             elif len(words) == 4 and factor != 1.0 and re.match(r"^[\d.eE+-]+$", words[0]):
                 words[1] = f"{float(words[1]) * factor:g}"
                 words[2] = f"{float(words[2]) * factor:g}"
@@ -119,7 +123,10 @@ def main():
         out.writelines(lines)
         out.write(top_metal_rc(os.path.join(platform, "lef", "sg13g2_tech.lef")))
 
-    rows = scale_rules(os.path.join(platform, "rcx_patterns.rules"), os.path.join(args.out, "rcx_patterns.rules"))
+    rules = os.path.join(platform, "rcx_patterns.rules")
+    rows = scale_rules(rules, os.path.join(args.out, "rcx_patterns.rules"))
+    for corner, scale in CORNER_SCALES.items():
+        scale_rules(rules, os.path.join(args.out, f"rcx_patterns_{corner}.rules"), scale)
     print(f"kit_update: {sum(len(names) for names in banned.values())} banned cells, {rows} extraction rows raised, "
           f"written to {args.out}")
 

@@ -6,10 +6,11 @@ synth = "build/gain_optimizer/1_synth.v"
 odb = "build/gain_optimizer_eco/6_final.odb"
 gds = "build/gain_optimizer_eco/6_final.gds"
 
-# the kit update raises wire capacitance in extraction
+# The kit update raises wire capacitance in extraction. Sign-off scales its own nominal rules by 1.12 and 0.88 at the
+# slow and fast corners but reads a project's rules as they are, so the update writes the scaled rules of each corner.
 [[corner]]
 name = "slow_1p08V_125C"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -17,7 +18,7 @@ rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_fast.rules"
 
 [frozen]
 start = "build/gain_optimizer/6_final.odb"
