@@ -2,16 +2,16 @@ name,figure,value
 gain_optimizer,bench_fit_cycles,11357
 gain_optimizer,bench_latency_cycles,10
 gain_optimizer,bench_samples_per_cycle,2
-gain_optimizer,cell_area_um2,1.58821e+06
+gain_optimizer,cell_area_um2,1.58829e+06
 gain_optimizer,core_area_um2,3.61525e+06
 gain_optimizer,die_area_um2,3.74482e+06
 gain_optimizer,excepted_endpoints,4
 gain_optimizer,exceptions,7
-gain_optimizer,hold_slack_ns,-0.073989
+gain_optimizer,hold_slack_ns,0.042742
 gain_optimizer,max_delays_ns,7.27
 gain_optimizer,period_ns,7.27
-gain_optimizer,power_mw,57.9167
-gain_optimizer,setup_slack_ns,0.275532
+gain_optimizer,power_mw,57.9171
+gain_optimizer,setup_slack_ns,0.276535
 gain_optimizer,synth_cells,72975
 gain_optimizer,timed_endpoints,53046
-gain_optimizer,wire_length_um,5.81943e+06
+gain_optimizer,wire_length_um,5.81874e+06
