@@ -7,11 +7,13 @@ It is timed by the SoC through Liberty models and placed from its LEF
 abstract. The functional ports and the packet formats are described in *Gain
 optimizer interface*.
 
-Figures that depend on the layout are from run r07, the last layout made, and
-are marked with the run. Run r07 does not pass sign-off yet: it misses setup
-by 0.334 ns in the fit domain, hold by 0.003 ns at an SRAM input, and a few
-slew and capacitance limits. The outline, pins and power grid are frozen and
-will not change with the next layout.
+Figures that depend on the layout are from run r09, the frozen design of
+record, and are marked with the run. The sign-off run of run r09 met every
+limit, with a setup slack of 0.277 ns at the slow corner and a hold slack of
+0.043 ns at the fast corner. It still ended SIGNOFF FAIL, because two rows of
+the pending list, left from the run before, had nothing left to fail under
+them. Those rows have since been removed. The outline, pins and power grid
+are frozen and will not change with the next layout.
 
 Outline and pins
 ----------------
@@ -126,8 +128,8 @@ needs nothing from the SoC.
 
 The block's clock tree starts at the multiplexer. Its insertion delay is in
 the Liberty models as the clock tree path of core_clk and scan_clk. In run
-r07, core_clk reaches the registers 1.59 to 2.39 ns after the pin at the slow
-corner, 1.03 to 1.63 ns at typical and 0.72 to 1.19 ns at the fast corner.
+r09, core_clk reaches the registers 1.64 to 2.35 ns after the pin at the slow
+corner, 1.08 to 1.62 ns at typical and 0.76 to 1.19 ns at the fast corner.
 
 The SoC must deliver core_clk at 137.5 MHz or slower, and balance its own tree
 so that the registers that drive and receive the stream ports are clocked at
@@ -143,7 +145,7 @@ Reset
 of the reset synchronizer (``u_clock_reset.u_reset_sync``), and the second
 stage drives the asynchronous reset of every register that has one, in both
 clock domains. Assertion therefore clears the block with or without a running
-clock. In run r07 the reset reaches the last register 5.1 ns after the second
+clock. In run r09 the reset reaches the last register 5.0 ns after the second
 stage's output falls, at the slow corner. The fit clock's enable
 (``fit_phase``) is cleared with the rest, so the fit gate closes at the next
 falling edge of core_clk and fit_clk stops without a short pulse.
@@ -177,12 +179,12 @@ The block has full scan in both clock domains. In shift mode test_mode and
 scan_enable are high, every register and SRAM is clocked by scan_clk, every
 clock gate is held open, and the reset synchronizer is bypassed. The eight
 chains are stitched in placement order and balanced. Their lengths are from
-``scan_chains.txt`` of run r07, written by the scan stitching at global
-placement, and the floorplan check traced the same lengths on run r07's final
-database. Stitching follows placement, so the lengths can change by a few
-flip-flops with the next layout.
+``scan_chains.txt`` of run r09, written by the scan stitching at global
+placement, and the scan shift check traced the same lengths on run r09's
+final database. Stitching follows placement, so the lengths can change by a
+few flip-flops with the next layout.
 
-.. list-table:: Scan chains, run r07
+.. list-table:: Scan chains, run r09
    :header-rows: 1
 
    * - Chain
@@ -192,38 +194,38 @@ flip-flops with the next layout.
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 1,465
+     - 1,500
    * - 1
      - scan_in[1]
      - scan_out[1]
-     - 1,464
+     - 1,500
    * - 2
      - scan_in[2]
      - scan_out[2]
-     - 1,464
+     - 1,500
    * - 3
      - scan_in[3]
      - scan_out[3]
-     - 1,464
+     - 1,500
    * - 4
      - scan_in[4]
      - scan_out[4]
-     - 1,464
+     - 1,500
    * - 5
      - scan_in[5]
      - scan_out[5]
-     - 1,464
+     - 1,500
    * - 6
      - scan_in[6]
      - scan_out[6]
-     - 1,464
+     - 1,500
    * - 7
      - scan_in[7]
      - scan_out[7]
-     - 1,464
+     - 1,500
 
-The 11,713 scan flip-flops take 1,465 scan_clk cycles to load, 58.6 us at
-25 MHz. No chain ends on a synchronizer's first stage. The block's
+The 12,000 scan flip-flops of run r09 take 1,500 scan_clk cycles to load,
+60.0 us at 25 MHz. No chain ends on a synchronizer's first stage. The block's
 constraints time the shift only. A capture cycle (test_mode high, scan_enable
 low) is not a mode of the block's sign-off.
 
@@ -250,21 +252,22 @@ each across the block. The feed points are where these straps cross the
 block's TopMetal1 straps of the same net, 308 for VDD and 315 for VSS.
 ``scripts/power_sources.tcl`` writes them from the final layout into
 ``signoff/gain_optimizer.power.toml`` (``make power-sources``). With these
-feeds, the static IR drop of run r07 is 0.095% on the worse rail at the
-workload's power.
+feeds, the static IR drop of run r09 at the workload's power is 0.090% on
+VDD, the worse rail, and 0.061% on VSS.
 
 The SoC must place its TopMetal2 straps at this pitch and these offsets or
 denser, with a TopVia2 array at every crossing of a strap with a block strap
 of the same net. A coarser grid, or a shifted one, needs the feed points
 written again and the drop judged again. The drops of the two levels add, and
 the limit is 3% per rail in all, so the SoC's own drop down to the feed points
-must stay within 3% less the block's share (2.9% with run r07's figure).
+must stay within 3% less the block's share (2.91% on VDD and 2.94% on VSS
+with run r09's figures).
 
 TopMetal2 keep-out
 ------------------
 
 The block draws nothing on TopMetal2. The metal fill leaves the layer out,
-and the project's TopMetal2 check finds no shape on it in the GDS of run r07.
+and the project's TopMetal2 check finds no shape on it in the GDS of run r09.
 The LEF abstract blocks Metal1 to TopMetal1 over the whole outline, with the
 supply pins on TopMetal1, and leaves TopMetal2 free.
 
@@ -276,9 +279,9 @@ SoC must not route anything on TopMetal1 or below within the outline.
 Power
 -----
 
-At the typical corner (1.2 V, 25 C) the block takes 58.0 mW with the activity
+At the typical corner (1.2 V, 25 C) the block takes 57.92 mW with the activity
 of the testbench's sustained workload, two samples in and out every core_clk
-cycle, in run r07 (``runs/signoff.csv``). That is about 48 mA from VDD. Power
+cycle, in run r09 (``runs/signoff.csv``). That is about 48 mA from VDD. Power
 at the slow and fast corners was not reported.
 
 The SoC must budget its supply and its grid for this current. The figure will
@@ -293,7 +296,7 @@ and ``make views-eco`` writes those of the kit-update ECO from
 ``build/gain_optimizer_eco`` into ``$(ECO_VIEWS)`` (``build/views_eco``). Both
 depend on their layout's GDS, so a stale flow is rebuilt first. To write the
 views of a layout as it stands, the GDS is marked old, for example
-``make -o build/gain_optimizer/6_final.gds views VIEWS=build/r07_views``.
+``make -o build/gain_optimizer/6_final.gds views``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -327,7 +330,7 @@ hold as better than it is. The models carry no driving cell, so the SoC's own
 drivers are timed in full. The ECO's views are timed on the ECO's own
 extraction, made with the kit update's raised wire capacitance.
 
-Run r07's views were written with ``make -o`` into a build folder of their
-own. All six sessions ended without an error, and each reported 516
-drivers without parasitics, all of them the clock tree's load cells
+Run r09's views were written with that command from run r09's build folder.
+All six sessions ended without an error, and each reported 493 drivers
+without parasitics, all of them the clock tree's load cells
 (``clkload``), which drive no routed wire.
