@@ -8,12 +8,13 @@ abstract. The functional ports and the packet formats are described in *Gain
 optimizer interface*.
 
 Figures that depend on the layout are from run r09, the frozen design of
-record, and are marked with the run. The sign-off run of run r09 met every
-limit, with a setup slack of 0.277 ns at the slow corner and a hold slack of
-0.043 ns at the fast corner. It still ended SIGNOFF FAIL, because two rows of
-the pending list, left from the run before, had nothing left to fail under
-them. Those rows have since been removed. The outline, pins and power grid
-are frozen and will not change with the next layout.
+record, and are marked with the run. Run r09 passes sign-off. A sign-off run
+of its layout with the release bars ended SIGNOFF PASS, with a setup slack of
+0.277 ns at the slow corner and a hold slack of 0.043 ns at the fast corner.
+The run's first sign-off met every limit as well, but ended SIGNOFF FAIL on
+two rows of the pending list that had nothing left to fail under them, and
+those rows have since been removed. The outline, pins and power grid are
+frozen and will not change with the next layout.
 
 Outline and pins
 ----------------
