@@ -6,7 +6,7 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r08.
+--record`` and holds the figures of run r09.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,13 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 0
      - 1.58
      - closure_r08.rst
+   * - r09
+     - d3352e9, from a clean checkout and an empty build folder
+     - five ECO rounds, GDS, whole sign-off run with --record
+     - +0.277
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.59
+     - closure_r09.rst

@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of run r08: SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of run r09: SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -19,34 +19,37 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 
 ## Targets and results
 
-Figures are from run r08 (`runs/closure_r08.rst`): `make signoff-frozen` at
-commit 4db1d9b from a clean checkout, to GDS and through one whole `signoff
-run` with `--record` (`runs/signoff.csv`). The design is **not signed off**:
-that run ended SIGNOFF FAIL (25 checks passed), with hold on one scan-port path and fit_clk
-port-register skew missed, both listed in `signoff/pending`.
+The frozen design's figures are from run r09 (`runs/closure_r09.rst`): `make
+signoff-frozen` at commit d3352e9 from a clean checkout and an empty build
+folder, to GDS and through one whole `signoff run` with `--record`
+(`runs/signoff.csv`). That run ended SIGNOFF FAIL only on two pending rows
+of run r08 under which nothing failed any more; with them removed (commit
+fb546ca) and r09's record committed, `signoff run --release` on the same
+layout ended **SIGNOFF PASS** (30 checks, 18.5 minutes). The frozen design is signed off. The kit-update ECO's figures are from run r09e
+(`runs/kit_eco_r09.rst`), built from r09's final database. The ECO of record was still running at this commit; its column is empty until its sign-off.
 
-| Target | Limit | Measured | From |
+| Target | Limit | Frozen design, r09 | Kit-update ECO, r09e |
 |---|---|---|---|
-| Throughput | 2 samples per cycle | 2.0 | bench run `workload` |
-| Sample latency | at most 10 cycles | 10 | bench, all runs |
-| Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | bench run `workload` |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.276 ns at slow (core_clk) | r08 |
-| Hold, every corner, both modes | slack >= 0 | -0.074 ns at fast in func on one path, scan_in[5] to a fit-domain scan input; shift +0.043 ns | r08 |
-| Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | r08 |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.171 ns; fit_clk 0.518 ns at slow, 2 of 8 registers over | r08 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.313 ns against 0.595 at slow | r08 |
-| Clock-pin slew at typical | 150 ps | 108 ps | r08 |
-| Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | r08 |
-| Power | none set | 57.9 mW at typical on the `workload` run | r08 |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 2,923 s), pass | r08 |
-| Routing and antennas | no open, short, router marker or antenna violation | pass | r08 |
-| RTL against netlist | rtl and equiv | pass, pass | r08 |
-| Outline | die at most 3,745,000 um2 | 2,736.72 x 1,368.36 um, 52.7% starting utilization | r08 |
-| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | r08 |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 72,903 | r08, size |
-| Coverage | 90% of lines and branches | 99.20% lines, 98.95% branches | r08 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r08 |
-| Banned cells after the kit-update ECO | none | ECO of record not run; none in the trial on r07 | own check |
+| Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
+| Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
+| Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.277 ns at slow (core_clk) | not yet signed off |
+| Hold, every corner, both modes | slack >= 0 | +0.043 ns at fast (func and shift) | not yet signed off |
+| Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | not yet signed off |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.171 ns, fit_clk 0.293 ns at slow | not yet signed off |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.313 ns against 0.595 at slow | not yet signed off |
+| Clock-pin slew at typical | 150 ps | 108 ps | not yet signed off |
+| Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | not yet signed off |
+| Power | none set | 57.9 mW at typical on the `workload` run | not yet signed off |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,015 s), pass | not yet signed off |
+| Routing and antennas | no open, short, router marker or antenna violation | pass | not yet signed off |
+| RTL against netlist | rtl and equiv | pass, pass | not yet signed off |
+| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.7% starting utilization | not yet signed off |
+| Banned cells after the kit update | none | - | not yet signed off |
+| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | not run on the ECO |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 72,903 | not yet signed off |
+| Coverage | 90% of lines and branches | 99.20% lines, 98.95% branches | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL |
 
 ## What is closed and what is open
 
@@ -59,23 +62,35 @@ Closed:
   frames with the deepest rows free of tissue included).
 - The RTL at full size, with `DEPTH_KNOTS` = 12, and the self-checking
   testbench: all twelve runs pass, coverage and mutant bars are met.
-- The review's findings on the first full pass, each fixed at its cause and
-  rebuilt in run r08 (`runs/closure_r08.rst`): a fit is no longer skipped
-  when the deepest rows hold no tissue (pivot floor 8,193, review row R12);
-  the outline is the frozen one; placement, tree and global route time each
-  corner on a wire RC calibrated layer by layer against the extraction
-  (`runs/rc_correlation.rst`); every SRAM has its own address and write data
-  registers at its pins; synthesis keeps the RTL's state encoding and
-  register names, so the rtl check can pair every register.
-- The flow to GDS from a clean checkout (`make signoff-frozen`), with scan
-  stitched into eight chains, hold repair after the tree in a session of the
-  fast corner alone, and five ECO rounds on the routed database, each timed
-  on the flow's own extraction at sign-off's capacitance scale for its
-  corner.
+- The review's findings on the first full pass, each fixed at its cause
+  (`runs/closure_r08.rst`): a fit is no longer skipped when the deepest rows
+  hold no tissue (pivot floor 8,193, review row R12); the outline is the
+  frozen one; placement, tree and global route time each corner on a wire
+  RC calibrated layer by layer against the extraction
+  (`runs/rc_correlation.rst`); every SRAM has its own address and write
+  data registers at its pins; synthesis keeps the RTL's state encoding and
+  register names, so the rtl check pairs every register.
+- The two misses of run r08, each fixed at its cause and gone in run r09:
+  hold at a scan port (the ECO rounds now read the extraction before the
+  SDC, so the port delays count from sign-off's reference register), and
+  fit_clk port-register skew (the port-clock step moves late port
+  registers up their own branch of the tree).
+- The frozen design's sign-off: SIGNOFF PASS under the release bars on run
+  r09's layout, with every figure equal to r09's record, and the own checks
+  of r09 passing.
+- The flow to GDS from a clean checkout (`make signoff-frozen`, 3 h 22 min
+  at eight threads with sign-off), with scan stitched into eight chains of
+  1,500, hold repair after the tree in a session of the fast corner alone,
+  and five ECO rounds on the routed database, each timed on the flow's own
+  extraction at sign-off's capacitance scale for its corner; a round that
+  changes nothing keeps its input.
 - The own checks: scan shift through all eight chains of the final netlist,
   clock fanout, TopMetal2 and TM2.bR, four-state simulation, floorplan and
   scan targets, banned cells, and macros and grid of the ECO against the
   frozen layout; each has been seen to fail on its bad input.
+- The hand-off views of r09 (`make views`: GDS, LEF, netlist, SPEF per
+  corner, Liberty per corner and mode, SDC per mode, scan chains) were
+  written once from r09's build folder.
 - CI: `make ci` (cases, fit accuracy, signoff lock, design, bench, coverage
   and mutants, the flow through global placement, the four-state simulation
   and its bad input, `signoff --early`, the floorplan and scan check and its
@@ -83,23 +98,16 @@ Closed:
 
 Open:
 
-- Run r08's whole `signoff run` ended SIGNOFF FAIL (25 checks passed) with two misses, both
-  in func mode at the scan ports and both in `signoff/pending`: hold of
-  -0.074 ns at fast (-0.045 at slow, -0.066 at typical) on one path, from
-  scan_in[5] to the scan input of a fit-domain port register whose clock
-  the port-clock step had delayed by three buffers, and fit_clk port-register
-  skew of 0.518 ns against 0.5 at slow, from two late fit-domain port
-  registers. The hold miss was hidden from the flow: its ECO rounds read
-  the SDC before the extraction, so the register at the mean clock arrival,
-  from which every port delay counts, was picked on unextracted wires, 0.16
-  ns later than sign-off's at fast. Read in sign-off's order, the flow gives
-  sign-off's -0.074 ns exactly. The ECO rounds, extraction, finish and views
-  now read the extraction first (commit 8194956); no run has been made
-  with that change yet. `make signoff-frozen` was one run from a clean
-  checkout, resumed once at global route after a fix to that stage
-  (`runs/closure_r08.rst`). Its rtl and electrical checks failed only
-  because run r07's pending rows had nothing left to fail under them; those
-  rows are removed.
+- The kit-update ECO of record (run r09e) from r09's final database, its
+  `signoff run`, its own checks and its views.
+- Release 1.0 is not named. `make signoff` from a clean checkout has not
+  yet run both configurations in one invocation: run r09 built the frozen
+  design with `make signoff-frozen` at d3352e9, and the ECO ran from its
+  final database at fb546ca (`make -o build/gain_optimizer/6_final.gds
+  kit-eco`), because the frozen stage stamps changed between the two
+  commits. The frozen design from empty to its sign-off took 3 h 22 min and
+  the ECO with its sign-off about two hours in the trials, so one `make signoff` with both
+  needs about five hours.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
@@ -112,23 +120,18 @@ Open:
 - The knot map's `ready` stays high from the previous fit until the new knot
   step is computed, so a fit could start on stale knot positions; the knot
   step's division ends long before segmentation does, but no test covers it.
-- The integration notes (`doc/integration.rst`) still give run r07's layout
-  figures (insertion delay, scan chain lengths, IR drop, power), and the
-  views have not been written from r08.
+- Hold margin is thin: +0.043 ns at fast in r09, against a repair margin of
+  0.08 ns in the rounds.
 - Antenna repair at global route comes after the stage's last electrical
-  repair, and in r08 it left three write data nets at 0.79 pF and 5 ns of
-  slew for the first ECO round to buffer; diodes placed by the ECO rounds'
-  antenna repair also raised two nets from 8 to 11 loads, which the second
-  setup round mended.
+  repair, and in r08 and r09 it left three write data nets at 0.79 pF and
+  5 ns of slew for the first ECO round to buffer.
 - The finish stage's own timing report loads both corners, and its hold
-  figure (-0.44 ns in r08) mixes them; sign-off's per-corner figures stand.
+  figure (-0.45 ns in r09) mixes them; sign-off's per-corner figures stand.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
-- The kit-update ECO: its stages ran to the end once, as a trial on run r07's
-  layout (`runs/kit_eco_trial.rst`: setup from -1.21 to +0.05 ns on the
-  flow's timing, no banned cell, macros and grid unchanged). The ECO of
-  record from run r08's frozen database, its `signoff run`, the views of
-  both layouts and `signoff run --release` have not been run.
+- The recursive make of the own checks does not inherit `make -o`, so after
+  `make -o ... kit-eco` the ECO's own checks must be run with `-o` named
+  again, target by target.
 
 RTL freeze: commit 468ba56, K = 12, die 2,736.72 x 1,368.36 um (core
 2,686.56 x 1,345.68 um). Two RTL changes followed it, each with its reason:
