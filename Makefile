@@ -311,20 +311,21 @@ power-sources: $(BUILD)/6_final.gds
 
 # The whole design from a clean checkout to GDS and through the kit-update ECO, then sign-off of both and the own
 # checks. Every part runs, and the target fails if any failed.
-# SIGNOFF_FLAGS=--release applies the release bars to both runs
-SIGNOFF_FLAGS ?=
+# SIGNOFF_MODE=--release applies the release bars to both runs, which compare their figures with the committed
+# records; sign-off refuses --release and --record together
+SIGNOFF_MODE ?= --record
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen: finish power-sources
 	@failed=0; \
-	  signoff run $(CONFIG) -j $(THREADS) -v --record $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff.log; \
+	  signoff run $(CONFIG) -j $(THREADS) -v $(SIGNOFF_MODE) | tee $(BUILD)/signoff.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	  $(MAKE) own-checks-frozen || failed=1; \
 	  exit $$failed
 
 signoff-eco: kit-eco
 	@failed=0; \
-	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -v --record $(SIGNOFF_FLAGS) | tee $(ECO_BUILD)/signoff.log; \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -v $(SIGNOFF_MODE) | tee $(ECO_BUILD)/signoff.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	  $(MAKE) own-checks-eco || failed=1; \
 	  exit $$failed

@@ -191,7 +191,7 @@ Other targets:
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
 | `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
 | `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
-| `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design (`signoff run --record` and its own checks), and the kit-update ECO (its `signoff run` and own checks) |
+| `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
 their inputs changes. `THREADS` (default 8) pins the thread count.
