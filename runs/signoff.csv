@@ -15,3 +15,19 @@ gain_optimizer,setup_slack_ns,0.276535
 gain_optimizer,synth_cells,72975
 gain_optimizer,timed_endpoints,53046
 gain_optimizer,wire_length_um,5.81874e+06
+gain_optimizer-eco,bench_fit_cycles,11357
+gain_optimizer-eco,bench_latency_cycles,10
+gain_optimizer-eco,bench_samples_per_cycle,2
+gain_optimizer-eco,cell_area_um2,1.589e+06
+gain_optimizer-eco,core_area_um2,3.61525e+06
+gain_optimizer-eco,die_area_um2,3.74482e+06
+gain_optimizer-eco,excepted_endpoints,4
+gain_optimizer-eco,exceptions,7
+gain_optimizer-eco,hold_slack_ns,0.036772
+gain_optimizer-eco,max_delays_ns,7.27
+gain_optimizer-eco,period_ns,7.27
+gain_optimizer-eco,power_mw,58.5958
+gain_optimizer-eco,setup_slack_ns,0.18323
+gain_optimizer-eco,synth_cells,72975
+gain_optimizer-eco,timed_endpoints,53046
+gain_optimizer-eco,wire_length_um,5.81558e+06
