@@ -111,3 +111,14 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 0
      - 1.59
      - closure_r09.rst
+   * - r09e
+     - fb546ca, kit-update ECO from r09's final database
+     - five ECO rounds under the kit update, GDS, whole sign-off run with
+       --record, then --release
+     - +0.183
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1.59
+     - kit_eco_r09.rst

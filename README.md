@@ -22,32 +22,40 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 The frozen design's figures are from run r09 (`runs/closure_r09.rst`): `make
 signoff-frozen` at commit d3352e9 from a clean checkout and an empty build
 folder, to GDS and through one whole `signoff run` with `--record`
-(`runs/signoff.csv`). That run ended SIGNOFF FAIL only on two pending rows
-of run r08 under which nothing failed any more; with them removed (commit
+(`runs/signoff.csv`). That run ended SIGNOFF FAIL only on two pending rows of
+run r08 under which nothing failed any more. With them removed (commit
 fb546ca) and r09's record committed, `signoff run --release` on the same
-layout ended **SIGNOFF PASS** (30 checks, 18.5 minutes). The frozen design is signed off. The kit-update ECO's figures are from run r09e
-(`runs/kit_eco_r09.rst`), built from r09's final database. The ECO of record was still running at this commit; its column is empty until its sign-off.
+layout ended **SIGNOFF PASS** (30 checks, 18.5 minutes), so the frozen design
+is signed off.
+
+The kit-update ECO's figures are from run r09e (`runs/kit_eco_r09.rst`), built
+by `make -o build/gain_optimizer/6_final.gds kit-eco` at commit fb546ca from
+r09's final database. Its `signoff run signoff/gain_optimizer_eco.toml
+--record` ended **SIGNOFF PASS** (30 checks), and with that record committed
+(commit 55f99ca) `signoff run --release` on it ended **SIGNOFF PASS** (31
+checks). Both configurations are signed off on their layouts of record.
+Release 1.0 is not named yet, for the reason under Open.
 
 | Target | Limit | Frozen design, r09 | Kit-update ECO, r09e |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.277 ns at slow (core_clk) | not yet signed off |
-| Hold, every corner, both modes | slack >= 0 | +0.043 ns at fast (func and shift) | not yet signed off |
-| Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | not yet signed off |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.171 ns, fit_clk 0.293 ns at slow | not yet signed off |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.313 ns against 0.595 at slow | not yet signed off |
-| Clock-pin slew at typical | 150 ps | 108 ps | not yet signed off |
-| Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | not yet signed off |
-| Power | none set | 57.9 mW at typical on the `workload` run | not yet signed off |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,015 s), pass | not yet signed off |
-| Routing and antennas | no open, short, router marker or antenna violation | pass | not yet signed off |
-| RTL against netlist | rtl and equiv | pass, pass | not yet signed off |
-| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.7% starting utilization | not yet signed off |
-| Banned cells after the kit update | none | - | not yet signed off |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.277 ns at slow (core_clk) | +0.183 ns at slow, on the update's rules at sign-off's scale |
+| Hold, every corner, both modes | slack >= 0 | +0.043 ns at fast (func and shift) | +0.037 ns at fast (func and shift) |
+| Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | pass |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.171 ns, fit_clk 0.293 ns at slow | core_clk 0.172 ns, fit_clk 0.302 ns at slow |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.313 ns against 0.595 at slow | pass; worst SRAM pin slew 0.335 ns |
+| Clock-pin slew at typical | 150 ps | 108 ps | 117 ps |
+| Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | 0.092% VDD, 0.064% VSS |
+| Power | none set | 57.9 mW at typical on the `workload` run | 58.6 mW |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,015 s), pass | pass (862 rules, 2,801 s), pass |
+| Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
+| RTL against netlist | rtl and equiv | pass, pass | pass, pass |
+| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.7% starting utilization | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
+| Banned cells after the kit update | none | - | none of 9 among 90,062 instances (own check) |
 | TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | not run on the ECO |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 72,903 | not yet signed off |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 72,903 | 35 added, 48 resized |
 | Coverage | 90% of lines and branches | 99.20% lines, 98.95% branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL |
 
@@ -88,9 +96,15 @@ Closed:
   clock fanout, TopMetal2 and TM2.bR, four-state simulation, floorplan and
   scan targets, banned cells, and macros and grid of the ECO against the
   frozen layout; each has been seen to fail on its bad input.
-- The hand-off views of r09 (`make views`: GDS, LEF, netlist, SPEF per
-  corner, Liberty per corner and mode, SDC per mode, scan chains) were
-  written once from r09's build folder.
+- The kit-update ECO: run r09e takes the
+  update on r09's final database in five rounds (61 minutes), with no banned
+  cell, the outline, pins, macros and grid unchanged, and SIGNOFF PASS under
+  `signoff/gain_optimizer_eco.toml` with the update's extraction rules at
+  each corner's scale (`runs/kit_eco_r09.rst`).
+- The hand-off views (`make views`, `make views-eco`: GDS, LEF, netlist,
+  SPEF per corner, Liberty per corner and mode, SDC per mode, scan chains)
+  were written once from r09 and once from r09e, with `make -o` on the
+  final databases.
 - CI: `make ci` (cases, fit accuracy, signoff lock, design, bench, coverage
   and mutants, the flow through global placement, the four-state simulation
   and its bad input, `signoff --early`, the floorplan and scan check and its
@@ -98,16 +112,16 @@ Closed:
 
 Open:
 
-- The kit-update ECO of record (run r09e) from r09's final database, its
-  `signoff run`, its own checks and its views.
-- Release 1.0 is not named. `make signoff` from a clean checkout has not
-  yet run both configurations in one invocation: run r09 built the frozen
-  design with `make signoff-frozen` at d3352e9, and the ECO ran from its
-  final database at fb546ca (`make -o build/gain_optimizer/6_final.gds
-  kit-eco`), because the frozen stage stamps changed between the two
-  commits. The frozen design from empty to its sign-off took 3 h 22 min and
-  the ECO with its sign-off about two hours in the trials, so one `make signoff` with both
-  needs about five hours.
+- Release 1.0 is not named. `signoff run --release` passed on both layouts
+  of record, but no single `make signoff` from a clean checkout has built
+  and signed off both: run r09 built the frozen design with `make
+  signoff-frozen` at d3352e9, the release sign-off of its layout ran at
+  537398f, and the ECO ran from its final database at fb546ca with `make -o`,
+  because the ECO script changed in between and with it the stamp of the
+  frozen ECO rounds. The frozen design from empty to its sign-off took 3 h
+  22 min, and the ECO 61 minutes with 47 more for its sign-off, so one
+  `make signoff` with both needs about five hours, and the two release runs
+  about 35 minutes more.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
