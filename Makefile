@@ -329,3 +329,28 @@ signoff-eco: kit-eco
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	  $(MAKE) own-checks-eco || failed=1; \
 	  exit $$failed
+
+# Formal checks of the fit domain: the knot positions that a fit reads. A proof passes only on PASS; a bad-input
+# target passes only when its check fails on the named assertion.
+KNOT_BUILD := build/knot
+SBY ?= sby
+
+.PHONY: knot-check knot-check-bad
+
+define sby_fail
+	cd formal && ! $(SBY) -f $(1) $(2) -d ../$(KNOT_BUILD)/$(3) > ../$(KNOT_BUILD)/$(3).log
+	grep "DONE (FAIL, rc=2)" $(KNOT_BUILD)/$(3).log
+	grep "failed assertion $(4) " $(KNOT_BUILD)/$(3).log
+endef
+
+knot-check:
+	mkdir -p $(KNOT_BUILD)
+	cd formal && $(SBY) -f knot_segmenter.sby -d ../$(KNOT_BUILD)/knot_segmenter
+	cd formal && $(SBY) -f knot_ready.sby proof -d ../$(KNOT_BUILD)/knot_ready_proof
+
+# the knot map started 60 cycles after the knot step is written, and the segmenter's bound dropped
+knot-check-bad:
+	mkdir -p $(KNOT_BUILD)
+	python3 formal/knot_late_step.py rtl/fit_engine.sv $(KNOT_BUILD)/late/fit_engine.sv --delay 60
+	$(call sby_fail,knot_ready.sby,late,knot_ready_late,knot_ready_check.fresh_map)
+	$(call sby_fail,knot_ready.sby,unbounded,knot_ready_unbounded,knot_ready_check.fresh_map)
