@@ -330,12 +330,12 @@ signoff-eco: kit-eco
 	  $(MAKE) own-checks-eco || failed=1; \
 	  exit $$failed
 
-# Formal checks of the fit domain: the knot positions that a fit reads. A proof passes only on PASS; a bad-input
-# target passes only when its check fails on the named assertion.
+# Formal checks of the fit domain: the knot positions that a fit reads, and the unreachable pivot skip. A proof passes
+# only on PASS; a bad-input target passes only when its check fails on the named assertion.
 KNOT_BUILD := build/knot
 SBY ?= sby
 
-.PHONY: knot-check knot-check-bad
+.PHONY: knot-check knot-check-bad pivot-skip-proof pivot-skip-proof-bad
 
 define sby_fail
 	cd formal && ! $(SBY) -f $(1) $(2) -d ../$(KNOT_BUILD)/$(3) > ../$(KNOT_BUILD)/$(3).log
@@ -354,3 +354,13 @@ knot-check-bad:
 	python3 formal/knot_late_step.py rtl/fit_engine.sv $(KNOT_BUILD)/late/fit_engine.sv --delay 60
 	$(call sby_fail,knot_ready.sby,late,knot_ready_late,knot_ready_check.fresh_map)
 	$(call sby_fail,knot_ready.sby,unbounded,knot_ready_unbounded,knot_ready_check.fresh_map)
+
+pivot-skip-proof:
+	mkdir -p $(KNOT_BUILD)
+	cd formal && $(SBY) -f pivot_skip.sby proof -d ../$(KNOT_BUILD)/pivot_skip_proof
+
+# pivots below the floor allowed: the engine holds the divider, and with its assertions left out the sequencer skips
+pivot-skip-proof-bad:
+	mkdir -p $(KNOT_BUILD)
+	$(call sby_fail,pivot_skip.sby,floorless,pivot_skip_floorless,pivot_skip_check.divider_runs)
+	$(call sby_fail,pivot_skip.sby,floorless_sequencer,pivot_skip_floorless_sequencer,pivot_skip_check.no_skip)
