@@ -2,7 +2,7 @@ module knot_ready_check
   import fit_pkg::*;
 #(
   parameter int KNOTS = 12,
-  parameter int SEGMENT_CYCLES = 64
+  parameter int SEGMENT_CYCLES = 12
 ) (
   input logic              clk,
   input logic              reset_n,
@@ -108,7 +108,8 @@ module knot_ready_check
   end
 
   // segmenter: done stays low for SEGMENT_CYCLES - 1 cycles after the cycle of its start
-  // The segmenter's own proof holds done low for 127 cycles, and only 63 of them are assumed here.
+  // The segmenter's own proof holds done low for 127 cycles. Only 11 are assumed here, and with 10 a fit can read
+  // the previous fit's knot map.
   logic       segment_seen;
   logic [7:0] segment_age;
 
