@@ -165,3 +165,145 @@ Test plan
    * - review
      - One case for each finding of the design reviews that is not covered
        above.
+
+Formal checks of the fit domain
+-------------------------------
+
+Two properties of the fit domain that no bench case covers are proved with
+SymbiYosys on the RTL. The harnesses in ``formal/`` instantiate the units
+unchanged and read their internal signals through probe modules bound into
+them. In the fit engine, the multiply-accumulate result, the vector read back
+by the sequencer and the knot map's clock-gated registers are cut points, which
+take any value in every cycle. This can only add behaviour, so a property
+proved on the cut model holds for the RTL. The proofs use abc pdr, which
+covers every reachable state, and the bad inputs use bounded model checking
+(abc bmc3), which stops at the first failing assertion. A proof passes only
+when sby ends with PASS, and a timeout or an undecided engine fails its
+target.
+
+Knot positions
+~~~~~~~~~~~~~~
+
+When a fit starts, the sequencer starts the segmenter and the knot step
+division in the same cycle, and it leaves segmentation when ``segment_done``
+and the knot map's ``ready`` are both high. ``ready`` stays high from the
+previous fit until the knot map starts on the new knot step, so the order
+holds only because segmentation takes longer than the division.
+``make knot-check`` proves it in two steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Proof
+     - Level
+     - What it shows
+   * - knot_segmenter
+     - ``segmenter``
+     - ``done`` stays low for 127 cycles after the cycle of a start.
+   * - knot_ready
+     - ``fit_engine``, with its sequencer, divider and knot map
+     - While the sequencer is past segmentation, a knot map pass has begun
+       after this fit's knot step was written and has ended, the map is idle
+       with ``ready`` high, and the knot step is not written again.
+
+Reset is asserted in the first cycle only. Every register on these paths
+outside the cut points has an asynchronous reset, so a later reset returns
+the units to the same state. The geometry is valid (Td from 8 to 16, Tc from
+8 to 32). The fit engine proof holds it constant while the sequencer is not
+idle, because the fit domain copies it only while the sequencer waits for a
+start, and the segmenter proof holds it from a start to ``done``. The fit engine proof assumes that ``segment_done`` stays low for 11
+cycles after the cycle of ``segment_start``, which the segmenter proof covers
+with 127. A bounded run with the bound set to 10 cycles (parameter
+``SEGMENT_CYCLES`` = 11) finds a fit that leaves segmentation on the previous
+fit's knot map, so the knot map starts on the new knot step at least 116
+cycles before segmentation can end. Every other input is free.
+
+The check fails on ``fresh_map`` with either of two bad inputs:
+
+* A copy of ``fit_engine.sv`` in which the knot map starts 60 cycles after the
+  knot step is written, as a division slower than the segmenter's bound
+  would. ``formal/knot_late_step.py`` writes it into the build folder at run
+  time. The second fit leaves segmentation on the first fit's knot map.
+* The segmenter's bound left out, so that ``segment_done`` can come at once.
+
+The first bad input runs on a fixed stimulus (fits back to back at Td = 8,
+Tc = 8, each skipped for too few tissue tiles, with ``segment_done`` as early
+as the bound allows), so that bounded model checking finds the trace in
+seconds.
+
+Pivot skip
+~~~~~~~~~~
+
+The fit engine compares each pivot with PIVOT_FLOOR. A pivot below it keeps
+the divider from running and sets ``pivot_low``, and the sequencer then ends
+the fit with the pivot outcome. ``make pivot-skip-proof`` proves on
+``fit_engine`` that neither branch is taken while every pivot that reaches the
+compare is at least PIVOT_FLOOR: the divider always runs, ``pivot_low`` stays
+low, the sequencer never takes the skip and the outcome is never the pivot
+code. The pivot value is a cut point, and the floor is the only assumption on
+it, besides reset and a valid geometry.
+
+With the floor assumption dropped, bounded model checking on one fit at
+Td = 8, Tc = 8 reaches the engine's branch (``divider_runs`` fails), and with
+the engine's assertions left out it reaches the sequencer's skip (``no_skip``
+fails).
+
+The numeric step is open. That every fixed-point pivot of a valid frame is at
+least PIVOT_FLOOR is not proved. It rests on the exact pivot bound of the
+penalty and the ridge alone (9,081.6 at K = 12 and weight 512) and on the
+smallest fixed-point pivot that the reference model found (9,083), both in
+*Fit constants*, Pivot floor. The first holds in exact arithmetic and the
+second is a search, so the skip is proved unreachable only under the
+assumption that this step supplies.
+
+Results
+~~~~~~~
+
+The figures below are from one run of each make target on the files of
+commit a3eb94d, two targets at a time on one thread each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 24 14
+
+   * - Target
+     - Run
+     - Engine
+     - Result
+     - Time
+   * - knot-check
+     - knot_segmenter
+     - abc pdr
+     - PASS
+     - 394 s
+   * - knot-check
+     - knot_ready proof
+     - abc pdr
+     - PASS
+     - 29 s
+   * - knot-check-bad
+     - late knot map start
+     - abc bmc3
+     - ``fresh_map`` fails at step 119
+     - 9 s
+   * - knot-check-bad
+     - segmenter bound dropped
+     - abc bmc3
+     - ``fresh_map`` fails at step 48
+     - 4 s
+   * - pivot-skip-proof
+     - pivot_skip proof
+     - abc pdr
+     - PASS
+     - 2 s
+   * - pivot-skip-proof-bad
+     - floor dropped
+     - abc bmc3
+     - ``divider_runs`` fails at step 416
+     - 56 s
+   * - pivot-skip-proof-bad
+     - floor dropped, engine assertions left out
+     - abc bmc3
+     - ``no_skip`` fails at step 424
+     - 54 s
