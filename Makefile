@@ -349,6 +349,7 @@ knot-check:
 	cd formal && $(SBY) -f knot_ready.sby proof -d ../$(KNOT_BUILD)/knot_ready_proof
 
 # the knot map started 60 cycles after the knot step is written, and the segmenter's bound dropped
+# knot_ready.sby reads the late copy from build/knot/late, so KNOT_BUILD is not a setting.
 knot-check-bad:
 	mkdir -p $(KNOT_BUILD)
 	python3 formal/knot_late_step.py rtl/fit_engine.sv $(KNOT_BUILD)/late/fit_engine.sv --delay 60
