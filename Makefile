@@ -329,3 +329,22 @@ signoff-eco: kit-eco
 	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	  $(MAKE) own-checks-eco || failed=1; \
 	  exit $$failed
+
+# Formal proofs that the mutant survivors change no output, each with its bad-input run. Entries are the proof's
+# folder under formal/, the mutant of its proof, and the mutant of its bad-input run (- for the original RTL).
+MUTANT_PROOFS = frame_end:mutant_frame_end_reset:bad_frame_end_set \
+	table_data:mutant_table_data_reset:bad_table_write_reset \
+	matrix_gate:mutant_matrix_gate_clock:mutant_matrix_gate_clock \
+	matrix_schedule:-:bad_scale_column
+PROOF_TARGETS = $(foreach entry,$(MUTANT_PROOFS),mutant-proof-$(firstword $(subst :, ,$(entry))))
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs: $(PROOF_TARGETS)
+mutant-proofs-bad: $(PROOF_TARGETS:%=%-bad)
+
+mutant-proof-%: FORCE
+	@entry=$(filter $*:%,$(MUTANT_PROOFS)); set -- $${entry//:/ }; formal/prove.sh $$1 proof $$2
+
+mutant-proof-%-bad: FORCE
+	@entry=$(filter $*:%,$(MUTANT_PROOFS)); set -- $${entry//:/ }; formal/prove.sh $$1 bad $$3
