@@ -333,9 +333,12 @@ signoff-eco: kit-eco
 # Formal proofs that the mutant survivors change no output, each with its bad-input run. Entries are the proof's
 # folder under formal/, the mutant of its proof, and the mutant of its bad-input run (- for the original RTL).
 MUTANT_PROOFS = frame_end:mutant_frame_end_reset:bad_frame_end_set \
-	table_data:mutant_table_data_reset:bad_table_write_reset \
+	table_writer:mutant_table_data_reset:bad_table_write_reset \
+	table_data:-:- \
 	matrix_gate:mutant_matrix_gate_clock:mutant_matrix_gate_clock \
-	matrix_schedule:-:bad_scale_column
+	matrix_schedule:-:bad_scale_column \
+	divider_start:mutant_divider_start:bad_running_job_total \
+	divider_schedule:-:bad_total_no_wait
 PROOF_TARGETS = $(foreach entry,$(MUTANT_PROOFS),mutant-proof-$(firstword $(subst :, ,$(entry))))
 
 .PHONY: mutant-proofs mutant-proofs-bad

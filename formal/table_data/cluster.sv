@@ -5,14 +5,11 @@ module table_data_cluster (
   input  logic        test_mode,
   input  logic        scan_enable,
 
-  // fit engine and fit domain
-  input  logic        fit_start,
-  input  logic [5:0]  fit_tile_columns,
-  input  logic        depth_valid,
-  input  logic [15:0] depth_gain,
-  input  logic        column_valid,
-  input  logic [25:0] column_level,
-  input  logic [4:0]  column_slot,
+  // table writer and fit domain
+  input  logic        table_write,
+  input  logic        table_lateral,
+  input  logic [7:0]  table_address,
+  input  logic [63:0] table_data,
   input  logic        done_toggle,
   input  logic [1:0]  done_outcome,
   input  logic [4:0]  done_depth_rows,
@@ -31,8 +28,7 @@ module table_data_cluster (
   output logic [15:0] depth_gain_odd,
   output logic [15:0] line_gain,
   output logic        frame_uses_gains,
-  output logic        fit_done,
-  output logic [9:0]  table_control
+  output logic        fit_done
 );
 
   logic        clk;
@@ -40,10 +36,6 @@ module table_data_cluster (
   logic        fit_phase;
   logic        reset_n;
   logic        test_enable;
-  logic        table_write;
-  logic        table_lateral;
-  logic [7:0]  table_address;
-  logic [63:0] table_data;
 
   clock_reset u_clock_reset (
     .core_clk    (core_clk),
@@ -56,22 +48,6 @@ module table_data_cluster (
     .fit_phase   (fit_phase),
     .reset_n     (reset_n),
     .test_enable (test_enable)
-  );
-
-  table_writer u_table_writer (
-    .clk           (fit_clk),
-    .reset_n       (reset_n),
-    .fit_start     (fit_start),
-    .tile_columns  (fit_tile_columns),
-    .depth_valid   (depth_valid),
-    .depth_gain    (depth_gain),
-    .column_valid  (column_valid),
-    .column_level  (column_level),
-    .column_slot   (column_slot),
-    .table_write   (table_write),
-    .table_lateral (table_lateral),
-    .table_address (table_address),
-    .table_data    (table_data)
   );
 
   gain_tables u_gain_tables (
@@ -100,7 +76,5 @@ module table_data_cluster (
     .done_tile_columns    (done_tile_columns),
     .fit_done             (fit_done)
   );
-
-  assign table_control = {table_write, table_lateral, table_address};
 
 endmodule

@@ -4,13 +4,11 @@ module table_data_miter (
   input         rst_n,
   input         test_mode,
   input         scan_enable,
-  input         fit_start,
-  input  [5:0]  fit_tile_columns,
-  input         depth_valid,
-  input  [15:0] depth_gain,
-  input         column_valid,
-  input  [25:0] column_level,
-  input  [4:0]  column_slot,
+  input         table_write,
+  input         table_lateral,
+  input  [7:0]  table_address,
+  input  [63:0] table_data_original,
+  input  [63:0] table_data_mutant,
   input         done_toggle,
   input  [1:0]  done_outcome,
   input  [4:0]  done_depth_rows,
@@ -28,15 +26,14 @@ module table_data_miter (
   input  [15:0] lateral1_read_data
 );
 
-  // gains, fit done, table write controls, then the pins of the four SRAMs
+  // gains and fit done, then the pins of the four SRAMs
   wire [259:0] original;
   wire [259:0] mutant;
 
   gold u_original (
     .core_clk (core_clk), .scan_clk (scan_clk), .rst_n (rst_n), .test_mode (test_mode),
-    .scan_enable (scan_enable), .fit_start (fit_start), .fit_tile_columns (fit_tile_columns),
-    .depth_valid (depth_valid), .depth_gain (depth_gain), .column_valid (column_valid),
-    .column_level (column_level), .column_slot (column_slot), .done_toggle (done_toggle),
+    .scan_enable (scan_enable), .table_write (table_write), .table_lateral (table_lateral),
+    .table_address (table_address), .table_data (table_data_original), .done_toggle (done_toggle),
     .done_outcome (done_outcome), .done_depth_rows (done_depth_rows), .done_tile_columns (done_tile_columns),
     .classify_frame_start (classify_frame_start), .classify_line_start (classify_line_start),
     .classify_in_line (classify_in_line), .current_beat (current_beat), .current_line (current_line),
@@ -44,7 +41,7 @@ module table_data_miter (
     .depth0_read_data (depth0_read_data), .depth1_read_data (depth1_read_data),
     .lateral0_read_data (lateral0_read_data), .lateral1_read_data (lateral1_read_data),
     .depth_gain_even (original[15:0]), .depth_gain_odd (original[31:16]), .line_gain (original[47:32]),
-    .frame_uses_gains (original[48]), .fit_done (original[49]), .table_control (original[59:50]),
+    .frame_uses_gains (original[48]), .fit_done (original[49]),
     .depth0_enable (original[60]), .depth0_write (original[61]), .depth0_address (original[69:62]),
     .depth0_write_data (original[133:70]),
     .depth1_enable (original[134]), .depth1_write (original[135]), .depth1_address (original[143:136]),
@@ -55,11 +52,10 @@ module table_data_miter (
     .lateral1_write_data (original[259:244])
   );
 
-  gate u_mutant (
+  gold u_mutant (
     .core_clk (core_clk), .scan_clk (scan_clk), .rst_n (rst_n), .test_mode (test_mode),
-    .scan_enable (scan_enable), .fit_start (fit_start), .fit_tile_columns (fit_tile_columns),
-    .depth_valid (depth_valid), .depth_gain (depth_gain), .column_valid (column_valid),
-    .column_level (column_level), .column_slot (column_slot), .done_toggle (done_toggle),
+    .scan_enable (scan_enable), .table_write (table_write), .table_lateral (table_lateral),
+    .table_address (table_address), .table_data (table_data_mutant), .done_toggle (done_toggle),
     .done_outcome (done_outcome), .done_depth_rows (done_depth_rows), .done_tile_columns (done_tile_columns),
     .classify_frame_start (classify_frame_start), .classify_line_start (classify_line_start),
     .classify_in_line (classify_in_line), .current_beat (current_beat), .current_line (current_line),
@@ -67,7 +63,7 @@ module table_data_miter (
     .depth0_read_data (depth0_read_data), .depth1_read_data (depth1_read_data),
     .lateral0_read_data (lateral0_read_data), .lateral1_read_data (lateral1_read_data),
     .depth_gain_even (mutant[15:0]), .depth_gain_odd (mutant[31:16]), .line_gain (mutant[47:32]),
-    .frame_uses_gains (mutant[48]), .fit_done (mutant[49]), .table_control (mutant[59:50]),
+    .frame_uses_gains (mutant[48]), .fit_done (mutant[49]),
     .depth0_enable (mutant[60]), .depth0_write (mutant[61]), .depth0_address (mutant[69:62]),
     .depth0_write_data (mutant[133:70]),
     .depth1_enable (mutant[134]), .depth1_write (mutant[135]), .depth1_address (mutant[143:136]),
@@ -85,19 +81,18 @@ module table_data_miter (
   always @*
     assume (core_clk != core_clk_last);
 
-  // test_mode is static
-  reg test_mode_last;
-  always @($global_clock)
-    test_mode_last <= test_mode;
+  // Functional mode only. In shift, test_mode holds reset_n high, so a lost reset has no effect there.
   always @*
-    if (!$initstate)
-      assume (test_mode == test_mode_last);
+    assume (!test_mode && !scan_enable);
 
-  // func holds test_mode and scan_enable low, and shift holds both high
+`ifndef DATA_WITHOUT_WRITE
+  // the table writer proof: the two writers' data agree whenever table_write is high
   always @*
-    assume (scan_enable == test_mode);
+    if (table_write)
+      assume (table_data_original == table_data_mutant);
+`endif
 
   always @*
-    assert (original[259:0] == mutant[259:0]);
+    assert ({original[259:60], original[49:0]} == {mutant[259:60], mutant[49:0]});
 
 endmodule

@@ -1,4 +1,4 @@
-module matrix_schedule_cluster
+module fit_engine_cluster
   import gain_optimizer_pkg::*;
   import fit_pkg::*;
 (
