@@ -165,3 +165,176 @@ Test plan
    * - review
      - One case for each finding of the design reviews that is not covered
        above.
+
+Mutant proofs
+-------------
+
+The mutant analysis of sign-off leaves four survivors, listed in
+``signoff/pending`` with the reason why none of them changes an output. Each
+reason is checked by a SymbiYosys proof on the smallest cluster of units where
+it holds. ``make mutant-proofs`` runs every proof and fails unless each ends
+PASS, so a failed, unknown or timed-out proof fails the target.
+``make mutant-proofs-bad`` runs each proof on a bad input (a mutation that does
+change an output, or a key assumption dropped), and passes only when each run
+ends with a counterexample trace.
+
+A proof elaborates its cluster twice with ``read_slang``: once from ``rtl/``
+and once with a mutated copy of one file, which ``formal/mutate.py`` writes
+into ``build/proof/`` from the line edits of ``formal/mutants.txt``. A miter
+compares the outputs below in every step of the global clock. Both copies
+start from zeros, as the mutant analysis does, and every input is free unless
+an assumption below restricts it. The schedule checks (matrix_schedule and
+divider_schedule) elaborate the original alone, and table_data elaborates two
+original copies of the gain tables. Where a clock gate or a latch lies in the
+cluster (frame_end, table_data, matrix_gate), clocks, latches and asynchronous
+resets are modelled with ``multiclock on``, so a reset can start between any
+two clock edges. The other clusters have one clock, and every step is an edge
+of it. The kit's clock gate and clock multiplexer are replaced by
+behavioural models (``formal/cells.v``). An SRAM macro is cut out of each copy:
+its pins become outputs that the miter compares, and its read data an input
+that both copies share, which holds for any contents while the pins agree.
+Every proof is unbounded (``abc pdr``), so no bound needs an argument. The
+bad runs use ``abc bmc3``, or ``abc pdr`` where the counterexample is several
+hundred cycles deep. The
+fit-domain proofs are elaborated at ``DEPTH_KNOTS`` = 12.
+
+A lost reset cannot be written on one line of a shared ``always_ff`` block.
+The mutated copy therefore deletes the register's assignments and adds an
+``always_ff`` without reset before ``endmodule``, with the same next-state
+function (three line edits for ``frame_end``, four for ``table_data``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Proof
+     - Cluster
+     - Assumptions
+     - What it shows
+   * - frame_end
+     - ``clock_reset``, ``input_stage``, ``output_stage``
+     - core_clk toggles every step. test_mode is static.
+     - With ``frame_end`` never reset, the output port and every other
+       output of the input stage agree in every cycle. The reset
+       synchronizer holds reset for at least two core_clk edges, and the
+       first loads 0.
+   * - table_writer
+     - ``table_writer``
+     - None.
+     - With ``table_data`` never reset, ``table_write``, ``table_lateral`` and
+       ``table_address`` always agree, and ``table_data`` agrees whenever
+       ``table_write`` is high.
+   * - table_data
+     - ``clock_reset``, ``gain_tables`` (two original copies)
+     - core_clk toggles every step. Functional mode (test_mode and
+       scan_enable low). The two ``table_data`` inputs agree while
+       ``table_write`` is high, which the table_writer proof shows.
+     - The gains, ``frame_uses_gains``, ``fit_done`` and the pins of all four
+       SRAMs agree, so the gain tables never use ``table_data`` outside a
+       table write.
+   * - matrix_gate
+     - ``fit_matrix``
+     - fit_clk toggles every step. Inputs change only at a rising fit_clk
+       edge. test_enable is low (functional mode). Word (2, 2) is not
+       selected for a read in a cycle that writes it, which the
+       matrix_schedule proof shows.
+     - With the clock of word (2, 2)'s gate inverted, ``read_data`` agrees in
+       every step.
+   * - matrix_schedule
+     - ``fit_engine`` (original only)
+     - None. The divider, the knot map, ``pivot_low``, ``mean`` and
+       ``level1_data`` are cut from the sequencer and left free.
+     - The sequencer never selects word (2, 2) for a read in the cycle in
+       which the product stage writes it.
+   * - divider_start
+     - ``fit_engine``
+     - segment_done stays low for 31 fit cycles after the segmenter takes
+       ``segment_start`` (it reads at least 32 words, one every four
+       cycles). The quotient, the pivot floor compare and the sequencer's
+       inputs from the datapath and the knot map are cut, and both copies
+       share them.
+     - With the divider start stuck at 1 in the load of ``running_job``,
+       ``knot_step`` and ``map_start`` always agree, and ``inverse_total``
+       (invN) agrees whenever an op reads it.
+   * - divider_schedule
+     - ``fit_engine`` (original only)
+     - As divider_start.
+     - The same claim on one copy, with the mutant's ``running_job`` as a
+       register beside it that loads ``divider_job`` on every edge. A
+       division that ends on a pivot writes invN in the mutant only, and the
+       sequencer reads invN only after the next tissue-count division has
+       written it in both. No division ends where the two ``running_job``
+       values differ on the knot step.
+
+The results below are from one run of the targets at commit d999e36, one
+after the other. The divider_start proof and the divider_schedule bad run are
+from their own runs at the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 36 28
+
+   * - Proof
+     - Proof run
+     - Bad input
+     - Bad run
+   * - frame_end
+     - proved, 341 s
+     - reset value 1 for ``frame_end``
+     - counterexample, 8 s
+   * - table_writer
+     - proved, 2 s
+     - reset value 1 for ``table_write``
+     - counterexample, 1 s
+   * - table_data
+     - proved, 143 s
+     - the two data inputs may differ during a write
+     - counterexample, 2 s
+   * - matrix_gate
+     - proved, 11 s
+     - word (2, 2) may be read in its write cycle
+     - counterexample, 3 s
+   * - matrix_schedule
+     - proved, 3 s
+     - FACTOR_SCALE selects column j - 1 (``fit_sequencer.sv`` line 442)
+     - counterexample, 25 s
+   * - divider_start
+     - undecided, time-out after 901 s
+     - ``running_job`` loads the tissue-count job at every start
+     - counterexample, 5 s
+   * - divider_schedule
+     - proved, 58 s
+     - the sequencer does not wait for the tissue-count division
+       (``fit_sequencer.sv`` line 236)
+     - counterexample at step 367, 444 s
+
+The divider_start miter is a listed miss: ``abc pdr`` did not decide it in 900
+seconds, so ``make mutant-proofs`` fails on it. The divider_schedule check
+proves the same claim on one copy, with the mutant's ``running_job`` modelled
+by a register in the check rather than taken from the mutated file.
+
+Some steps of the reasons rest on argument and are not proved:
+
+* The proofs hold at ``DEPTH_KNOTS`` = 12 and from a start of zeros.
+* The matrix_gate miter lets its inputs change only at a rising fit_clk
+  edge. This leaves out a reset that starts between the falling and the
+  rising edge of a cycle that writes word (2, 2), after which the mutant holds
+  the new word and the original the old one. BUILD writes every word of the
+  matrix before the first read after a reset, which is argued from the
+  sequencer and not proved.
+* In divider_start and divider_schedule, ``running_job`` is read only by the
+  loads of ``knot_step``, ``map_start`` and ``inverse_total`` (lines 232 to 238
+  of ``fit_engine.sv``), and ``inverse_total`` only through operand b. So the
+  claim that they agree where they are read covers every output, but this
+  last step is read from the RTL.
+* table_data assumes functional mode. In shift mode test_mode holds reset_n
+  high, so a lost reset cannot act.
+
+The first table_data miter, of writer and gain tables together, gave a
+counterexample while scan_enable was free: a pulse of scan_enable with
+test_mode low opens the clock gates of the first-word registers, which then
+load a ``table_data`` left over from before a reset. That combination is not a
+mode of the block (func holds both low, shift both high), so the proofs assume
+it away. The reason given for the survivor is therefore narrower than stated:
+``table_data`` is harmless because the gain tables sample it only on a table
+write, not because reset marks the tables empty.

@@ -125,7 +125,12 @@ Open:
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
-  why no output can differ; none of the reasons is proved formally.
+  why no output can differ. `make mutant-proofs` proves three of the reasons
+  with miters of the original and mutated units, and the fourth (the divider
+  start) on one copy with the mutant's register modelled beside it. Its miter
+  is undecided after 900 s, so the target fails on it. Some steps rest on
+  argument, and the table_data reason holds only because the gain tables
+  sample the data on a write (Gain optimizer verification, Mutant proofs).
 - The fit's pivot skip can no longer be reached by a valid frame, so its two
   branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested, and a
   mutant drawn there would survive.
@@ -166,6 +171,7 @@ needed.
 | constraints/ | one SDC per mode, `func` and `shift` |
 | flow/ | the Tcl flow library, with the block's own setup, floorplan, grid and clock files in `flow/gain_optimizer/` |
 | scripts/ | the project's own checks |
+| formal/ | the formal proofs of the mutant survivors, their miters and the line edits that make each mutant |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | runs/ | the run table, run records, the layout picture |
 | doc/ | the documents |
@@ -204,6 +210,7 @@ Other targets:
 | `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
 | `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
+| `make mutant-proofs` | the formal proofs of the four mutant survivors into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
 | `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
 | `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
