@@ -365,3 +365,25 @@ pivot-skip-proof-bad:
 	mkdir -p $(KNOT_BUILD)
 	$(call sby_fail,pivot_skip.sby,floorless,pivot_skip_floorless,pivot_skip_check.divider_runs)
 	$(call sby_fail,pivot_skip.sby,floorless_sequencer,pivot_skip_floorless_sequencer,pivot_skip_check.no_skip)
+
+# Formal proofs that the mutant survivors change no output, each with its bad-input run. Entries are the proof's
+# folder under formal/, the mutant of its proof, and the mutant of its bad-input run (- for the original RTL).
+MUTANT_PROOFS = frame_end:mutant_frame_end_reset:bad_frame_end_set \
+	table_writer:mutant_table_data_reset:bad_table_write_reset \
+	table_data:-:- \
+	matrix_gate:mutant_matrix_gate_clock:mutant_matrix_gate_clock \
+	matrix_schedule:-:bad_scale_column \
+	divider_start:mutant_divider_start:bad_running_job_total \
+	divider_schedule:-:bad_total_no_wait
+PROOF_TARGETS = $(foreach entry,$(MUTANT_PROOFS),mutant-proof-$(firstword $(subst :, ,$(entry))))
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs: $(PROOF_TARGETS)
+mutant-proofs-bad: $(PROOF_TARGETS:%=%-bad)
+
+mutant-proof-%: FORCE
+	@entry=$(filter $*:%,$(MUTANT_PROOFS)); set -- $${entry//:/ }; formal/prove.sh $$1 proof $$2
+
+mutant-proof-%-bad: FORCE
+	@entry=$(filter $*:%,$(MUTANT_PROOFS)); set -- $${entry//:/ }; formal/prove.sh $$1 bad $$3

@@ -105,6 +105,10 @@ Closed:
   SPEF per corner, Liberty per corner and mode, SDC per mode, scan chains)
   were written once from r09 and once from r09e, with `make -o` on the
   final databases.
+- The knot map's `ready` window: `make knot-check` proves that a fit leaves
+  segmentation only after a knot map pass on its own knot step, with 116
+  cycles to spare (Gain optimizer verification, Knot positions), and
+  `make knot-check-bad` sees it fail on a knot map started late.
 - CI: `make ci` (cases, fit accuracy, signoff lock, design, bench, coverage
   and mutants, the flow through global placement, the four-state simulation
   and its bad input, `signoff --early`, the floorplan and scan check and its
@@ -125,15 +129,20 @@ Open:
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
-  why no output can differ; none of the reasons is proved formally.
+  why no output can differ. `make mutant-proofs` proves three of the reasons
+  with miters of the original and mutated units, and the fourth (the divider
+  start) on one copy with the mutant's register modelled beside it. Its miter
+  is undecided after 900 s, so the target fails on it. Some steps rest on
+  argument, and the table_data reason holds only because the gain tables
+  sample the data on a write (Gain optimizer verification, Mutant proofs).
 - The fit's pivot skip can no longer be reached by a valid frame, so its two
-  branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested, and a
-  mutant drawn there would survive.
+  branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested by the
+  bench, and a mutant drawn there would survive. `make pivot-skip-proof`
+  proves them unreachable while every pivot is at least the pivot floor, but
+  that every fixed-point pivot of a valid frame is, rests on the exact bound
+  and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- The knot map's `ready` stays high from the previous fit until the new knot
-  step is computed, so a fit could start on stale knot positions; the knot
-  step's division ends long before segmentation does, but no test covers it.
 - Hold margin is thin: +0.043 ns at fast in r09, against a repair margin of
   0.08 ns in the rounds.
 - Antenna repair at global route comes after the stage's last electrical
@@ -166,6 +175,7 @@ needed.
 | constraints/ | one SDC per mode, `func` and `shift` |
 | flow/ | the Tcl flow library, with the block's own setup, floorplan, grid and clock files in `flow/gain_optimizer/` |
 | scripts/ | the project's own checks |
+| formal/ | the formal proofs of the mutant survivors (miters and the line edits that make each mutant), of the knot map's ready window and of the pivot skip |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | runs/ | the run table, run records, the layout picture |
 | doc/ | the documents |
@@ -204,6 +214,8 @@ Other targets:
 | `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
 | `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
+| `make knot-check`, `pivot-skip-proof` | the formal checks of the knot map's ready window and of the pivot skip into `build/knot/` (`knot-check-bad` and `pivot-skip-proof-bad` run them on bad inputs) |
+| `make mutant-proofs` | the formal proofs of the four mutant survivors into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
 | `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
 | `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
