@@ -29,9 +29,13 @@ module divider_start_miter (
   input  free_map_ready,
   input  [79:0] free_row_knot,
   input  [64:0] free_first_row,
-  input  [16:0] free_knot_step,
+  input  [255:0] free_row_weight,
   input  [31:0] free_level1_data,
-  input  [15:0] free_mean
+  input  [15:0] free_mean,
+  input  [16:0] free_knot_step,
+  input  [31:0] free_matrix_data,
+  input  [31:0] free_level0_data,
+  input  [31:0] free_level2_data
 );
 
   wire original_fit_start;
@@ -54,6 +58,24 @@ module divider_start_miter (
   wire original_map_start;
   wire [24:0] original_inverse_total;
   wire [94:0] original_op;
+  wire [1:0] original_running_job;
+  wire original_division_finished;
+  wire [31:0] original_result;
+  wire original_product_pivot;
+  wire original_divider_start;
+  wire [1:0] original_divider_job;
+  wire [31:0] original_divisor;
+  wire original_store_mean;
+  wire [11:0] original_matrix_rows;
+  wire [11:0] original_matrix_columns;
+  wire [11:0] original_matrix_row_select;
+  wire [11:0] original_matrix_column_select;
+  wire [15:0] original_level0_words;
+  wire [11:0] original_level1_words;
+  wire [11:0] original_level2_words;
+  wire [15:0] original_index_select;
+  wire [11:0] original_level1_read;
+  wire [11:0] original_base_index_select;
 
   wire mutant_fit_start;
   wire mutant_segment_start;
@@ -75,6 +97,24 @@ module divider_start_miter (
   wire mutant_map_start;
   wire [24:0] mutant_inverse_total;
   wire [94:0] mutant_op;
+  wire [1:0] mutant_running_job;
+  wire mutant_division_finished;
+  wire [31:0] mutant_result;
+  wire mutant_product_pivot;
+  wire mutant_divider_start;
+  wire [1:0] mutant_divider_job;
+  wire [31:0] mutant_divisor;
+  wire mutant_store_mean;
+  wire [11:0] mutant_matrix_rows;
+  wire [11:0] mutant_matrix_columns;
+  wire [11:0] mutant_matrix_row_select;
+  wire [11:0] mutant_matrix_column_select;
+  wire [15:0] mutant_level0_words;
+  wire [11:0] mutant_level1_words;
+  wire [11:0] mutant_level2_words;
+  wire [15:0] mutant_index_select;
+  wire [11:0] mutant_level1_read;
+  wire [11:0] mutant_base_index_select;
 
   gold u_original (
     .clk (clk),
@@ -107,9 +147,13 @@ module divider_start_miter (
     .free_map_ready (free_map_ready),
     .free_row_knot (free_row_knot),
     .free_first_row (free_first_row),
-    .free_knot_step (free_knot_step),
+    .free_row_weight (free_row_weight),
     .free_level1_data (free_level1_data),
     .free_mean (free_mean),
+    .free_knot_step (free_knot_step),
+    .free_matrix_data (free_matrix_data),
+    .free_level0_data (free_level0_data),
+    .free_level2_data (free_level2_data),
     .fit_start (original_fit_start),
     .segment_start (original_segment_start),
     .row_a_select (original_row_a_select),
@@ -129,7 +173,25 @@ module divider_start_miter (
     .knot_step (original_knot_step),
     .map_start (original_map_start),
     .inverse_total (original_inverse_total),
-    .op (original_op)
+    .op (original_op),
+    .running_job (original_running_job),
+    .division_finished (original_division_finished),
+    .result (original_result),
+    .product_pivot (original_product_pivot),
+    .divider_start (original_divider_start),
+    .divider_job (original_divider_job),
+    .divisor (original_divisor),
+    .store_mean (original_store_mean),
+    .matrix_rows (original_matrix_rows),
+    .matrix_columns (original_matrix_columns),
+    .matrix_row_select (original_matrix_row_select),
+    .matrix_column_select (original_matrix_column_select),
+    .level0_words (original_level0_words),
+    .level1_words (original_level1_words),
+    .level2_words (original_level2_words),
+    .index_select (original_index_select),
+    .level1_read (original_level1_read),
+    .base_index_select (original_base_index_select)
   );
 
   gate u_mutant (
@@ -163,9 +225,13 @@ module divider_start_miter (
     .free_map_ready (free_map_ready),
     .free_row_knot (free_row_knot),
     .free_first_row (free_first_row),
-    .free_knot_step (free_knot_step),
+    .free_row_weight (free_row_weight),
     .free_level1_data (free_level1_data),
     .free_mean (free_mean),
+    .free_knot_step (free_knot_step),
+    .free_matrix_data (free_matrix_data),
+    .free_level0_data (free_level0_data),
+    .free_level2_data (free_level2_data),
     .fit_start (mutant_fit_start),
     .segment_start (mutant_segment_start),
     .row_a_select (mutant_row_a_select),
@@ -185,7 +251,25 @@ module divider_start_miter (
     .knot_step (mutant_knot_step),
     .map_start (mutant_map_start),
     .inverse_total (mutant_inverse_total),
-    .op (mutant_op)
+    .op (mutant_op),
+    .running_job (mutant_running_job),
+    .division_finished (mutant_division_finished),
+    .result (mutant_result),
+    .product_pivot (mutant_product_pivot),
+    .divider_start (mutant_divider_start),
+    .divider_job (mutant_divider_job),
+    .divisor (mutant_divisor),
+    .store_mean (mutant_store_mean),
+    .matrix_rows (mutant_matrix_rows),
+    .matrix_columns (mutant_matrix_columns),
+    .matrix_row_select (mutant_matrix_row_select),
+    .matrix_column_select (mutant_matrix_column_select),
+    .level0_words (mutant_level0_words),
+    .level1_words (mutant_level1_words),
+    .level2_words (mutant_level2_words),
+    .index_select (mutant_index_select),
+    .level1_read (mutant_level1_read),
+    .base_index_select (mutant_base_index_select)
   );
 
   // The segmenter clears done on the edge that takes segment_start, and then reads at least 32 words, one every four
@@ -203,12 +287,76 @@ module divider_start_miter (
     if (segment_cycles != 6'd0 && segment_cycles != 6'd32)
       assume (!segment_done);
 
+  // every output of the cluster
+  always @* begin
+    assert (original_fit_start == mutant_fit_start);
+    assert (original_segment_start == mutant_segment_start);
+    assert (original_row_a_select == mutant_row_a_select);
+    assert (original_row_b_select == mutant_row_b_select);
+    assert (original_slot_select == mutant_slot_select);
+    assert (original_operand_a == mutant_operand_a);
+    assert (original_operand_b == mutant_operand_b);
+    assert (original_depth_valid == mutant_depth_valid);
+    assert (original_depth_gain == mutant_depth_gain);
+    assert (original_column_valid == mutant_column_valid);
+    assert (original_column_level == mutant_column_level);
+    assert (original_column_slot == mutant_column_slot);
+    assert (original_idle == mutant_idle);
+    assert (original_done_toggle == mutant_done_toggle);
+    assert (original_outcome == mutant_outcome);
+    assert (original_pivot_index == mutant_pivot_index);
+  end
+
   // The knot step agrees always, and the tissue count reciprocal (invN) whenever the sequencer reads it, which is
   // an op with b = B_INVERSE_TOTAL (7) in op[89:86].
   always @* begin
-    assert (original_knot_step == mutant_knot_step && original_map_start == mutant_map_start);
+    assert (original_knot_step == mutant_knot_step);
+    assert (original_map_start == mutant_map_start);
     if (original_op[89:86] == 4'd7)
       assert (original_inverse_total == mutant_inverse_total);
   end
+
+  // These are the inputs of the blocks that copy.tcl cuts, beside the knot step and map_start of the knot map. While
+  // they agree, the two copies of each cut block give equal outputs, so the shared free input stands for both.
+  always @* begin
+    assert (original_result == mutant_result);
+    assert (original_product_pivot == mutant_product_pivot);
+    assert (original_divider_start == mutant_divider_start);
+    assert (original_divider_job == mutant_divider_job);
+    assert (original_divisor == mutant_divisor);
+    assert (original_store_mean == mutant_store_mean);
+    assert (original_matrix_rows == mutant_matrix_rows);
+    assert (original_matrix_columns == mutant_matrix_columns);
+    assert (original_matrix_row_select == mutant_matrix_row_select);
+    assert (original_matrix_column_select == mutant_matrix_column_select);
+    assert (original_level0_words == mutant_level0_words);
+    assert (original_level1_words == mutant_level1_words);
+    assert (original_level2_words == mutant_level2_words);
+    assert (original_index_select == mutant_index_select);
+    assert (original_level1_read == mutant_level1_read);
+    assert (original_base_index_select == mutant_base_index_select);
+  end
+
+`ifndef CLAIM_ONLY
+  // A finished division that writes invN in the mutant alone sets stale, and one that writes it in both clears it.
+  reg stale;
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      stale <= 1'b0;
+    else if (original_division_finished && original_running_job == 2'd1)
+      stale <= 1'b0;
+    else if (mutant_division_finished && mutant_running_job == 2'd1)
+      stale <= 1'b1;
+
+  // Jobs 0, 1 and 2 are the knot step, the tissue count and a pivot. These relations make the proof inductive, and
+  // the bad run leaves them out so that its counterexample is on the claims above.
+  always @* begin
+    assert (original_division_finished == mutant_division_finished);
+    assert ((original_running_job == 2'd0) == (mutant_running_job == 2'd0));
+    assert (original_running_job != 2'd1 || mutant_running_job == 2'd1);
+    assert (stale || original_inverse_total == mutant_inverse_total);
+    assert (!stale || original_op[89:86] != 4'd7);
+  end
+`endif
 
 endmodule
