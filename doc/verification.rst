@@ -335,10 +335,16 @@ of it. The kit's clock gate and clock multiplexer are replaced by
 behavioural models (``formal/cells.v``). An SRAM macro is cut out of each copy:
 its pins become outputs that the miter compares, and its read data an input
 that both copies share, which holds for any contents while the pins agree.
+A block of the fit engine can be cut out in the same way, and the miter then
+compares its inputs, since a block that starts from zeros and sees equal
+inputs in both copies gives equal outputs. Up to the first cycle in which an
+assertion fails, the free input therefore takes the value that both uncut
+copies have, so a proof of the cut miter holds for the uncut one.
 Every proof is unbounded (``abc pdr``), so no bound needs an argument. The
-bad runs use ``abc bmc3``, or ``abc pdr`` where the counterexample is several
-hundred cycles deep. The
-fit-domain proofs are elaborated at ``DEPTH_KNOTS`` = 12.
+divider_start proof runs ``abc scorr`` first, which proves by induction which
+registers agree in every reachable state and merges them. The bad runs use
+``abc bmc3``, or ``abc pdr`` where the counterexample is several hundred
+cycles deep. The fit-domain proofs are elaborated at ``DEPTH_KNOTS`` = 12.
 
 A lost reset cannot be written on one line of a shared ``always_ff`` block.
 The mutated copy therefore deletes the register's assignments and adds an
@@ -392,15 +398,18 @@ function (three line edits for ``frame_end``, four for ``table_data``).
      - ``fit_engine``
      - segment_done stays low for 31 fit cycles after the segmenter takes
        ``segment_start`` (it reads at least 32 words, one every four
-       cycles). The quotient, the pivot floor compare and the sequencer's
-       inputs from the datapath and the knot map are cut, and both copies
-       share them.
+       cycles). Cut blocks: the divider's quotient, the pivot floor compare,
+       ``mean``, the knot map, and the read data of the matrix and the three
+       vectors. The sequencer reads the knot step from a shared input.
      - With the divider start stuck at 1 in the load of ``running_job``,
-       ``knot_step`` and ``map_start`` always agree, and ``inverse_total``
-       (invN) agrees whenever an op reads it.
+       every output of the engine agrees in every cycle, and so do the
+       inputs of the cut blocks and ``knot_step``. ``inverse_total`` (invN)
+       agrees whenever an op reads it.
    * - divider_schedule
      - ``fit_engine`` (original only)
-     - As divider_start.
+     - The segment_done assumption of divider_start. The quotient, the pivot
+       floor compare and the sequencer's inputs from the datapath and the
+       knot map are cut and left free.
      - The same claim on one copy, with the mutant's ``running_job`` as a
        register beside it that loads ``divider_job`` on every edge. A
        division that ends on a pivot writes invN in the mutant only, and the
@@ -409,8 +418,10 @@ function (three line edits for ``frame_end``, four for ``table_data``).
        values differ on the knot step.
 
 The results below are from one run of the targets at commit d999e36, one
-after the other. The divider_start proof and the divider_schedule bad run are
-from their own runs at the same commit.
+after the other, and the divider_schedule bad run from its own run at the same
+commit. The divider_start proof is from a run of ``make mutant-proofs`` at
+commit 03be079, in which every proof passed, and its bad run from its own run
+at the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -441,19 +452,39 @@ from their own runs at the same commit.
      - FACTOR_SCALE selects column j - 1 (``fit_sequencer.sv`` line 442)
      - counterexample, 25 s
    * - divider_start
-     - undecided, time-out after 901 s
-     - ``running_job`` loads the tissue-count job at every start
-     - counterexample, 5 s
+     - proved, 81 s
+     - ``running_job`` loads the tissue-count job at every start, relations
+       between the copies left out
+     - counterexample at step 12 (``knot_step``), 13 s
    * - divider_schedule
      - proved, 58 s
      - the sequencer does not wait for the tissue-count division
        (``fit_sequencer.sv`` line 236)
      - counterexample at step 367, 444 s
 
-The divider_start miter is a listed miss: ``abc pdr`` did not decide it in 900
-seconds, so ``make mutant-proofs`` fails on it. The divider_schedule check
-proves the same claim on one copy, with the mutant's ``running_job`` modelled
-by a register in the check rather than taken from the mutated file.
+The divider_start miter compared only ``knot_step``, ``map_start`` and invN
+at first, and ``abc pdr`` did not decide it in 900 seconds. The knot step
+reaches the sequencer's table addressing, so each copy kept a sequencer of its
+own, and pdr had to find that the two agree. The sequencer now reads the knot
+step from a shared input, and ``abc scorr`` merges the sequencers and the
+datapath of the copies before pdr runs. What remains for pdr is the relation
+between the copies' ``running_job`` and invN, which the miter states as
+assertions of its own:
+
+* ``division_finished`` agrees.
+* ``running_job`` holds the knot step job in both copies or in neither.
+* Where the original holds the tissue-count job, the mutant holds it too.
+* A flag set where a finished division loads invN in the mutant alone, and
+  cleared where one loads it in both, is set wherever invN differs.
+* The sequencer never reads invN while that flag is set.
+
+The bad run leaves these relations out, so that its counterexample is on the
+knot step. A run of the miter at commit 03be079 with one more assertion, that
+the flag stays clear, gave a counterexample at step 345 after 361 s, so the
+mutant's invN does differ from the original's in the proof's model. The
+divider_schedule check proves the same claim on one copy, with the mutant's
+``running_job`` modelled by a register in the check rather than taken from the
+mutated file.
 
 Some steps of the reasons rest on argument and are not proved:
 
@@ -464,11 +495,15 @@ Some steps of the reasons rest on argument and are not proved:
   the new word and the original the old one. BUILD writes every word of the
   matrix before the first read after a reset, which is argued from the
   sequencer and not proved.
-* In divider_start and divider_schedule, ``running_job`` is read only by the
-  loads of ``knot_step``, ``map_start`` and ``inverse_total`` (lines 232 to 238
-  of ``fit_engine.sv``), and ``inverse_total`` only through operand b. So the
+* In divider_schedule, ``running_job`` is read only by the loads of
+  ``knot_step``, ``map_start`` and ``inverse_total`` (lines 232 to 238 of
+  ``fit_engine.sv``), and ``inverse_total`` only through operand b. So the
   claim that they agree where they are read covers every output, but this
-  last step is read from the RTL.
+  last step is read from the RTL. divider_start compares every output.
+* The cluster of divider_start takes the multiplier's product and the
+  segmenter's results as inputs that both copies share. Both units lie
+  outside ``fit_engine``, and what they take from it are outputs that the
+  miter compares.
 * table_data assumes functional mode. In shift mode test_mode holds reset_n
   high, so a lost reset cannot act.
 
