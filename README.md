@@ -129,12 +129,14 @@ Open:
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
-  why no output can differ. `make mutant-proofs` proves three of the reasons
-  with miters of the original and mutated units, and the fourth (the divider
-  start) on one copy with the mutant's register modelled beside it. Its miter
-  is undecided after 900 s, so the target fails on it. Some steps rest on
-  argument, and the table_data reason holds only because the gain tables
-  sample the data on a write (Gain optimizer verification, Mutant proofs).
+  why no output can differ. `make mutant-proofs` proves each reason with a
+  miter of the original and mutated units (abc pdr, the divider start with
+  scorr first), and `make mutant-proofs-bad` sees each give a counterexample
+  on a bad input. The proofs hold at `DEPTH_KNOTS` = 12 from a start of
+  zeros, some cut points rest on argument, and the table data reason holds
+  only in func and shift mode, because the gain tables sample the data on a
+  write (Gain optimizer verification, Mutant proofs). The survivors stay
+  survivors of the bench, so no test kills them.
 - The fit's pivot skip can no longer be reached by a valid frame, so its two
   branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested by the
   bench, and a mutant drawn there would survive. `make pivot-skip-proof`
