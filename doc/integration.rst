@@ -7,14 +7,20 @@ It is timed by the SoC through Liberty models and placed from its LEF
 abstract. The functional ports and the packet formats are described in *Gain
 optimizer interface*.
 
-Figures that depend on the layout are from run r09, the frozen design of
-record, and are marked with the run. Run r09 passes sign-off. A sign-off run
-of its layout with the release bars ended SIGNOFF PASS, with a setup slack of
-0.277 ns at the slow corner and a hold slack of 0.043 ns at the fast corner.
-The run's first sign-off met every limit as well, but ended SIGNOFF FAIL on
-two rows of the pending list that had nothing left to fail under them, and
-those rows have since been removed. The outline, pins and power grid are
-frozen and will not change with the next layout.
+Figures that depend on the layout are from release 1.0 (run r10, whose
+layout equals run r09's) and are marked with the run. Both the frozen design
+and the kit-update ECO passed sign-off under the release bars, with a setup
+slack of 0.277 ns at the slow corner and a hold slack of 0.043 ns at the fast
+corner (0.183 ns and 0.037 ns after the ECO). The outline, pins and power
+grid are frozen and will not change with the next layout.
+
+Release 1.0 must be given frames whose line count Nl is a multiple of 16
+(erratum E1). With an odd number of tile columns (Nl = 72, 88 and so on up
+to 248) the last tile column is never read, the fitted columns are taken
+one slot off, and the gains of the frame differ from the specification's.
+The fix changes logic inside the fit domain only. Its layout keeps the
+frozen outline, pins and power grid, but its timing figures will be its own
+run's.
 
 Outline and pins
 ----------------

@@ -6,7 +6,8 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r09.
+--record`` and holds the figures of runs r09 and r09e, which run r10 wrote
+again unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,14 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 0
      - 1.59
      - kit_eco_r09.rst
+   * - r10
+     - 6897935, from a clean checkout and an empty build folder
+     - ``make -j2 signoff``: frozen design and kit-update ECO to GDS, whole
+       sign-off run of each with --record, then --release (release 1.0)
+     - +0.277 (ECO +0.183)
+     - 0
+     - +0.043 (ECO +0.037)
+     - 0
+     - 0
+     - 1.59
+     - release_r10.rst

@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of run r09: SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of release 1.0 (runs r09 and r10 give the same layout): SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -17,26 +17,33 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
+## Release 1.0
+
+Release 1.0 is the design at commit 6897935. Run r10 (`runs/release_r10.rst`)
+built it with one `make -j2 signoff THREADS=8` from a clean checkout and an
+empty build folder in 4 h 19 min: the frozen design to GDS, the kit-update
+ECO on it, and `signoff run --record` and the own checks on both. Both
+configurations ended **SIGNOFF PASS**, every own check passed, and make
+ended with status 0. Under the release bars, which compare every figure with
+the committed record, the frozen design ended **SIGNOFF PASS** (30 checks)
+and the ECO **SIGNOFF PASS** (31 checks). The ECO's release sign-off was run
+a second time on its own, because the first, beside the frozen design's
+and another layout run, was stopped by the out-of-memory killer.
+
+Release 1.0 has one known fault (erratum E1). A frame with an odd number of
+tile columns (Nl = 72, 88 and so on up to 248) loses its last tile column,
+and its gains differ from the specification's (review row R13). Frames with
+Nl a multiple of 16 are not affected. The fix is on main after the release
+(see Open), and has not been through layout and sign-off yet.
+
 ## Targets and results
 
-The frozen design's figures are from run r09 (`runs/closure_r09.rst`): `make
-signoff-frozen` at commit d3352e9 from a clean checkout and an empty build
-folder, to GDS and through one whole `signoff run` with `--record`
-(`runs/signoff.csv`). That run ended SIGNOFF FAIL only on two pending rows of
-run r08 under which nothing failed any more. With them removed (commit
-fb546ca) and r09's record committed, `signoff run --release` on the same
-layout ended **SIGNOFF PASS** (30 checks, 18.5 minutes), so the frozen design
-is signed off.
+Run r10 repeats runs r09 (frozen design, `runs/closure_r09.rst`) and r09e
+(kit-update ECO, `runs/kit_eco_r09.rst`) exactly: every stage log reads the
+same figures, and the sign-off record that it wrote equals theirs row for
+row. The figures below are r10's, at commit 6897935.
 
-The kit-update ECO's figures are from run r09e (`runs/kit_eco_r09.rst`), built
-by `make -o build/gain_optimizer/6_final.gds kit-eco` at commit fb546ca from
-r09's final database. Its `signoff run signoff/gain_optimizer_eco.toml
---record` ended **SIGNOFF PASS** (30 checks), and with that record committed
-(commit 55f99ca) `signoff run --release` on it ended **SIGNOFF PASS** (31
-checks). Both configurations are signed off on their layouts of record.
-Release 1.0 is not named yet, for the reason under Open.
-
-| Target | Limit | Frozen design, r09 | Kit-update ECO, r09e |
+| Target | Limit | Frozen design, r10 | Kit-update ECO, r10 |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
@@ -49,7 +56,7 @@ Release 1.0 is not named yet, for the reason under Open.
 | Clock-pin slew at typical | 150 ps | 108 ps | 117 ps |
 | Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | 0.092% VDD, 0.064% VSS |
 | Power | none set | 57.9 mW at typical on the `workload` run | 58.6 mW |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,015 s), pass | pass (862 rules, 2,801 s), pass |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 2,866 s), pass | pass (862 rules, 2,894 s), pass |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
 | RTL against netlist | rtl and equiv | pass, pass | pass, pass |
 | Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.7% starting utilization | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
@@ -83,9 +90,9 @@ Closed:
   SDC, so the port delays count from sign-off's reference register), and
   fit_clk port-register skew (the port-clock step moves late port
   registers up their own branch of the tree).
-- The frozen design's sign-off: SIGNOFF PASS under the release bars on run
-  r09's layout, with every figure equal to r09's record, and the own checks
-  of r09 passing.
+- Release 1.0 (run r10): one `make signoff` from a clean checkout builds
+  both configurations, and both end SIGNOFF PASS with `--record` and under
+  the release bars, with every own check passing.
 - The flow to GDS from a clean checkout (`make signoff-frozen`, 3 h 22 min
   at eight threads with sign-off), with scan stitched into eight chains of
   1,500, hold repair after the tree in a session of the fast corner alone,
@@ -116,16 +123,8 @@ Closed:
 
 Open:
 
-- Release 1.0 is not named. `signoff run --release` passed on both layouts
-  of record, but no single `make signoff` from a clean checkout has built
-  and signed off both: run r09 built the frozen design with `make
-  signoff-frozen` at d3352e9, the release sign-off of its layout ran at
-  537398f, and the ECO ran from its final database at fb546ca with `make -o`,
-  because the ECO script changed in between and with it the stamp of the
-  frozen ECO rounds. The frozen design from empty to its sign-off took 3 h
-  22 min, and the ECO 61 minutes with 47 more for its sign-off, so one
-  `make signoff` with both needs about five hours, and the two release runs
-  about 35 minutes more.
+- Erratum E1 of release 1.0: frames with an odd number of tile columns
+  lose their last column (review row R13). The fix is not in release 1.0.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors are listed in `signoff/pending`, each with the reason
@@ -145,13 +144,13 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is thin: +0.043 ns at fast in r09, against a repair margin of
+- Hold margin is thin: +0.043 ns at fast in r10 (+0.037 ns in the ECO), against a repair margin of
   0.08 ns in the rounds.
 - Antenna repair at global route comes after the stage's last electrical
-  repair, and in r08 and r09 it left three write data nets at 0.79 pF and
+  repair, and in r08 to r10 it left three write data nets at 0.79 pF and
   5 ns of slew for the first ECO round to buffer.
 - The finish stage's own timing report loads both corners, and its hold
-  figure (-0.45 ns in r09) mixes them; sign-off's per-corner figures stand.
+  figure (-0.45 ns in r09 and r10) mixes them; sign-off's per-corner figures stand.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
 - The recursive make of the own checks does not inherit `make -o`, so after
