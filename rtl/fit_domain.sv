@@ -109,7 +109,7 @@ module fit_domain #(
     .test_enable    (test_enable),
     .start          (segment_start),
     .depth_rows     (fit_td),
-    .column_pairs   (fit_tc[5:1]),
+    .tile_columns   (fit_tc),
     .noise_floor    (fit_noise_floor),
     .speckle_low    (fit_speckle_low),
     .speckle_high   (fit_speckle_high),

@@ -122,7 +122,8 @@ module fit_sequencer
   logic [15:0] level_gain;
   logic [26:0] level_difference;
 
-  assign first_slot = 5'(6'd32 - tile_columns);
+  // an odd column count leaves the slot above its last column empty, since the segmenter shifts whole pairs
+  assign first_slot = 5'(6'd32 - tile_columns - 6'(tile_columns[0]));
   assign last_row = 4'(depth_rows - 5'd1);
   assign last_sample = 10'({depth_rows, 6'd0} - 11'd1);
 

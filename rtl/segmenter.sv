@@ -6,7 +6,7 @@ module segmenter
   input  logic                test_enable,
   input  logic                start,
   input  logic [4:0]          depth_rows,
-  input  logic [4:0]          column_pairs,
+  input  logic [5:0]          tile_columns,
   input  logic [15:0]         noise_floor,
   input  logic [7:0]          speckle_low,
   input  logic [7:0]          speckle_high,
@@ -44,6 +44,7 @@ module segmenter
   typedef struct packed {
     logic        valid;
     logic        last_row;
+    logic        single;
     logic [3:0]  row;
     logic [15:0] level_even;
     logic [15:0] level_odd;
@@ -57,10 +58,12 @@ module segmenter
   logic              reading;
   logic [3:0]        read_row;
   logic [3:0]        read_pair;
+  logic [4:0]        column_pairs;
   logic              read_last;
   logic              read_pending;
   logic              pair_valid;
   logic              pair_last_row;
+  logic              pair_single;
   logic [3:0]        pair_row;
   logic [127:0]      pair_word;
   logic [38:0]       squares_odd;
@@ -88,6 +91,8 @@ module segmenter
   logic [58:0]       margin;
 
   logic              accumulate;
+  logic              odd_tissue;
+  logic              odd_anechoic;
   logic [15:0]       add_even;
   logic [15:0]       add_odd;
   logic [1:0]        count_pair;
@@ -169,6 +174,10 @@ module segmenter
   end
 
   assign clearing = clear_count != '0;
+
+  // An odd column count reads its last column as a whole pair, and the odd tile of that pair, which belongs to no
+  // column of the frame, is left out of every count and sum. Its slot above the last column stays empty.
+  assign column_pairs = tile_columns[5:1] + 5'(tile_columns[0]);
   assign read_last = read_row == 4'(depth_rows - 5'd1) && read_pair == 4'(column_pairs - 5'd1);
 
   // captured read data and the tile pair pipeline
@@ -176,6 +185,7 @@ module segmenter
     if (!reset_n) begin
       pair_valid <= 1'b0;
       pair_last_row <= 1'b0;
+      pair_single <= 1'b0;
       pair_row <= '0;
       stage_a <= '0;
       stage_b <= '0;
@@ -187,12 +197,14 @@ module segmenter
       if (phase == 2'd3) begin
         pair_valid <= read_pending;
         pair_last_row <= stats_address[3:0] == 4'(depth_rows - 5'd1);
+        pair_single <= tile_columns[0] && stats_address[7:4] == 4'(column_pairs - 5'd1);
         pair_row <= stats_address[3:0];
       end
       if (phase == 2'd0) begin
         stage_b <= stage_a;
         stage_a.valid <= pair_valid;
         stage_a.last_row <= pair_last_row;
+        stage_a.single <= pair_single;
         stage_a.row <= pair_row;
         stage_a.level_even <= tile_level;
         stage_a.anechoic_even <= tile_anechoic;
@@ -256,13 +268,15 @@ module segmenter
 
   // per-pair sums, taken in phase 0 two periods after capture
   assign accumulate = phase == 2'd0 && stage_b.valid;
+  assign odd_tissue = tissue_odd && !stage_b.anechoic_odd && !stage_b.single;
+  assign odd_anechoic = stage_b.anechoic_odd && !stage_b.single;
   assign add_even = (tissue_even && !stage_b.anechoic_even) ? stage_b.level_even : '0;
-  assign add_odd = (tissue_odd && !stage_b.anechoic_odd) ? stage_b.level_odd : '0;
-  assign count_pair = 2'(tissue_even && !stage_b.anechoic_even) + 2'(tissue_odd && !stage_b.anechoic_odd);
+  assign add_odd = odd_tissue ? stage_b.level_odd : '0;
+  assign count_pair = 2'(tissue_even && !stage_b.anechoic_even) + 2'(odd_tissue);
   assign sum_pair = {add_even[15], add_even} + {add_odd[15], add_odd};
 
   assign count_even_next = count_even + 5'(tissue_even && !stage_b.anechoic_even);
-  assign count_odd_next = count_odd + 5'(tissue_odd && !stage_b.anechoic_odd);
+  assign count_odd_next = count_odd + 5'(odd_tissue);
   assign column_even_next = column_even + 20'($signed(add_even));
   assign column_odd_next = column_odd + 20'($signed(add_odd));
 
@@ -297,7 +311,7 @@ module segmenter
       end
       tissue_total <= tissue_total + 10'(count_pair);
       tissue_sum <= tissue_sum + 25'($signed(sum_pair));
-      anechoic_total <= anechoic_total + 10'(stage_b.anechoic_even) + 10'(stage_b.anechoic_odd);
+      anechoic_total <= anechoic_total + 10'(stage_b.anechoic_even) + 10'(odd_anechoic);
     end
   end
 
@@ -318,7 +332,7 @@ module segmenter
     logic [20:0] sum;
 
     always_ff @(posedge row_clk[row]) begin
-      row_mask <= {tissue_odd && !stage_b.anechoic_odd && !clearing,
+      row_mask <= {odd_tissue && !clearing,
                    tissue_even && !stage_b.anechoic_even && !clearing,
                    row_mask[31:2]};
       count <= row_count_next;

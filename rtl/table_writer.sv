@@ -47,7 +47,7 @@ module table_writer (
   assign negated = -27'($signed(column_ready_level));
   assign column_gain = ($signed(negated) > 27'sd32767) ? 16'h7fff :
                        ($signed(negated) < -27'sd32768) ? 16'h8000 : negated[15:0];
-  assign column = column_ready_slot - 5'(6'd32 - tile_columns);
+  assign column = column_ready_slot - 5'(6'd32 - tile_columns - 6'(tile_columns[0]));
 
   // four depth gains a word, the shallowest in the low lane
   assign depth_ready = depth_valid && lane == 2'd3;
@@ -78,7 +78,8 @@ module table_writer (
         if (depth_valid && lane != 2'd3) begin
           depth_lanes[lane] <= depth_gain;
         end
-        if (column_ready) begin
+        // the empty slot above an odd last column has no lines
+        if (column_ready && 6'(column) != tile_columns) begin
           lines_left <= 4'd8;
           line <= {column, 3'd0};
           line_gain <= column_gain;
