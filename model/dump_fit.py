@@ -24,6 +24,8 @@ def preset_frames():
     frames["td16_tc8"] = (16, 8, 12, decaying_map(16384, 0.3), {})
     frames["td8_tc32"] = (8, 32, 13, decaying_map(6000, 0.5), {})
     frames["td12_tc20"] = (12, 20, 14, decaying_map(12000, 0.25), {"weight": 300, "target": 10240})
+    frames["td8_tc9"] = (8, 9, 24, decaying_map(7000, 0.45), {})
+    frames["td16_tc31"] = (16, 31, 25, decaying_map(15000, 0.3), {"weight": 700})
 
     tile_map = decaying_map(20000, 0.35)
     for row in range(5, 9):

@@ -228,7 +228,7 @@ module fit_domain_tb;
     int first_slot;
     rows = int'(td);
     columns = int'(tc);
-    first_slot = 32 - columns;
+    first_slot = 32 - columns - columns % 2;
     for (int d = 0; d < rows; d++) begin
       for (int c = 0; c < columns; c++) begin
         check("label", d, c, (dut.u_segmenter.mask[d][first_slot + c]) ? 2 :
@@ -243,6 +243,21 @@ module fit_domain_tb;
       check("column_sum", c, 0, longint'($signed(dut.u_segmenter.column_sums[first_slot + c])));
       check("reciprocal", c, 0, longint'(dut.u_segmenter.reciprocals[first_slot + c]));
       check("column_count", c, 0, longint'(dut.u_segmenter.column_counts[first_slot + c]));
+    end
+    // empty slot above an odd last column
+    if (columns % 2 == 1) begin
+      checks++;
+      for (int d = 0; d < rows; d++) begin
+        if (dut.u_segmenter.mask[d][31]) begin
+          $display("ERROR tissue in the empty slot of row %0d", d);
+          errors++;
+        end
+      end
+      if (dut.u_segmenter.column_counts[31] != '0 || dut.u_segmenter.column_sums[31] != '0
+          || dut.u_segmenter.reciprocals[31] != '0) begin
+        $display("ERROR empty slot holds count %0d", dut.u_segmenter.column_counts[31]);
+        errors++;
+      end
     end
     check("tissue", 0, 0, longint'(dut.u_segmenter.tissue_total));
     check("tissue_sum", 0, 0, longint'($signed(dut.u_segmenter.tissue_sum)));
@@ -326,8 +341,10 @@ module fit_domain_tb;
       armed <= SNAP_NONE;
     end
     if (dut.u_fit_engine.column_valid) begin
-      column_index = int'(dut.u_fit_engine.column_slot) - (32 - int'(tc));
-      check("b", column_index, 0, signed32(dut.u_fit_engine.result));
+      column_index = int'(dut.u_fit_engine.column_slot) - (32 - int'(tc) - int'(tc[0]));
+      if (column_index < int'(tc)) begin
+        check("b", column_index, 0, signed32(dut.u_fit_engine.result));
+      end
     end
   end
 
