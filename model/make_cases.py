@@ -138,7 +138,9 @@ class Case:
         if job is None or job.result.outcome != gm.OUTCOME_WRITTEN:
             return None
         config = job.frame.config
-        length = FIT_LENGTH.get(self.model.knots, {}).get((config["samples"] // 64, config["lines"] // 8))
+        # an odd column count takes the length of the next even one
+        columns = config["lines"] // 8
+        length = FIT_LENGTH.get(self.model.knots, {}).get((config["samples"] // 64, columns + columns % 2))
         if length is None:
             return None
         base = job.swap - job.frame.end + 2 * length
@@ -333,8 +335,33 @@ def geometry(knots, outputs=False):
     case.map(206, tissue_map(4000, 0.35))
     case.frame(1024, 64, gap_after=20)
     case.note("Frame 5 (1024x64) uses the gains of frame 3.")
+    odd_columns(case)
     case.finish()
     return case
+
+
+def column_levels(top, fall, last):
+    # tissue falling with depth, each column at a level of its own and the last column the brightest
+    levels = [1.0, 0.5, 1.5, 0.7, 2.0, 0.9, 1.2, 0.6, 1.8]
+    return [amplitude(top * (3.0 if column == last else levels[column % len(levels)]) * 2 ** (-fall * row))
+            for row in range(16) for column in range(32)]
+
+
+def odd_columns(case):
+    case.config(gm.config_beats(1024, 248))
+    case.idle(10)
+    for index in range(3):
+        case.map(207 + index, column_levels(2500 + 500 * index, 0.3, 30))
+        case.frame(1024, 248, gap_after=20,
+                   edits={200: {"config_at": 0, "words": gm.config_beats(512, 72)}} if index == 2 else None)
+    case.note("Frames 6 to 8 are 1024x248 (Tc = 31, the largest odd column count), each column at a level of its "
+              "own and column 30 the brightest. Frame 8 uses the gains of frame 6 and sets 512x72 for frame 9.")
+    for index in range(3):
+        case.map(210 + index, column_levels(3000 - 400 * index, 0.4, 8))
+        case.frame(512, 72, gap_after=20)
+    case.note("Frames 9 to 11 are 512x72 (Tc = 9). Their fit sets still hold tissue of frames 7 and 8 in column 9, "
+              "which shares a bank address with column 8 and must not be counted. Frame 9 passes at unity gain, "
+              "since the table is 1024x248, and frame 11 uses the gains of frame 9.")
 
 
 # errors
