@@ -184,6 +184,11 @@ statistics to the fit.
 Segmenter
 ---------
 
+The segmenter reads both banks of the fit set at once, one column pair at a
+time. With an odd Tc, the word beside the last column belongs to no column of
+the frame and can hold an older frame's tile, so it enters no label, count or
+sum.
+
 For each tile of the fit set, with S and Q from its word and the parameters of
 its frame:
 
@@ -433,6 +438,10 @@ and a skip ends it early.
    * - 24
      - 8,689
      - 5,613
+
+An odd Tc takes the length of Tc + 1, because the segmenter reads the last
+column as a whole pair and the fit steps over the column slots of whole pairs,
+so Td = 16 with Tc = 32 stays the longest geometry.
 
 K = 24 does not fit the shortest frame as built, and K = 20 keeps only just
 10% spare. It must end within the shortest complete frame, 64 lines of 512

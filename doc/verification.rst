@@ -114,7 +114,7 @@ cycles contain its first beat. Fit fields whose value depends on the exact fit
 length are masked.
 
 A packet that reports a fit with gains written, at a geometry for which the
-specification gives the fit length (Td = 16 with Tc = 32, or Td = 8 with
+specification gives the fit length (Td = 16 with Tc = 31 or 32, or Td = 8 with
 Tc = 8), is followed by a LENGTH command. Its range is D + 2L - 4 to
 D + 2L + 24 core cycles, where D is the distance from the frame's last beat
 to the start of frame that swapped the statistics sets and L the fit length
@@ -140,7 +140,10 @@ Test plan
    * - geometry
      - Smallest and largest geometry, geometry and threshold changes, a
        configuration packet in the middle of a line, gains taking effect at
-       frame N+2, and a frame whose geometry differs from the table's.
+       frame N+2, and a frame whose geometry differs from the table's. Then
+       odd column counts: 1024 x 248 (Tc = 31) and 512 x 72 (Tc = 9), each
+       column at its own level, where the 72-line fits read a set whose
+       column 9 still holds tissue of a 248-line frame.
    * - errors
      - Short and long lines, early and missing start of frame, too many lines,
        tlast errors, frame gaps of zero, three and four cycles.
