@@ -351,16 +351,17 @@ def odd_columns(case):
     case.config(gm.config_beats(1024, 248))
     case.idle(10)
     for index in range(3):
-        case.map(207 + index, column_levels(2500 + 500 * index, 0.3, 30))
+        case.map(207 + index, paint(column_levels(2500 + 500 * index, 0.3, 30), range(4, 8), [9], amplitude(12)))
         case.frame(1024, 248, gap_after=20,
                    edits={200: {"config_at": 0, "words": gm.config_beats(512, 72)}} if index == 2 else None)
     case.note("Frames 6 to 8 are 1024x248 (Tc = 31, the largest odd column count), each column at a level of its "
-              "own and column 30 the brightest. Frame 8 uses the gains of frame 6 and sets 512x72 for frame 9.")
+              "own, column 30 the brightest, and depth rows 4 to 7 of column 9 anechoic. Frame 8 uses the gains of "
+              "frame 6 and sets 512x72 for frame 9.")
     for index in range(3):
         case.map(210 + index, column_levels(3000 - 400 * index, 0.4, 8))
         case.frame(512, 72, gap_after=20)
-    case.note("Frames 9 to 11 are 512x72 (Tc = 9). Their fit sets still hold tissue of frames 7 and 8 in column 9, "
-              "which shares a bank address with column 8 and must not be counted. Frame 9 passes at unity gain, "
+    case.note("Frames 9 to 11 are 512x72 (Tc = 9). Their fit sets still hold tissue and anechoic tiles of frames 7 "
+              "and 8 in column 9, which shares a bank address with column 8 and must not be counted. Frame 9 passes at unity gain, "
               "since the table is 1024x248, and frame 11 uses the gains of frame 9.")
 
 
