@@ -143,7 +143,7 @@ Test plan
        frame N+2, and a frame whose geometry differs from the table's. Then
        odd column counts: 1024 x 248 (Tc = 31) and 512 x 72 (Tc = 9), each
        column at its own level, where the 72-line fits read a set whose
-       column 9 still holds tissue of a 248-line frame.
+       column 9 still holds tissue and anechoic tiles of a 248-line frame.
    * - errors
      - Short and long lines, early and missing start of frame, too many lines,
        tlast errors, frame gaps of zero, three and four cycles.
