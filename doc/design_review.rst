@@ -152,6 +152,19 @@ frozen RTL.
      - Bench run ``skips`` (deep rows free of tissue after each of two
        resets), and the reference model's fit check with 1 to Td-1 free rows
      - passes (bench and model); fails on the old floor (bench)
+   * - R13
+     - Nl = 72 (Tc = 9): the segmenter read Tc/2 rounded down column pairs,
+       so the last tile column was never read, and the sequencer took
+       column 0 at slot 32 - Tc while the pairs put it one slot higher. The
+       status packet reported 64 tissue tiles for 72, and every gain of the
+       frame differed from the model's.
+     - serious
+     - An odd last column is read as a whole pair, and the tile beside it
+       enters no count or sum. Column 0 sits at slot 32 - Tc - Tc[0], and the
+       table writer writes no lines for the empty slot.
+     - Bench run ``geometry`` (1024 x 248 and 512 x 72 frames), unit bench
+       of the fit domain at Tc = 9 and 31
+     - passes (bench, unit bench); fails on the old RTL (both)
 
 The reset synchronizer's flip-flops in shift mode, and the scan order around
 them, were left to the design. They are bypassed in shift, and no chain ends
