@@ -452,7 +452,7 @@ at the same commit.
      - counterexample, 3 s
    * - matrix_schedule
      - proved, 3 s
-     - FACTOR_SCALE selects column j - 1 (``fit_sequencer.sv`` line 442)
+     - FACTOR_SCALE selects column j - 1 (``fit_sequencer.sv`` line 443)
      - counterexample, 25 s
    * - divider_start
      - proved, 81 s
@@ -462,7 +462,7 @@ at the same commit.
    * - divider_schedule
      - proved, 58 s
      - the sequencer does not wait for the tissue-count division
-       (``fit_sequencer.sv`` line 236)
+       (``fit_sequencer.sv`` line 237)
      - counterexample at step 367, 444 s
 
 The divider_start miter compared only ``knot_step``, ``map_start`` and invN

@@ -5,7 +5,7 @@ module knot_segmenter_check #(
   input logic         reset_n,
   input logic         start,
   input logic [4:0]   depth_rows,
-  input logic [4:0]   column_pairs,
+  input logic [5:0]   tile_columns,
   input logic [15:0]  noise_floor,
   input logic [7:0]   speckle_low,
   input logic [7:0]   speckle_high,
@@ -25,7 +25,7 @@ module knot_segmenter_check #(
     .test_enable    (1'b0),
     .start          (start),
     .depth_rows     (depth_rows),
-    .column_pairs   (column_pairs),
+    .tile_columns   (tile_columns),
     .noise_floor    (noise_floor),
     .speckle_low    (speckle_low),
     .speckle_high   (speckle_high),
@@ -65,11 +65,11 @@ module knot_segmenter_check #(
   // geometry of a valid frame, held from the start of a pass to its end
   logic       in_pass;
   logic [4:0] previous_depth_rows;
-  logic [4:0] previous_column_pairs;
+  logic [5:0] previous_tile_columns;
 
   always_ff @(posedge clk) begin
     previous_depth_rows <= depth_rows;
-    previous_column_pairs <= column_pairs;
+    previous_tile_columns <= tile_columns;
     if (!reset_n) begin
       in_pass <= 1'b0;
     end else if (start) begin
@@ -81,9 +81,9 @@ module knot_segmenter_check #(
 
   always_comb begin
     assume (depth_rows >= 5'd8 && depth_rows <= 5'd16);
-    assume (column_pairs >= 5'd4 && column_pairs <= 5'd16);
+    assume (tile_columns >= 6'd8 && tile_columns <= 6'd32);
     if (in_pass && !start) begin
-      assume (depth_rows == previous_depth_rows && column_pairs == previous_column_pairs);
+      assume (depth_rows == previous_depth_rows && tile_columns == previous_tile_columns);
     end
   end
 
