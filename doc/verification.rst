@@ -518,3 +518,17 @@ mode of the block (func holds both low, shift both high), so the proofs assume
 it away. The reason given for the survivor is therefore narrower than stated:
 ``table_data`` is harmless because the gain tables sample it only on a table
 write, not because reset marks the tables empty.
+
+Runs on the fixed RTL
+---------------------
+
+The odd tile-column fix (review row R13) changed the segmenter's geometry
+port and moved lines of ``fit_sequencer.sv`` and ``table_writer.sv``. The
+segmenter check now drives ``tile_columns`` from 8 to 32, and the edit table
+of the mutants names the moved lines. At commit e883a49, ``make -j3
+mutant-proofs knot-check pivot-skip-proof`` proved every property (frame_end
+399 s, table_data 158 s, divider_start 126 s, divider_schedule 86 s, the
+rest under 15 s), and ``make -j3 mutant-proofs-bad knot-check-bad
+pivot-skip-proof-bad`` found a counterexample for each bad input
+(divider_schedule 435 s, the rest under 30 s). The figures in the tables
+above are those of the first runs, before the fix.

@@ -33,8 +33,10 @@ and another layout run, was stopped by the out-of-memory killer.
 Release 1.0 has one known fault (erratum E1). A frame with an odd number of
 tile columns (Nl = 72, 88 and so on up to 248) loses its last tile column,
 and its gains differ from the specification's (review row R13). Frames with
-Nl a multiple of 16 are not affected. The fix is on main after the release
-(see Open), and has not been through layout and sign-off yet.
+Nl a multiple of 16 are not affected. The fix is on main since commit
+7747e62, so main's RTL is ahead of release 1.0. It has been through the
+bench, coverage and mutants, but not yet through layout and sign-off (see
+Open).
 
 ## Targets and results
 
@@ -123,19 +125,35 @@ Closed:
 
 Open:
 
-- Erratum E1 of release 1.0: frames with an odd number of tile columns
-  lose their last column (review row R13). The fix is not in release 1.0.
+- Erratum E1 of release 1.0: frames with an odd number of tile columns lose
+  their last column (review row R13). The fix (commit 7747e62) reads an odd
+  last column as a whole pair and leaves the tile beside it out of every sum.
+  The bench case `geometry` now holds frames of 31 and 9 columns, which fail
+  on the release's RTL and pass on the fix. `signoff run --only
+  lock,design,bench,coverage,mutants` on the fixed RTL passed (99.20% of
+  lines, 98.95% of branches, 29 of 30 mutants and 18 of 20 in control), at the
+  fix's branch commit d34b847. Run r11, `make -j2 signoff THREADS=8` from a
+  clean checkout of the fix (commit 2b6df19), was started beside r10 at the
+  lowest priority: it reached GDS at 04:04 (its synthesis has 73,274 cells
+  against release 1.0's 72,983), with setup at +0.09 ns at global route
+  (release 1.0: -0.82 ns) and no overflow, no violation after detailed route,
+  and +0.34 ns of setup at slow before its last setup round (flow's own
+  extraction). Its sign-off and kit-update ECO were still running when these
+  figures were taken, so none of its results is signed off. Release 1.1 waits
+  for it.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
-- Four mutant survivors are listed in `signoff/pending`, each with the reason
-  why no output can differ. `make mutant-proofs` proves each reason with a
+- Four mutant survivors of release 1.0 are argued equivalent, each with the
+  reason why no output can differ. With the fix the draw changes, and
+  `signoff/pending` lists the three that survive (the table data reset is no
+  longer drawn). `make mutant-proofs` proves each reason with a
   miter of the original and mutated units (abc pdr, the divider start with
   scorr first), and `make mutant-proofs-bad` sees each give a counterexample
   on a bad input. The proofs hold at `DEPTH_KNOTS` = 12 from a start of
   zeros, some cut points rest on argument, and the table data reason holds
   only in func and shift mode, because the gain tables sample the data on a
-  write (Gain optimizer verification, Mutant proofs). The survivors stay
-  survivors of the bench, so no test kills them.
+  write (Gain optimizer verification, Mutant proofs). Since no output can
+  differ, no bench case can kill them.
 - The fit's pivot skip can no longer be reached by a valid frame, so its two
   branches (`rtl/fit_engine.sv`, `rtl/fit_sequencer.sv`) are untested by the
   bench, and a mutant drawn there would survive. `make pivot-skip-proof`
@@ -144,13 +162,14 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is thin: +0.043 ns at fast in r10 (+0.037 ns in the ECO), against a repair margin of
-  0.08 ns in the rounds.
+- Hold margin is thin: +0.043 ns at fast in r10 (+0.037 ns in the ECO),
+  against a repair margin of 0.08 ns in the rounds.
 - Antenna repair at global route comes after the stage's last electrical
   repair, and in r08 to r10 it left three write data nets at 0.79 pF and
   5 ns of slew for the first ECO round to buffer.
 - The finish stage's own timing report loads both corners, and its hold
-  figure (-0.45 ns in r09 and r10) mixes them; sign-off's per-corner figures stand.
+  figure (-0.45 ns in r09 and r10) mixes them; sign-off's per-corner
+  figures stand.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
 - The recursive make of the own checks does not inherit `make -o`, so after
@@ -158,9 +177,10 @@ Open:
   again, target by target.
 
 RTL freeze: commit 468ba56, K = 12, die 2,736.72 x 1,368.36 um (core
-2,686.56 x 1,345.68 um). Two RTL changes followed it, each with its reason:
-the pivot floor (review row R12) and the SRAM input registers (run r07's
-slew report). CI runs coverage from then on.
+2,686.56 x 1,345.68 um). Two RTL changes followed it before release 1.0,
+each with its reason: the pivot floor (review row R12) and the SRAM input
+registers (run r07's slew report). The odd tile-column fix (review row R13)
+followed the release. CI runs coverage from then on.
 
 The design is one flat level, so no flat-timing script across levels is
 needed.
@@ -216,8 +236,8 @@ Other targets:
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
 | `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
 | `make knot-check`, `pivot-skip-proof` | the formal checks of the knot map's ready window and of the pivot skip into `build/knot/` (`knot-check-bad` and `pivot-skip-proof-bad` run them on bad inputs) |
-| `make mutant-proofs` | the formal proofs of the four mutant survivors into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
-| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks |
+| `make mutant-proofs` | the formal proofs of the mutant survivors' reasons into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
+| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks; with `-j2` the frozen design's sign-off runs beside the ECO (4 h 19 min in r10). Under `SIGNOFF_MODE=--release` run the two halves one after the other when another layout run shares the machine, since side by side they ran out of memory in r10 |
 | `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
