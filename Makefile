@@ -23,7 +23,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_7_eco.odb
+eco: $(BUILD)/5_8_eco_final.odb
 finish: $(BUILD)/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage reruns on a
@@ -68,7 +68,7 @@ $(BUILD)/eco.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD)/finish.stamp: FORCE
-	$(call stamp,$(SETUP) flow/kit.tcl flow/finish.tcl)
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/finish.tcl flow/final_report.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	$(call stage,TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" DEPTH_KNOTS=$(DEPTH_KNOTS) $(YOSYS) -c flow/synth.tcl,1_synth)
@@ -96,10 +96,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call stage,$(OPENROAD) flow/route.tcl,5_2_route)
 
 # ECO rounds on the routed database, one corner each: setup and electrical at slow, then hold at fast in both modes,
-# then setup and hold once more
+# then setup and hold once more, and last a setup round at slow that only sizes cells
 define eco_round
 	$(call stage,EXTRACT_IN=$(1) EXTRACT_OUT=$(2)_in $(OPENROAD) flow/extract.tcl,$(2)_extract)
-	$(call stage,ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) $(OPENROAD) flow/eco.tcl,$(2))
+	$(call stage,$(5) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) $(OPENROAD) flow/eco.tcl,$(2))
 endef
 
 $(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_route.odb $(BUILD)/eco.stamp
@@ -118,8 +118,21 @@ $(BUILD)/5_6_eco_setup.odb: $(BUILD)/5_5_eco.odb $(BUILD)/eco.stamp
 $(BUILD)/5_7_eco.odb: $(BUILD)/5_6_eco_setup.odb $(BUILD)/eco.stamp
 	$(call eco_round,5_6_eco_setup,5_7_eco,func,fast)
 
-$(BUILD)/6_final.gds: $(BUILD)/5_7_eco.odb $(BUILD)/finish.stamp
+$(BUILD)/5_8_eco_final.odb: $(BUILD)/5_7_eco.odb $(BUILD)/eco.stamp
+	$(call eco_round,5_7_eco,5_8_eco_final,func,slow,ECO_FINAL=1)
+
+# timing of the final layout in each mode and corner, a session each, side by side
+define final_reports
+	@failed=0; pids=; for run in func_slow func_fast shift_slow shift_fast; do \
+	  $(2) THREADS=2 REPORT_MODE=$${run%_*} REPORT_CORNER=$${run#*_} $(OPENROAD) flow/final_report.tcl \
+	    > $(1)/6_report_$$run.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	  test $$failed -eq 0 || { echo "final report failed in $(1)"; exit 1; }
+endef
+
+$(BUILD)/6_final.gds: $(BUILD)/5_8_eco_final.odb $(BUILD)/finish.stamp
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
+	$(call final_reports,$(BUILD),$(FLOW_ENV))
 
 # kit-update ECO on the frozen final database, in a build folder of its own
 KIT_UPDATE = build/kit_update
@@ -136,7 +149,15 @@ $(KIT_UPDATE)/banned_cells.txt: eco/kit_update.py
 
 $(ECO_BUILD)/kit.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl \
-	  flow/$(DESIGN)/eco.tcl flow/finish.tcl eco/kit_start.tcl eco/kit_update.py $(FUNC_SDC) $(SHIFT_SDC))
+	  flow/$(DESIGN)/eco.tcl flow/finish.tcl flow/final_report.tcl eco/kit_start.tcl eco/kit_update.py $(FUNC_SDC) \
+	  $(SHIFT_SDC))
+
+# The own checks read built files and build nothing, so that they run on a kept database under any make options; a
+# missing file fails the check.
+define need
+	@test -n "$(strip $(1))" || { echo "FAIL $@: no input found"; exit 1; }
+	@for file in $(1); do test -f $$file || { echo "FAIL $@: $$file not found"; exit 1; }; done
+endef
 
 define kit_stage
 	@echo "$(2)"
@@ -145,37 +166,43 @@ endef
 
 define kit_round
 	$(call kit_stage,EXTRACT_IN=$(1) EXTRACT_OUT=$(2)_in $(OPENROAD) flow/extract.tcl,$(2)_extract)
-	$(call kit_stage,ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) \
+	$(call kit_stage,$(5) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) \
 	  $(OPENROAD) flow/eco.tcl,$(2))
 endef
 
 # the start, then the same rounds as the frozen design's, under the updated kit
-$(ECO_BUILD)/7_5_eco.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/kit.stamp
+$(ECO_BUILD)/7_6_eco_final.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/kit.stamp
 	$(call kit_stage,FROZEN_DB=$(BUILD)/6_final.odb $(OPENROAD) eco/kit_start.tcl,7_0_start)
 	$(call kit_round,7_0_start,7_1_eco_setup,func,slow)
 	$(call kit_round,7_1_eco_setup,7_2_eco_hold,func,fast)
 	$(call kit_round,7_2_eco_hold,7_3_eco_shift,shift,fast)
 	$(call kit_round,7_3_eco_shift,7_4_eco_setup,func,slow)
 	$(call kit_round,7_4_eco_setup,7_5_eco,func,fast)
+	$(call kit_round,7_5_eco,7_6_eco_final,func,slow,ECO_FINAL=1)
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_5_eco.odb
-	$(call kit_stage,FINISH_IN=7_5_eco PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_6_finish)
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_6_eco_final.odb
+	$(call kit_stage,FINISH_IN=7_6_eco_final PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_7_finish)
+	$(call final_reports,$(ECO_BUILD),$(ECO_ENV))
 
 # the ECO netlist holds no banned cell; the check must fail on a netlist with one
-banned-cells: $(ECO_BUILD)/6_final.gds
+banned-cells:
+	$(call need,$(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/6_final.v)
 	python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(ECO_BUILD)/6_final.v
 
-banned-cells-bad: $(KIT_UPDATE)/banned_cells.txt $(BUILD)/6_final.gds
+banned-cells-bad:
+	$(call need,$(KIT_UPDATE)/banned_cells.txt $(BUILD)/6_final.v)
 	mkdir -p $(CHECKS)
 	python3 tests/cases/banned_cell_bad.py $(BUILD)/6_final.v $(CHECKS)/banned_cell_bad.v
 	! python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(CHECKS)/banned_cell_bad.v > $(CHECKS)/banned_cells_bad.log
 	grep "^FAIL banned_cells: 1 banned instances" $(CHECKS)/banned_cells_bad.log
 
 # macros and power grid exactly as frozen; the check must fail on a moved macro
-frozen-check: $(ECO_BUILD)/6_final.gds
+frozen-check:
+	$(call need,$(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb)
 	FROZEN_DB=$(BUILD)/6_final.odb ECO_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/frozen_check.tcl
 
-frozen-check-bad: $(BUILD)/6_final.gds
+frozen-check-bad:
+	$(call need,$(BUILD)/6_final.odb)
 	mkdir -p $(CHECKS)
 	FROZEN_DB=$(BUILD)/6_final.odb FROZEN_BAD=$(CHECKS)/frozen_bad.odb $(OPENROAD) tests/cases/frozen_bad.tcl
 	! FROZEN_DB=$(BUILD)/6_final.odb ECO_DB=$(CHECKS)/frozen_bad.odb $(OPENROAD) scripts/frozen_check.tcl > $(CHECKS)/frozen_bad.log
@@ -187,10 +214,12 @@ ci-place: $(BUILD)/3_1_place_gp.odb
 
 PLACED_DB ?= $(BUILD)/3_place.odb
 floorplan-check:
+	$(call need,$(BUILD)/2_floorplan.odb $(PLACED_DB))
 	$(FLOW_ENV) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/floorplan_check.tcl
 
 # The check must fail on a placed database with a turned macro, a pin on the wrong edge and a chain cut short.
-floorplan-check-bad: $(BUILD)/3_1_place_gp.odb
+floorplan-check-bad:
+	$(call need,$(BUILD)/2_floorplan.odb $(BUILD)/3_1_place_gp.odb)
 	$(FLOW_ENV) $(OPENROAD) tests/cases/floorplan_bad.tcl
 	@if $(FLOW_ENV) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/floorplan_bad.odb \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
@@ -208,6 +237,7 @@ SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb $(BUIL
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
 
 .PHONY: power-sources views views-eco ci cases cases-check bench four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad \
+	topmetal2-eco topmetal2-eco-bad \
 	clock-report clock-report-bad own-checks signoff
 
 ci:
@@ -225,38 +255,58 @@ cases-check:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
-four-state: $(BUILD)/1_synth.v
+four-state:
+	$(call need,$(BUILD)/1_synth.v)
 	scripts/four_state.sh $(BUILD)/1_synth.v
 
-four-state-bad: $(BUILD)/1_synth.v
+four-state-bad:
+	$(call need,$(BUILD)/1_synth.v)
 	mkdir -p $(CHECKS)
 	python3 tests/cases/four_state_no_reset.py $(BUILD)/1_synth.v $(CHECKS)/four_state_bad.v
 	! scripts/four_state.sh $(CHECKS)/four_state_bad.v $(CHECKS)/four_state_bad > $(CHECKS)/four_state_bad.log
 	grep "^FAIL four_state: m_axis_tdata unknown while tvalid is high" $(CHECKS)/four_state_bad.log
 
 scan-shift:
+	$(call need,$(SCAN_DB))
 	scripts/scan_shift.sh $(SCAN_DB)
 
 scan-shift-bad:
+	$(call need,$(SCAN_DB))
 	mkdir -p $(CHECKS)/scan_cut
 	SCAN_DB=$(SCAN_DB) SCAN_CUT=$(CHECKS)/scan_cut/scan_cut.odb $(OPENROAD) tests/cases/scan_cut.tcl
 	! scripts/scan_shift.sh $(CHECKS)/scan_cut/scan_cut.odb $(CHECKS)/scan_cut/run > $(CHECKS)/scan_cut.log
 	grep "^FAIL scan_shift: chain [0-7] never passes the pattern" $(CHECKS)/scan_cut.log
 
+# nothing on TopMetal2 in the frozen layout and in the ECO's; the bad input is each layout with a pair of wide lines
+define topmetal2_bad
+	$(call need,$(1)/6_final.gds)
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(CHECKS)/$(2).gds $(1)/6_final.gds
+	! $(PYTHON_EXE) scripts/topmetal2_check.py $(CHECKS)/$(2).gds > $(CHECKS)/$(2).log
+	grep "^FAIL topmetal2: .* shapes on TopMetal2" $(CHECKS)/$(2).log
+	grep "^FAIL topmetal2: TM2.bR, .*: 1$$" $(CHECKS)/$(2).log
+endef
+
 topmetal2:
+	$(call need,$(BUILD)/6_final.gds)
 	$(PYTHON_EXE) scripts/topmetal2_check.py $(BUILD)/6_final.gds
 
 topmetal2-bad:
-	mkdir -p $(CHECKS)
-	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(CHECKS)/topmetal2_bad.gds
-	! $(PYTHON_EXE) scripts/topmetal2_check.py $(CHECKS)/topmetal2_bad.gds > $(CHECKS)/topmetal2_bad.log
-	grep "^FAIL topmetal2: .* shapes on TopMetal2" $(CHECKS)/topmetal2_bad.log
-	grep "^FAIL topmetal2: TM2.bR, .*: 1$$" $(CHECKS)/topmetal2_bad.log
+	$(call topmetal2_bad,$(BUILD),topmetal2_bad)
+
+topmetal2-eco:
+	$(call need,$(ECO_BUILD)/6_final.gds)
+	$(PYTHON_EXE) scripts/topmetal2_check.py $(ECO_BUILD)/6_final.gds
+
+topmetal2-eco-bad:
+	$(call topmetal2_bad,$(ECO_BUILD),topmetal2_eco_bad)
 
 clock-report:
+	$(call need,$(CLOCK_DB))
 	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-bad:
+	$(call need,$(CLOCK_DB))
 	mkdir -p $(CHECKS)/clock_fanout
 	CLOCK_SOURCE_DB=$(CLOCK_DB) CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) tests/cases/clock_fanout.tcl
 	! CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_fanout.log
@@ -287,7 +337,7 @@ views-eco: $(ECO_BUILD)/6_final.gds
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
 	clock-report-bad floorplan-check floorplan-check-bad
-ECO_CHECKS = banned-cells banned-cells-bad frozen-check frozen-check-bad
+ECO_CHECKS = banned-cells banned-cells-bad frozen-check frozen-check-bad topmetal2-eco topmetal2-eco-bad
 
 define own_checks
 	@failed=0; for target in $(1); do \

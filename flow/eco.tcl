@@ -68,7 +68,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-if {$corner eq "slow"} {
+if {[info exists ::env(ECO_FINAL)]} {
+  # The last check of setup, after the hold rounds, sizes cells only. A new buffer is timed on an estimate until it
+  # is routed, and in run r11 the fanout buffers that the last setup round put on the reset tree missed recovery by
+  # 0.03 ns once routed.
+  repair_timing -setup -setup_margin $eco_final_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_iterations $repair_iterations -max_utilization $max_utilization
+} elseif {$corner eq "slow"} {
   if {$mode eq "func"} {
     # Port registers far ahead of their clock's mean arrival are held back by buffers on their clock pins, since the
     # port budgets count from the mean, and clock pins far from their leaf buffer get one of their own.

@@ -1,5 +1,5 @@
 source flow/open.tcl
-set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_7_eco"}]
+set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_8_eco_final"}]
 read_db $build/$finish_in.odb
 source flow/kit.tcl
 
@@ -17,14 +17,16 @@ write_verilog -remove_cells $filler_cells $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+foreach corner {slow fast} {
+  exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $cap_scale($corner) PF/" $build/6_final.spef > $build/6_final_$corner.spef
+}
+
+# Timing is reported by flow/final_report.tcl, one corner a session, since the fit clock's latency mixes corners in a
+# session of two.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $build/6_final.sdc
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # GDS from the DEF, merged with the cells' and macros' own layouts
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/sg13g2.lyt \

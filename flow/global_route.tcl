@@ -42,15 +42,34 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 estimate_parasitics -global_routing
 # Hold is left to the hold rounds after detailed routing, which time the fast corner alone (see flow/cts_hold.tcl).
 repair_timing -setup -setup_margin $setup_margin -max_iterations $repair_iterations -max_utilization $max_utilization
+
+# antennas, then the last electrical repair
+# Diodes add load and jumpers lengthen nets, so electrical repair comes after them. It keeps a margin because the
+# extraction of the detailed routes read up to 11% more slew and capacitance than this estimate in run r11.
+proc electrical_violations {when} {
+  puts "electrical violations $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count]\
+    capacitance, [sta::max_fanout_violation_count] fanout"
+}
+
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+electrical_violations "after antenna repair"
 unset_case_analysis [get_ports {test_mode scan_enable}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_antennas.rpt
+estimate_parasitics -global_routing
+electrical_violations "after electrical repair"
 
-# antennas
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+# The buffers split nets into new routes, and the few of those over the antenna ratio get diodes without another
+# electrical repair, which stopped on an inconsistent parasitics state (EST-0104) after a second antenna repair.
+if {[check_antennas]} {
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+}
+estimate_parasitics -global_routing
+electrical_violations "at the end of global route"
 check_placement -verbose
 check_antennas -report_file $build/5_1_antennas.rpt
 

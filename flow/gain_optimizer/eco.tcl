@@ -2,6 +2,8 @@
 # timed on global-route estimates until the next round, so setup and hold are repaired with margin.
 set eco_setup_margin 0.25
 set eco_hold_margin 0.08
+# the final sizing round, on the extraction of the whole layout
+set eco_final_setup_margin 0.05
 # Nets routed again are timed on global-route estimates during the round, which read up to 20% below their
 # extraction where they cross an SRAM on Metal5, so slew and capacitance get a 25% margin.
 set eco_slew_margin 25

@@ -1,13 +1,20 @@
 #!/usr/bin/env python3
-# usage: $PYTHON_EXE tests/cases/topmetal2_bad.py OUTPUT.gds
-# Writes four pairs of TopMetal2 lines, of which only the first breaks TM2.bR.
+# usage: $PYTHON_EXE tests/cases/topmetal2_bad.py OUTPUT.gds [LAYOUT.gds]
+# Writes four pairs of TopMetal2 lines, of which only the first breaks TM2.bR, into the top cell of LAYOUT or into an
+# empty layout.
 import sys
 
 import klayout.db as db
 
 layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("topmetal2_bad")
+if len(sys.argv) > 2:
+    layout.read(sys.argv[2])
+    if len(layout.top_cells()) != 1:
+        sys.exit(f"{sys.argv[2]} has {len(layout.top_cells())} top cells")
+    top = layout.top_cell()
+else:
+    layout.dbu = 0.001
+    top = layout.create_cell("topmetal2_bad")
 metal = layout.layer(134, 0)
 
 lines = [
