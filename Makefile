@@ -262,6 +262,26 @@ clock-report-bad:
 	! CLOCK_DB=$(CHECKS)/clock_fanout/clock_fanout.odb $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_fanout.log
 	grep "^slow: FAIL clock_report: clock net .* drives" $(CHECKS)/clock_fanout.log
 
+# Hold cells and repair buffers of a final layout by path and net class. The hold slack before repair comes from the
+# clock tree database beside it (4_1_cts.odb), in both modes, and is left out when there is none.
+INSERTED_DB ?= $(BUILD)/6_final.odb
+INSERTED_WORK ?= $(CHECKS)/inserted_cells
+INSERTED_ENV = INSERTED_WORK=$(INSERTED_WORK) THREADS=$(THREADS)
+
+.PHONY: inserted-cells
+
+inserted-cells:
+	@test -f $(INSERTED_DB) || { echo "FAIL inserted_cells: no database $(INSERTED_DB)"; exit 1; }
+	@mkdir -p $(INSERTED_WORK) $(CHECKS)
+	@rm -f $(INSERTED_WORK)/*.tsv
+	@$(INSERTED_ENV) INSERTED_DB=$(INSERTED_DB) INSERTED_STAGE=final $(OPENROAD) scripts/inserted_cells.tcl \
+	  > $(INSERTED_WORK)/final.log 2>&1 || { tail -n 20 $(INSERTED_WORK)/final.log; exit 1; }
+	@if test -f $(dir $(INSERTED_DB))4_1_cts.odb; then for stage in before before_shift; do \
+	  $(INSERTED_ENV) INSERTED_DB=$(dir $(INSERTED_DB))4_1_cts.odb INSERTED_STAGE=$$stage $(OPENROAD) \
+	    scripts/inserted_cells.tcl > $(INSERTED_WORK)/$$stage.log 2>&1 || \
+	    { tail -n 20 $(INSERTED_WORK)/$$stage.log; exit 1; }; done; fi
+	@set -o pipefail; python3 scripts/inserted_cells.py $(INSERTED_WORK) | tee $(CHECKS)/inserted_cells.txt
+
 # Hand-off views of a final layout: GDS, LEF, netlist, and for each corner its SPEF and a Liberty model per mode, and
 # the SDC of each mode. views-eco writes those of the kit-update ECO.
 VIEWS ?= build/views
