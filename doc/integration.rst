@@ -7,20 +7,42 @@ It is timed by the SoC through Liberty models and placed from its LEF
 abstract. The functional ports and the packet formats are described in *Gain
 optimizer interface*.
 
-Figures that depend on the layout are from release 1.0 (run r10, whose
-layout equals run r09's) and are marked with the run. Both the frozen design
-and the kit-update ECO passed sign-off under the release bars, with a setup
-slack of 0.277 ns at the slow corner and a hold slack of 0.043 ns at the fast
-corner (0.183 ns and 0.037 ns after the ECO). The outline, pins and power
-grid are frozen and will not change with the next layout.
+Figures that depend on the layout are marked with the run that made them.
+Release 1.1 is run r12, and release 1.0 is run r10, whose layout equals run
+r09's. Both configurations of release 1.1 passed sign-off, with a setup
+slack of 0.316 ns at the slow corner and a hold slack of 0.054 ns at the
+fast corner for the frozen design (0.086 ns and 0.066 ns after the kit-update ECO).
+The outline, pins and power grid are frozen and will not change with the
+next layout.
 
-Release 1.0 must be given frames whose line count Nl is a multiple of 16
-(erratum E1). With an odd number of tile columns (Nl = 72, 88 and so on up
-to 248) the last tile column is never read, the fitted columns are taken
-one slot off, and the gains of the frame differ from the specification's.
-The fix changes logic inside the fit domain only. Its layout keeps the
-frozen outline, pins and power grid, but its timing figures will be its own
-run's.
+Changes from release 1.0
+------------------------
+
+Release 1.1 fixes erratum E1 of release 1.0. In release 1.0 a frame with an
+odd number of tile columns (Nl = 72, 88 and so on up to 248) lost its last
+tile column, and the fitted columns were taken one slot off, so release 1.0
+must be given frames whose Nl is a multiple of 16. In release 1.1 an odd
+last column is read as a whole pair, and the tile beside it is left out of
+every sum, as *Gain optimizer specification* requires. The fix does not
+change how a frame with an even number of tile columns is read.
+
+The SoC's view of the block is otherwise unchanged:
+
+* the LEF abstract, written from runs r10 and r12, is equal byte for byte,
+  so the outline, every pin, the pin order, the blockages and the supply
+  pins are the same;
+* the ports, packets, clocks, modes, port budgets and the TopMetal2 and
+  power-grid rules of this document are the same;
+* the scan chains keep their ports, and their lengths change by one
+  flip-flop at most (chains 0 to 2 hold 1,501 in run r12, the others 1,500,
+  12,003 in all against 12,000);
+* the timing models, the netlist, the SPEF and the GDS are new, since the fit
+  domain's logic and the layout inside the outline changed.
+
+The layout figures change a little. Setup at the slow corner is 0.316 ns
+(0.277 ns in release 1.0), hold at the fast corner 0.054 ns (0.043 ns), the
+power at typical on the workload 58.01 mW (57.92 mW), and the static IR drop
+0.069% on VDD (0.090%).
 
 Outline and pins
 ----------------

@@ -6,8 +6,7 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of runs r09 and r09e, which run r10 wrote
-again unchanged.
+--record`` and holds the figures of run r12 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +133,27 @@ again unchanged.
      - 0
      - 1.59
      - release_r10.rst
+   * - r11
+     - 2b6df19 (the odd tile-column fix on release 1.0's flow), from a clean
+       checkout and an empty build folder
+     - five ECO rounds, GDS; frozen sign-off stopped with the session after
+       slack failed on the reset's recovery (-0.026 ns)
+     - -0.026
+     - -0.186
+     - +0.037
+     - 0
+     - 0
+     - -
+     - release_r12.rst (Run r11 failed)
+   * - r12
+     - 6b51663, from a clean checkout and an empty build folder
+     - ``make -j2 signoff``: frozen design and kit-update ECO to GDS, six
+       ECO rounds each, whole sign-off run of each with --record, then
+       --release (release 1.1)
+     - +0.316 (ECO +0.086)
+     - 0
+     - +0.054 (ECO +0.066)
+     - 0
+     - 0
+     - 1.60
+     - release_r12.rst

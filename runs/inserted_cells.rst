@@ -1,0 +1,126 @@
+Inserted cells of release 1.1
+=============================
+
+Release 1.1's frozen layout (run r12, commit 6b51663) holds 73,194
+synthesized cells and 11,147 cells that the flow inserted: 2,676 hold cells
+and 8,471 repair buffers. The tables below are from ``make inserted-cells``
+on its final database, which times the fast corner on the flow's extraction
+in the functional mode with ``scan_enable`` free, as hold repair does, and
+reads the clock tree database to give each hold path's slack before repair.
+Every inserted cell was classified. Release 1.0's layout (run r10) holds
+2,637 hold cells and 8,453 repair buffers, in the same classes.
+
+Hold cells
+----------
+
+A hold cell is counted in the class of the endpoint with the least hold
+slack among the loads of its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Cells
+     - Endpoints
+     - Main units
+   * - scan shift, into the scan inputs
+     - 1,199
+     - 1,055
+     - u_fit_domain 1,000
+   * - SRAM pins
+     - 996
+     - 492
+     - u_stats_banks 613, u_gain_tables 383
+   * - within fit_clk
+     - 275
+     - 109
+     - u_fit_domain
+   * - core_clk to fit_clk
+     - 49
+     - 49
+     - u_fit_domain
+   * - within core_clk
+     - 36
+     - 35
+     - top level, u_tile_writer
+   * - fit_clk to core_clk
+     - 4
+     - 2
+     - u_gain_tables
+   * - input and output ports
+     - 117
+     - 85
+     - u_input_stage 64, ports 53
+   * - total
+     - 2,676
+     - 1,827
+     -
+
+The repair after the tree inserted 2,538 of them. The ECO rounds added 84
+in the functional hold round and 54 in the shift round, of which 53 are on
+the paths to output ports that only shift mode times at its port budget.
+
+Repair buffers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Buffers
+     - Largest trees
+   * - high fanout (over the kit's 8 loads)
+     - 7,978
+     - ``scan_enable`` 2,200 for 12,009 loads; the reset net ``_066860_`` 655 for 3,642 loads
+   * - long wire (8 loads or fewer)
+     - 318
+     - u_stats_banks 125
+   * - ports
+     - 112
+     - output ports 61, inputs 47
+   * - timing repair (rebuffer)
+     - 44
+     -
+   * - SRAM pins
+     - 10
+     -
+   * - clock nets (port clock and clock slew steps)
+     - 9
+     -
+
+The scan enable and the reset take 2,855 of the 7,978 high-fanout buffers.
+The reset's tree is built of ``sg13g2_buf_2`` fanout buffers (run r11's
+failing recovery path passed ten of them in a row), and it carries the worst
+setup path of global route, the reset's recovery into fit_clk registers
+(-0.10 ns there in run r12).
+
+Cause of the largest class
+--------------------------
+
+The scan chains are stitched in placement order, so 9,532 of the 12,003
+scan hops join flip-flops on different leaf nets of the tree. Most hold
+cells sit on two kinds of hop.
+
+* From an ungated flip-flop to one behind a clock gate of the fit domain:
+  235 of 376 such hops carry hold cells (345 cells). At the fast corner the
+  gated fit_clk flip-flops are clocked 1.289 ns after the source on average,
+  the ungated ones 0.957 ns, so these paths start with 0.32 ns of skew
+  against them (0.53 ns at most), so the tree is not balanced between the
+  fit domain's gated subtrees and its free ones.
+* From core_clk to fit_clk: 273 of 318 hops carry hold cells (359 cells),
+  with 0.18 ns of skew on average.
+
+A third group is not caused by skew. On 447 paths between two clock gates
+the skew is 0.04 ns, and the mean slack before repair was 0.066 ns with the
+SDC's derates (0.147 ns without), so the repair's 0.1 ns margin with the 5%
+derates called for 449 cells. Shift mode reads the same slack within 5 ps on
+1,050 of the 1,055 paths, so the cells are needed in both modes.
+
+Two changes are expected to remove most of the class, and neither has been
+tried: stitching each chain within one clock subtree, with a lockup latch
+where a chain must cross, and balancing the fit domain's gated subtrees
+against its free ones. Neither cause is a fault that the release must not
+carry. Sign-off times every one of these paths, and hold passes at every
+corner.
+
+The SRAM pin class was counted but its cause was not analysed.

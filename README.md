@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of release 1.0 (runs r09 and r10 give the same layout): SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of release 1.1 (run r12): SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -17,56 +17,66 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
+## Release 1.1
+
+Release 1.1 is the design at commit 6b51663; its sign-off record
+(`runs/signoff.csv`) and run record were committed after it. Run r12 (`runs/release_r12.rst`) built it with
+one `make -j2 signoff THREADS=8` from a clean checkout of 6b51663 and an
+empty build folder in 4 h 13 min: the frozen design to GDS, the kit-update ECO
+on it, and `signoff run --record` and the own checks on both. Both configurations ended
+**SIGNOFF PASS** (29 and 30 checks), every own check passed, and make ended
+with status 0. Under the release bars, run one configuration after the
+other, the frozen design ended **SIGNOFF PASS** (30 checks)
+and the ECO **SIGNOFF PASS** (31 checks), with their own checks passing.
+
+Release 1.1 carries the odd tile-column fix (review row R13), so erratum E1
+is closed for it. Its outline, pins, pin order, macro placement and power
+grid are release 1.0's: the scripts and constants that make them have an
+empty diff from 6897935, and the LEF abstract written from run r12 equals
+the one written from run r10 byte for byte. `doc/integration.rst` lists what
+changed for the SoC.
+
 ## Release 1.0
 
-Release 1.0 is the design at commit 6897935. Run r10 (`runs/release_r10.rst`)
-built it with one `make -j2 signoff THREADS=8` from a clean checkout and an
-empty build folder in 4 h 19 min: the frozen design to GDS, the kit-update
-ECO on it, and `signoff run --record` and the own checks on both. Both
-configurations ended **SIGNOFF PASS**, every own check passed, and make
-ended with status 0. Under the release bars, which compare every figure with
-the committed record, the frozen design ended **SIGNOFF PASS** (30 checks)
-and the ECO **SIGNOFF PASS** (31 checks). The ECO's release sign-off was run
-a second time on its own, because the first, beside the frozen design's
-and another layout run, was stopped by the out-of-memory killer.
+Release 1.0 is the design at commit 6897935, built and signed off by run r10
+(`runs/release_r10.rst`): both configurations ended SIGNOFF PASS with
+`--record` and under the release bars. It is rebuilt with `make signoff` in
+a clean checkout of 6897935 (4 h 19 min at `-j2` and eight threads).
 
 Release 1.0 has one known fault (erratum E1). A frame with an odd number of
 tile columns (Nl = 72, 88 and so on up to 248) loses its last tile column,
 and its gains differ from the specification's (review row R13). Frames with
-Nl a multiple of 16 are not affected. The fix is on main since commit
-7747e62, so main's RTL is ahead of release 1.0. It has been through the
-bench, coverage and mutants, but not yet through layout and sign-off (see
-Open).
+Nl a multiple of 16 are not affected. Release 1.1 has the fix.
 
 ## Targets and results
 
-Run r10 repeats runs r09 (frozen design, `runs/closure_r09.rst`) and r09e
-(kit-update ECO, `runs/kit_eco_r09.rst`) exactly: every stage log reads the
-same figures, and the sign-off record that it wrote equals theirs row for
-row. The figures below are r10's, at commit 6897935.
+The figures are run r12's (release 1.1, layout at commit 6b51663), from the
+sign-off reports of `--record`, against the locked limits. Release 1.0's
+figures (run r10) are in `runs/release_r10.rst`.
 
-| Target | Limit | Frozen design, r10 | Kit-update ECO, r10 |
+| Target | Limit | Frozen design, r12 | Kit-update ECO, r12 |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.277 ns at slow (core_clk) | +0.183 ns at slow, on the update's rules at sign-off's scale |
-| Hold, every corner, both modes | slack >= 0 | +0.043 ns at fast (func and shift) | +0.037 ns at fast (func and shift) |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.316 ns at slow (core_clk) | +0.086 ns at slow (fit_clk), on the update's rules at sign-off's scale |
+| Hold, every corner, both modes | slack >= 0 | +0.054 ns at fast (func and shift) | +0.066 ns at fast (func and shift) |
+| Recovery of the reset | slack >= 0 | +0.568 ns at slow | +0.647 ns at slow |
 | Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | pass |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.171 ns, fit_clk 0.293 ns at slow | core_clk 0.172 ns, fit_clk 0.302 ns at slow |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.313 ns against 0.595 at slow | pass; worst SRAM pin slew 0.335 ns |
-| Clock-pin slew at typical | 150 ps | 108 ps | 117 ps |
-| Static IR drop | at most 3% per rail | 0.090% VDD, 0.061% VSS, with the SoC's TopMetal2 feed points | 0.092% VDD, 0.064% VSS |
-| Power | none set | 57.9 mW at typical on the `workload` run | 58.6 mW |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 2,866 s), pass | pass (862 rules, 2,894 s), pass |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.107 ns, fit_clk 0.309 ns at slow | core_clk 0.111 ns, fit_clk 0.319 ns at slow |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.413 ns against 0.595 at slow | pass; worst SRAM pin slew 0.446 ns |
+| Clock-pin slew at typical | 150 ps | 110 ps | 119 ps |
+| Static IR drop | at most 3% per rail | 0.069% VDD, 0.062% VSS, with the SoC's TopMetal2 feed points | 0.082% VDD, 0.065% VSS |
+| Power | none set | 58.01 mW at typical on the `workload` run | 58.70 mW |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,118 s), pass | pass (862 rules, 2,909 s), pass |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
 | RTL against netlist | rtl and equiv | pass, pass | pass, pass |
-| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.7% starting utilization | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
-| Banned cells after the kit update | none | - | none of 9 among 90,062 instances (own check) |
-| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | not run on the ECO |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 72,903 | 35 added, 48 resized |
+| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.8% starting utilization; LEF equal to release 1.0's | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
+| Banned cells after the kit update | none | - | none of 9 among 90,528 instances (own check) |
+| TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | no shape (own check) |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 73,194 logic cells (73,266 synthesized) | 41 added, 22 resized, none removed |
 | Coverage | 90% of lines and branches | 99.20% lines, 98.95% branches | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same RTL |
 
 ## What is closed and what is open
 
@@ -95,25 +105,40 @@ Closed:
 - Release 1.0 (run r10): one `make signoff` from a clean checkout builds
   both configurations, and both end SIGNOFF PASS with `--record` and under
   the release bars, with every own check passing.
-- The flow to GDS from a clean checkout (`make signoff-frozen`, 3 h 22 min
-  at eight threads with sign-off), with scan stitched into eight chains of
-  1,500, hold repair after the tree in a session of the fast corner alone,
-  and five ECO rounds on the routed database, each timed on the flow's own
-  extraction at sign-off's capacitance scale for its corner; a round that
-  changes nothing keeps its input.
+- Release 1.1 (run r12): the same from a clean checkout of the odd
+  tile-column fix, which closes erratum E1 (see Release 1.1).
+- Run r11, the fix's first run on release 1.0's flow, failed sign-off on the
+  reset's recovery into fit_clk registers (-0.026 ns at slow). The cause was
+  fanout buffers that the last setup round added to the reset tree and
+  judged on estimates; a last ECO round at slow now sizes cells only, on
+  the extraction of the whole layout (`runs/release_r12.rst`).
+- The flow to GDS from a clean checkout (2 h 27 min at eight threads in
+  r12), with scan stitched into eight chains, hold repair after the tree in
+  a session of the fast corner alone, the last electrical repair of global
+  route after its antenna repair, and six ECO rounds on the routed database,
+  each timed on the flow's own extraction at sign-off's capacitance scale
+  for its corner; a round that changes nothing keeps its input. The finish
+  stage's timing is reported per mode and corner, one corner a session
+  (`6_report_MODE_CORNER.log`).
 - The own checks: scan shift through all eight chains of the final netlist,
-  clock fanout, TopMetal2 and TM2.bR, four-state simulation, floorplan and
-  scan targets, banned cells, and macros and grid of the ECO against the
-  frozen layout; each has been seen to fail on its bad input.
-- The kit-update ECO: run r09e takes the
-  update on r09's final database in five rounds (61 minutes), with no banned
-  cell, the outline, pins, macros and grid unchanged, and SIGNOFF PASS under
-  `signoff/gain_optimizer_eco.toml` with the update's extraction rules at
-  each corner's scale (`runs/kit_eco_r09.rst`).
+  clock fanout, TopMetal2 and TM2.bR on the frozen and the ECO layout,
+  four-state simulation, floorplan and scan targets, banned cells, and
+  macros and grid of the ECO against the frozen layout; each has been seen
+  to fail on its bad input. They read built files and build nothing, so
+  they run on a kept database after `make -o`.
+- The kit-update ECO: the update on the frozen final database in six rounds
+  (57 minutes in r12), with no banned cell, the outline, pins, macros and
+  grid unchanged, and SIGNOFF PASS under `signoff/gain_optimizer_eco.toml`
+  with the update's extraction rules at each corner's scale.
+- Where the inserted cells go (`make inserted-cells`,
+  `runs/inserted_cells.rst`): 2,676 hold cells, of which 1,199 are on scan
+  shift paths that the chain order takes across clock subtrees, and 8,471
+  repair buffers, 7,978 of them on nets of over 8 loads.
 - The hand-off views (`make views`, `make views-eco`: GDS, LEF, netlist,
   SPEF per corner, Liberty per corner and mode, SDC per mode, scan chains)
   were written once from r09 and once from r09e, with `make -o` on the
-  final databases.
+  final databases. For release 1.1 only the LEF was written (from r12, equal
+  to release 1.0's); the other views of r12 were not written.
 - The knot map's `ready` window: `make knot-check` proves that a fit leaves
   segmentation only after a knot map pass on its own knot step, with 116
   cycles to spare (Gain optimizer verification, Knot positions), and
@@ -125,22 +150,6 @@ Closed:
 
 Open:
 
-- Erratum E1 of release 1.0: frames with an odd number of tile columns lose
-  their last column (review row R13). The fix (commit 7747e62) reads an odd
-  last column as a whole pair and leaves the tile beside it out of every sum.
-  The bench case `geometry` now holds frames of 31 and 9 columns, which fail
-  on the release's RTL and pass on the fix. `signoff run --only
-  lock,design,bench,coverage,mutants` on the fixed RTL passed (99.20% of
-  lines, 98.95% of branches, 29 of 30 mutants and 18 of 20 in control), at the
-  fix's branch commit d34b847. Run r11, `make -j2 signoff THREADS=8` from a
-  clean checkout of the fix (commit 2b6df19), was started beside r10 at the
-  lowest priority: it reached GDS at 04:04 (its synthesis has 73,274 cells
-  against release 1.0's 72,983), with setup at +0.09 ns at global route
-  (release 1.0: -0.82 ns) and no overflow, no violation after detailed route,
-  and +0.34 ns of setup at slow before its last setup round (flow's own
-  extraction). Its sign-off and kit-update ECO were still running when these
-  figures were taken, so none of its results is signed off. Release 1.1 waits
-  for it.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors of release 1.0 are argued equivalent, each with the
@@ -162,25 +171,27 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is thin: +0.043 ns at fast in r10 (+0.037 ns in the ECO),
-  against a repair margin of 0.08 ns in the rounds.
-- Antenna repair at global route comes after the stage's last electrical
-  repair, and in r08 to r10 it left three write data nets at 0.79 pF and
-  5 ns of slew for the first ECO round to buffer.
-- The finish stage's own timing report loads both corners, and its hold
-  figure (-0.45 ns in r09 and r10) mixes them; sign-off's per-corner
-  figures stand.
+- Hold margin is thin: +0.054 ns at fast in r12 (+0.066 ns in the
+  ECO), against a repair margin of 0.08 ns in the rounds. The final sizing
+  round does not time hold; sign-off does.
+- The reset's tree is built of `sg13g2_buf_2` fanout buffers (655 for 3,642
+  loads in r12; r11's failing path passed ten in a row), and its recovery into fit_clk is the
+  worst path at global route (-0.10 ns in r12, closed by the first ECO
+  round). A planned tree would remove that dependence on the rounds.
+- At the end of global route one net is over the fanout limit, from a diode
+  of the second antenna repair; repairing it there stopped on an
+  inconsistent parasitics state (EST-0104), so the first ECO round buffers it.
+- Scan stitching in placement order costs about 1,200 hold cells
+  (`runs/inserted_cells.rst`); stitching within clock subtrees has not been
+  tried.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
-- The recursive make of the own checks does not inherit `make -o`, so after
-  `make -o ... kit-eco` the ECO's own checks must be run with `-o` named
-  again, target by target.
 
 RTL freeze: commit 468ba56, K = 12, die 2,736.72 x 1,368.36 um (core
 2,686.56 x 1,345.68 um). Two RTL changes followed it before release 1.0,
 each with its reason: the pivot floor (review row R12) and the SRAM input
 registers (run r07's slew report). The odd tile-column fix (review row R13)
-followed the release. CI runs coverage from then on.
+followed release 1.0 and is in release 1.1. CI runs coverage from then on.
 
 The design is one flat level, so no flat-timing script across levels is
 needed.
@@ -230,14 +241,16 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, one database each under `build/gain_optimizer/` |
 | `make views` | the hand-off views into `build/views`: GDS, LEF, netlist, SPEF and Liberty per corner, Liberty and SDC per mode, scan chains |
 | `make views-eco` | the same views of the kit-update ECO, into `build/views_eco` |
-| `make eco` | the five ECO rounds on the routed database (setup at slow, hold at fast in func and shift, then setup and hold once more) |
+| `make eco` | the six ECO rounds on the routed database (setup at slow, hold at fast in func and shift, setup and hold once more, then a round at slow that sizes cells only) |
 | `make kit-update` | the kit update into `build/kit_update`: banned cells, raised placement RC and extraction rules |
 | `make kit-eco` | the kit-update ECO from the frozen final database, in `build/gain_optimizer_eco/` |
 | `make banned-cells` | the banned-cell check of the ECO netlist (`banned-cells-bad` runs it on a bad netlist) |
+| `make topmetal2`, `topmetal2-eco` | nothing on TopMetal2 and TM2.bR in the frozen and the ECO GDS (`topmetal2-bad`, `topmetal2-eco-bad` plant wide lines into each) |
+| `make inserted-cells` | hold cells by path class and unit, and repair buffers by net class, of a final database (`INSERTED_DB`), into `build/checks/inserted_cells.txt` |
 | `make frozen-check` | compares the ECO's macros and power grid with the frozen final database (`frozen-check-bad` runs it on a moved macro) |
 | `make knot-check`, `pivot-skip-proof` | the formal checks of the knot map's ready window and of the pivot skip into `build/knot/` (`knot-check-bad` and `pivot-skip-proof-bad` run them on bad inputs) |
 | `make mutant-proofs` | the formal proofs of the mutant survivors' reasons into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
-| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks; with `-j2` the frozen design's sign-off runs beside the ECO (4 h 19 min in r10). Under `SIGNOFF_MODE=--release` run the two halves one after the other when another layout run shares the machine, since side by side they ran out of memory in r10 |
+| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, `signoff run` on both configurations, and the own checks; with `-j2` the frozen design's sign-off runs beside the ECO (4 h 13 min in r12). Under `SIGNOFF_MODE=--release` run the two halves one after the other, since side by side with another layout run they ran out of memory in r10 |
 | `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
