@@ -174,6 +174,11 @@ Open:
 - Hold margin is thin: +0.054 ns at fast in r12 (+0.066 ns in the
   ECO), against a repair margin of 0.08 ns in the rounds. The final sizing
   round does not time hold; sign-off does.
+- The kit-update ECO's setup margin is +0.086 ns at slow in r12, half of
+  release 1.0's +0.183 ns, on a fit engine path (`row_b_select` to
+  `coupling_sum`) after the update's 10% wire capacitance. The final sizing
+  round acts only below 0.05 ns on the flow's extraction, which read
+  +0.09 ns there.
 - The reset's tree is built of `sg13g2_buf_2` fanout buffers (655 for 3,642
   loads in r12; r11's failing path passed ten in a row), and its recovery into fit_clk is the
   worst path at global route (-0.10 ns in r12, closed by the first ECO
