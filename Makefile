@@ -66,7 +66,7 @@ $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/route.tcl $(FUNC_SDC))
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_split.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD)/finish.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/finish.tcl flow/final_report.tcl $(FUNC_SDC) $(SHIFT_SDC))
@@ -149,7 +149,7 @@ $(KIT_UPDATE)/banned_cells.txt: eco/kit_update.py
 	python3 eco/kit_update.py --out $(KIT_UPDATE)
 
 $(ECO_BUILD)/kit.stamp: FORCE
-	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl \
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_split.tcl \
 	  flow/$(DESIGN)/eco.tcl flow/finish.tcl flow/final_report.tcl eco/kit_start.tcl eco/kit_update.py $(FUNC_SDC) \
 	  $(SHIFT_SDC))
 

@@ -86,6 +86,7 @@ if {[info exists ::env(ECO_FINAL)]} {
   # slew, capacitance and fanout, then setup; repair leaves constant nets alone, so the scan controls are free
   unset_case_analysis [get_ports {test_mode scan_enable}]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+  source flow/fanout_split.tcl
   set_case_analysis [expr {$mode eq "shift"}] [get_ports {test_mode scan_enable}]
   repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $repair_iterations \
     -max_utilization $max_utilization

@@ -20,6 +20,9 @@ set port_clock_buffer sg13g2_buf_2
 # kit's fanout limit
 set port_clock_tree_buffers sg13g2_buf_*
 set port_clock_max_fanout 8
+# drivers over the kit's fanout limit that repair_design leaves get a buffer of this cell for their farthest loads
+set fanout_limit 8
+set fanout_split_buffer sg13g2_buf_2
 # Register clock pins over clock_slew_bound (ns) at the slow corner get a buffer among them; typical's limit of 0.15 ns
 # is about 0.19 ns at the slow corner on this tree.
 set clock_slew_bound 0.17
