@@ -20,6 +20,8 @@ set port_clock_buffer sg13g2_buf_2
 # kit's fanout limit
 set port_clock_tree_buffers sg13g2_buf_*
 set port_clock_max_fanout 8
+# clock pins moved up the tree go behind a buffer chain of their own in groups of at most this many
+set port_clock_group 4
 # drivers over the kit's fanout limit that repair_design leaves get a buffer of this cell for their farthest loads
 set fanout_limit 8
 set fanout_split_buffer sg13g2_buf_2
@@ -27,3 +29,5 @@ set fanout_split_buffer sg13g2_buf_2
 # is about 0.19 ns at the slow corner on this tree.
 set clock_slew_bound 0.17
 set clock_slew_buffer sg13g2_buf_8
+# far clock pins are grouped by place within boxes of this width plus height (um), one buffer each
+set clock_slew_span 150
