@@ -22,6 +22,18 @@ foreach inst [concat [get_fanin -to [all_outputs] -flat -startpoints_only -only_
 }
 puts "port clock: [dict size $port_pins] port registers"
 
+# a chain of clock buffers at location ahead of load_pins, the first driving them
+proc port_clock_chain {load_pins location stages} {
+  global port_clock_chains port_clock_buffer
+  for {set step 0} {$step < $stages} {incr step} {
+    set name port_clock_[incr port_clock_chains]
+    set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $load_pins] -location $location \
+      -buffer_name $name -net_name ${name}_clk]
+    puts "port clock: inserted [get_full_name $buffer]"
+    set load_pins [list [get_full_name $buffer]/A]
+  }
+}
+
 set port_clock_chains 0
 set port_clock_moves 0
 foreach clock [all_clocks] {
@@ -67,13 +79,7 @@ foreach clock [all_clocks] {
     }
     set location [list [expr {double($x_sum) / [llength $load_pins] / $dbu}] \
       [expr {double($y_sum) / [llength $load_pins] / $dbu}]]
-    for {set step 0} {$step < $stages} {incr step} {
-      set name port_clock_[incr port_clock_chains]
-      set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $load_pins] -location $location \
-        -buffer_name $name -net_name ${name}_clk]
-      puts "port clock: inserted [get_full_name $buffer]"
-      set load_pins [list [get_full_name $buffer]/A]
-    }
+    port_clock_chain $load_pins $location $stages
   }
   # moved pins go in groups of at most port_clock_group, one chain each, and every group takes one load of its net
   # pins of one leaf net, from west to east, fill a group together
@@ -173,13 +179,7 @@ foreach clock [all_clocks] {
     set stages [expr {max(1, int(round(($mean - $chosen_arrival) * 1e9 / $port_clock_step)))}]
     set location [list [expr {double($x_sum) / [llength $load_pins] / $dbu}] \
       [expr {double($y_sum) / [llength $load_pins] / $dbu}]]
-    for {set step 0} {$step < $stages} {incr step} {
-      set name port_clock_[incr port_clock_chains]
-      set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $load_pins] -location $location \
-        -buffer_name $name -net_name ${name}_clk]
-      puts "port clock: inserted [get_full_name $buffer]"
-      set load_pins [list [get_full_name $buffer]/A]
-    }
+    port_clock_chain $load_pins $location $stages
   }
 }
 puts "port clock: $port_clock_chains buffers, $port_clock_moves clock pins moved up their branch"
