@@ -415,6 +415,15 @@ views: $(BUILD)/6_final.gds
 views-eco: $(ECO_BUILD)/6_final.gds
 	$(call write_views,$(ECO_BUILD),$(ECO_VIEWS))
 
+# the LEF abstracts and Liberty models of both configurations, copied into views/ for a release's commit
+.PHONY: views-commit
+views-commit:
+	$(call need,$(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef)
+	mkdir -p views/frozen views/eco
+	rm -f views/frozen/* views/eco/*
+	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_*.lib $(VIEWS)/$(DESIGN)_shift_*.lib views/frozen/
+	cp $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN)_func_*.lib $(ECO_VIEWS)/$(DESIGN)_shift_*.lib views/eco/
+
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
 	clock-report-bad floorplan-check floorplan-check-bad tree-depth tree-depth-bad power-breakdown power-breakdown-bad

@@ -217,7 +217,14 @@ foreach name [array names owners] {
   set owner $owners($name)
   set net [sta::find_net $name]
   set loads [sta::net_load_pins $net]
-  set fanout [llength $loads]
+  # antenna diodes are no loads, as in sign-off's fanout count and the tree depth check: a net keeps the diodes of its
+  # old wire when a later ECO round moves its far sinks behind a buffer
+  set fanout 0
+  foreach pin $loads {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+      incr fanout
+    }
+  }
   if {$fanout > $widest($owner)} {
     set widest($owner) $fanout
     set widest_net($owner) $name
