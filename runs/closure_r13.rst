@@ -236,12 +236,90 @@ before the first ECO round, on a fit engine path whose gates drove 0.25 to
 0.29 pF with 2.3 ns slews, and +0.08 ns after it. The functional hold round
 at fast started from -0.27 ns and inserted 123 hold cells, so the layout held
 762 hold cells before the shift-mode round, which started from +0.06 ns.
-The session ended in that round.
+The session that started r14 ended in that round.
+
+The next session continued r14 from the database of its functional hold
+round (``make -o build/gain_optimizer/5_4_eco_hold.odb signoff-frozen
+THREADS=7`` with the plain sign-off, not ``--record``, in r14's checkout with
+the ECO scripts of r14's rounds). The remaining rounds and the finish stage
+ran from 15:50 to 16:47; the final sizing round found nothing to change.
+The flow's final report read +0.31 ns of setup at slow and +0.06 ns of hold at
+fast.
+
+Sign-off of run r14's frozen design
+-----------------------------------
+
+``signoff run signoff/gain_optimizer.toml -j 7`` on r14's final layout ran
+from 16:49 to 17:44. It ended SIGNOFF FAIL: 27 checks passed, and three
+failed.
+
+* electrical: two NAND2 outputs of the fit engine (``_095930_/Y``,
+  ``_095931_/Y``) drive nine loads each, over the fanout limit of 8. The
+  nets come with nine loads from synthesis, and every later repair_design
+  reports them as fanout violations and leaves them.
+* clocks: 16 register clock pins are over the 150 ps clock-pin slew at
+  typical, at most 265.56 ps (``u_stats_banks.read_register[10]``). On the
+  database of the shift-mode round, timed at typical on the flow's
+  extraction, the 16 pins over were seven port registers and nine registers
+  of the input stage. The first ECO round's port clock step had moved 14
+  port registers from their leaf straight onto upper nets of the tree; two
+  of them came 0.66 ns ahead of the mean on a net two levels up, and the
+  long new wires gave seven of them up to 349 ps of slew (sign-off's check
+  of that database, run alone, also failed core_clk's port skew at
+  0.659 ns). The nine sat behind slew buffers that the same round placed at
+  the centre of sinks of one leaf of the input stage's beat2_clk subtree
+  that lie 1.4 mm apart.
+* record: the figures differ from release 1.1's record, as they must until
+  release 1.2 is recorded.
+
+Its figures: setup +0.310 ns at slow, hold +0.080 ns at fast in both modes,
+recovery +3.55 ns, port-register skew 0.189 ns (core_clk) and 0.099 ns
+(fit_clk) at slow, power 44.51 mW at typical on the workload, IR drop
+0.077% (VDD) and 0.052% (VSS), DRC clean on 862 rules (3,033 s), LVS, gate
+simulation, equivalence, antenna and routing passing.
+
+The own checks passed, all but the clock report, which failed on two clock
+nets of nine pins: slew buffers of the second setup round had taken the far
+sinks off nets whose eight antenna diodes stayed behind, and the report
+counted the diodes as loads where sign-off and the tree depth check do not.
+The clock report on r14's final layout:
+
+.. list-table:: Mean clock arrival, run r14 final layout (ns)
+   :header-rows: 1
+
+   * - Corner
+     - fit gated against free
+     - fit against core
+   * - slow
+     - -0.024
+     - +0.078
+   * - fast
+     - -0.013
+     - -0.013
+
+Changes after run r14
+---------------------
+
+Each of the three failures got a change in the ECO rounds or the check, made
+from r14's databases and tried there in scratch sessions:
+
+* ``flow/fanout_split.tcl``: after repair_design in each setup round, a
+  driver over the fanout limit gets one buffer for the farther half of its
+  loads, placed among them. On r14's database it took both NAND2 nets to five
+  and five loads.
+* ``flow/port_clock.tcl``: a port register that is moved up the tree goes
+  behind a chain of buffers placed among the moved registers, in groups of
+  four, with as many buffers as bring it nearest the mean. On r14's routed
+  database the moved registers then read 2.36 to 2.39 ns against a mean of
+  2.33 ns, with 76 to 98 ps of slew at slow, on placement estimates.
+* ``flow/clock_slew.tcl``: the far sinks of a clock net are grouped by place
+  in boxes of 150 um (width plus height), one buffer each.
+* ``scripts/clock_report.tcl``: antenna diodes are no loads in its fanout
+  count.
 
 Not run
 -------
 
-Run r14 was stopped with the session, in its ECO rounds, so no release 1.2
-layout has been finished or signed off. The kit-update ECO, the hand-off
-views, the final inserted-cell table, the setup and hold targets and the
-LEF comparison with release 1.1 wait for the release run.
+No release 1.2 layout has passed sign-off in run r14. The kit-update ECO,
+the hand-off views, the final inserted-cell table and the LEF comparison
+with release 1.1 wait for the release run, which takes these changes.

@@ -172,11 +172,13 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 8d888c2, from a clean checkout and an empty build folder (``make -j2
        signoff``); ``flow/eco.tcl``, ``flow/open.tcl`` and ``flow/repair.tcl``
        of 293725b copied in before its ECO rounds
-     - ECO rounds; stopped with the session
-     - +0.13 (global route)
+     - frozen design to GDS and its sign-off (plain, not --record), ECO
+       rounds continued from the functional hold round in the next session;
+       SIGNOFF FAIL on fanout and clock-pin slew
+     - +0.310 (sign-off)
      - 0
-     - -0.44 (global route)
-     - -
-     - -
-     - -
+     - +0.080 (sign-off)
+     - 0
+     - 0
+     - 1.58
      - closure_r13.rst
