@@ -32,6 +32,7 @@ proc port_clock_chain {load_pins location stages} {
     puts "port clock: inserted [get_full_name $buffer]"
     set load_pins [list [get_full_name $buffer]/A]
   }
+  return [lindex $load_pins 0]
 }
 
 set port_clock_chains 0
@@ -176,10 +177,18 @@ foreach clock [all_clocks] {
       puts [format "port clock: %s, %.3f ns behind the mean %.3f ns, moved to %s (driver at %.3f ns)" \
         $pin $lag [expr {$mean * 1e9}] $net_name [expr {$chosen_arrival * 1e9}]]
     }
-    set stages [expr {max(1, int(round(($mean - $chosen_arrival) * 1e9 / $port_clock_step)))}]
+    # The chain's head, a stronger buffer, stands beside the driver of the upper net, so that the net gains a short
+    # stub and not a wire to the registers: in run r15 chains hung from an upper net at the registers slowed its
+    # driver to 0.25 ns at fast, and its whole subtree's registers by 0.6 ns, which the hold round then padded.
+    set stages [expr {max(1, int(round(($mean - $chosen_arrival) * 1e9 / $port_clock_step)) - 1)}]
     set location [list [expr {double($x_sum) / [llength $load_pins] / $dbu}] \
       [expr {double($y_sum) / [llength $load_pins] / $dbu}]]
-    port_clock_chain $load_pins $location $stages
+    set top [port_clock_chain $load_pins $location $stages]
+    lassign [[$chosen getFirstOutput] getAvgXY] found x y
+    set name port_clock_[incr port_clock_chains]
+    set buffer [insert_buffer -buffer_cell $port_clock_head_buffer -load_pins [get_pins $top] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_clk]
+    puts "port clock: inserted [get_full_name $buffer] beside the driver of $net_name"
   }
 }
 puts "port clock: $port_clock_chains buffers, $port_clock_moves clock pins moved up their branch"

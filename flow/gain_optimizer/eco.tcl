@@ -16,6 +16,8 @@ set port_clock_lead 0.35
 set port_clock_target 0.2
 set port_clock_step 0.15
 set port_clock_buffer sg13g2_buf_2
+# the head of the chain of moved port registers, beside the upper net's driver, drives the wire to them
+set port_clock_head_buffer sg13g2_buf_8
 # a late port register's clock pin moves up through these tree buffers only, onto a net with fewer loads than the
 # kit's fanout limit
 set port_clock_tree_buffers sg13g2_buf_*
