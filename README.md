@@ -70,9 +70,17 @@ figure of release 1.2 exists yet. What has landed:
 - The fit gate's enable is timed over two core cycles from the fit domain
   (`make fit-gate-enable-proof`).
 
-Runs r13 and r14 (`runs/closure_r13.rst`) are the first full passes. Their
-figures so far stop before sign-off; `runs/runs.rst` gives the stage each
-reached.
+Runs r13 and r14 (`runs/closure_r13.rst`) are the first full passes. Run
+r14's frozen design reached GDS, and a plain sign-off run of it (not
+`--record`) ended SIGNOFF FAIL on two items: two synthesized NAND2 outputs
+with nine loads that no repair_design fixed (fanout), and 16 register clock
+pins over 150 ps at typical after the first ECO round's port-clock and
+clock-slew buffers (clock-pin slew). Every other check passed: setup
++0.310 ns at slow, hold +0.080 ns at fast, 44.51 mW at typical on the
+workload, DRC and LVS clean. The ECO rounds now split such fanout, hang
+moved port registers and far clock sinks behind buffers of their own, and
+the clock report counts no antenna diode as a load. Run r15, the release
+run, is in progress; `runs/runs.rst` gives the stage each run reached.
 
 ## Release 1.0
 
@@ -239,16 +247,23 @@ Open:
   class is not known until a release 1.2 layout is finished.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
-- Release 1.2 has not been built to GDS or signed off. Its release run, the
-  kit-update ECO with the 0.15 ns final sizing margin, the hand-off views
-  under `views/` with their `[[rebuilt]]` entries, the final inserted-cell
-  table and the LEF comparison with release 1.1 are still to be made.
+- Release 1.2 has not been signed off. Run r14's frozen design failed
+  sign-off on fanout and clock-pin slew (see Work toward release 1.2). The
+  release run, the kit-update ECO with the 0.15 ns final sizing margin, the
+  hand-off views under `views/` with their `[[rebuilt]]` entries, the final
+  inserted-cell table and the LEF comparison with release 1.1 are still to
+  be made.
 - The idle holds add about 1,600 cells (2.2%) that act on no edge in
   functional mode, since the gate removes every idle edge; they make the
   idle-gate proof hold from any state. `fit_idle` drives 720 loads through
   135 repair buffers.
 - Repair buffers and the planned trees together are 8,171 at global route in
-  run r14, over the target of 8,000.
+  run r14, over the target of 8,000. Of the repair buffers, 5,376 buffer
+  1,241 nets of over 8 loads, where trees at the fanout limit would need
+  4,027 (one buffer for every seven loads past the eighth): repair_design's
+  trees take a third more buffers than the limit asks. Building the
+  non-critical high-fanout nets as planned trees is the change that this
+  points to; it has not been made.
 - Hold cells from the core domain into the fit domain's parameter copies
   rose from 42 to 95 at global route (r12 against r14). The copies sit on
   the fit domain's free branch, 0.18 ns at fast after the swap-gated
