@@ -24,3 +24,13 @@ rcx = "build/kit_update/rcx_patterns_fast.rules"
 start = "build/gain_optimizer/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the kit-update ECO may only resize, buffer and reroute; the outline, pins, macros and grid stay"
+
+# The hand-off views under views/eco, copied by make views-commit from those that make views-eco writes, equal the
+# ones that the run has just built.
+[[rebuilt]]
+committed = "views/eco/gain_optimizer.lef"
+built = "build/views_eco/gain_optimizer.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views_eco/*.lib"
