@@ -1,5 +1,5 @@
-Inserted cells of release 1.1
-=============================
+Inserted cells of releases 1.1 and 1.2
+=======================================
 
 Release 1.1's frozen layout (run r12, commit 6b51663) holds 73,194
 synthesized cells and 11,147 cells that the flow inserted: 2,676 hold cells
@@ -124,3 +124,93 @@ carry. Sign-off times every one of these paths, and hold passes at every
 corner.
 
 The SRAM pin class was counted but its cause was not analysed.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+``make inserted-cells`` on release 1.2's frozen final database (run r15),
+timed as above, classifies every inserted cell: 729 hold cells, 5,956 repair
+buffers and the planned reset and scan-enable trees (2,285 buffers), beside
+75,022 logic cells. The 1.2 RTL, whose change is the idle fit gate and its
+holds, has 1,828 logic cells more than release 1.1's 73,194.
+
+.. list-table:: Hold cells by path class, final frozen layouts
+   :header-rows: 1
+
+   * - Path class
+     - Release 1.1 (r12)
+     - Release 1.2 (r15)
+   * - scan shift, into the scan inputs
+     - 1,199
+     - 66
+   * - SRAM pins
+     - 996
+     - 403
+   * - within fit_clk
+     - 275
+     - 9
+   * - core_clk to fit_clk
+     - 49
+     - 97
+   * - within core_clk
+     - 36
+     - 70
+   * - fit_clk to core_clk
+     - 4
+     - 1
+   * - input and output ports
+     - 117
+     - 83
+   * - total
+     - 2,676
+     - 729
+
+Of release 1.2's hold cells, the repair after the tree inserted 639, the
+first functional ECO round 87, the shift round 2 and the second functional
+round 1. The scan-shift class fell with the chain order by clock domain and
+gate, the SRAM class with the SRAMs' own branches of the tree (review row
+R21), and the fit class with the fit gates' own branch (R15). The core to fit
+class rose: the fit domain's parameter copies sit on its free branch, which
+runs 0.18 ns after the swap-gated ``fit_config`` registers that load them at
+fast after the tree (0.07 ns in r12).
+
+.. list-table:: Repair buffers by net class, final frozen layouts
+   :header-rows: 1
+
+   * - Net class
+     - Release 1.1 (r12)
+     - Release 1.2 (r15)
+   * - high fanout (over the kit's 8 loads)
+     - 7,978, of which scan enable 2,200 and reset 655
+     - 5,357
+   * - planned reset and scan-enable trees
+     - none
+     - 2,285 (reset 532, scan enable 1,753)
+   * - long wire (8 loads or fewer)
+     - 318
+     - 394
+   * - ports
+     - 112
+     - 109
+   * - timing repair (rebuffer)
+     - 44
+     - 61
+   * - SRAM pins
+     - 10
+     - 10
+   * - clock nets (port clock and clock slew steps)
+     - 9
+     - 25
+   * - total, planned trees included
+     - 8,471
+     - 8,241
+
+The planned trees take 2,285 buffers where release 1.1's repair took 2,855
+for the same two nets. The other high-fanout trees did not shrink: the idle
+holds added nets of their own (``fit_idle`` drives 720 loads through 135
+buffers), and repair_design's trees take about a third more buffers than the
+fanout limit needs (5,376 buffers on 1,241 nets at global route in run r14,
+where one buffer for every seven loads past the eighth makes 4,027). Release
+1.2 thus misses the target of 8,000 repair buffers by 241; building the
+non-critical high-fanout nets as planned trees is the change that the count
+points to, and it has not been made.
