@@ -6,7 +6,7 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r12 (release 1.1).
+--record`` and holds the figures of run r15 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,17 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 0
      - 1.58
      - closure_r13.rst
+   * - r15
+     - a13db62, from a clean checkout and an empty build folder (``make -j2
+       signoff THREADS=7``); ECO scripts of fbae066 pulled in before its ECO
+       rounds, which were stopped once and made again
+     - ``make -j2 signoff``: frozen design and kit-update ECO to GDS, views
+       of both, sign-off of both with --record, then --release
+       (release 1.2)
+     - +0.335 (ECO +0.245)
+     - 0
+     - +0.086 (ECO +0.082)
+     - 0
+     - 0
+     - 1.58
+     - release_r15.rst

@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of release 1.1 (run r12): SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of release 1.2 (run r15): SRAMs grey, standard cells blue](runs/final.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -17,70 +17,58 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
+## Release 1.2
+
+Release 1.2 is the design at commit 7399b04; its sign-off record
+(`runs/signoff.csv`) and run record (`runs/release_r15.rst`) were committed
+after it. It keeps release 1.1's function at the ports, outline, pins, pin
+order, macro placement and power grid (both LEF abstracts equal release
+1.1's byte for byte), and stops the fit clock while the fit domain is idle.
+Run r15 built it with `make -j2 signoff THREADS=7` from a clean checkout and
+an empty build folder: the frozen design to GDS, the kit-update ECO on it,
+the hand-off views of both, and `signoff run --record` and the own checks on
+both. Both configurations ended **SIGNOFF PASS** (29 and 30 checks) and
+every own check passed. Under the release bars the frozen design ended
+**SIGNOFF PASS** (31 checks, with the committed views and the record), with
+its own checks passing; the ECO's release run was in progress when this was
+written.
+
+The run was not one uninterrupted make at the release commit. It started at
+a13db62; the ECO rounds' scripts were changed while it routed, after run
+r14's sign-off showed a fanout and a clock-pin slew failure, and once more
+after its first ECO rounds put a whole clock subtree 0.6 ns late; those
+rounds were stopped and made again, and make went on from them. The stages
+before the ECO rounds read none of the changed files, and their result is
+byte for byte run r14's. A clean `make signoff` at 7399b04 runs the same
+scripts at every stage; that rebuild has not been run yet.
+
+| Figure (release 1.2 targets) | Release 1.1 (r12) | Release 1.2 (r15) | Target |
+|---|---|---|---|
+| Power at typical, workload, frozen design | 58.01 mW | 44.57 mW (ECO 45.16 mW) | at most 52.2 mW: met |
+| Power, stream of 512 x 64 frames | 63.10 mW | 52.55 mW | given |
+| Hold cells | 2,676 | 729 | at most 2,100: met |
+| of which scan shift | 1,199 | 66 | at most 600: met |
+| Repair buffers, planned trees included | 8,471 | 8,241 (5,956 repair, 2,285 planned) | at most 8,000: missed by 241 |
+| Gated against free fit flip-flops, mean clock arrival | +0.757 ns slow, +0.337 ns fast | -0.024 ns slow, -0.013 ns fast | at most 0.10 ns: met |
+| Core to fit, mean clock arrival | +0.695 ns slow, +0.312 ns fast | +0.107 ns slow, +0.009 ns fast | no larger than 1.1's: met |
+| Setup at slow, frozen / ECO | +0.316 / +0.086 ns | +0.335 / +0.245 ns | at least +0.15 ns: met |
+| Hold at fast, frozen / ECO | +0.054 / +0.066 ns | +0.086 / +0.082 ns | at least +0.05 ns: met |
+| LEF abstract | | equal to 1.1's byte for byte, frozen and ECO | equal: met |
+
+The clock arrivals are `make clock-report` on the final layouts (release
+1.1's figures from the same script on run r12's final database), the power
+is the sign-off's, and the cells are `make inserted-cells`
+(`runs/inserted_cells.rst`). `doc/integration.rst` lists what changed for
+the SoC.
+
 ## Release 1.1
 
-Release 1.1 is the design at commit 6b51663; its sign-off record
-(`runs/signoff.csv`) and run record were committed after it. Run r12 (`runs/release_r12.rst`) built it with
-one `make -j2 signoff THREADS=8` from a clean checkout of 6b51663 and an
-empty build folder in 4 h 13 min: the frozen design to GDS, the kit-update ECO
-on it, and `signoff run --record` and the own checks on both. Both configurations ended
-**SIGNOFF PASS** (29 and 30 checks), every own check passed, and make ended
-with status 0. Under the release bars, run one configuration after the
-other, the frozen design ended **SIGNOFF PASS** (30 checks)
-and the ECO **SIGNOFF PASS** (31 checks), with their own checks passing.
-
-Release 1.1 carries the odd tile-column fix (review row R13), so erratum E1
-is closed for it. Its outline, pins, pin order, macro placement and power
-grid are release 1.0's: the scripts and constants that make them have an
-empty diff from 6897935, and the LEF abstract written from run r12 equals
-the one written from run r10 byte for byte. `doc/integration.rst` lists what
-changed for the SoC.
-
-## Work toward release 1.2
-
-Release 1.2 is not released yet. It keeps release 1.1's function, ports,
-outline, pins, pin order, macro placement and power grid, and takes less
-power and fewer inserted cells. The RTL, the flow changes and their checks
-have landed on main; the release run has not been made, so no sign-off
-figure of release 1.2 exists yet. What has landed:
-
-- The fit clock stops while the fit domain is idle (`fit_idle`, formed in
-  the sequencer, closes the fit gate and holds every fit-domain register).
-  `make idle-gate-proof` proves that no fit-domain register changes on an
-  edge where `fit_idle` is high. On the workload the fit clock passes 7,716
-  edges instead of 139,306, and port traces of the twelve bench cases equal
-  release 1.1's in every cycle at 20c6c8f (a scratch comparison, not a
-  project check).
-- The power breakdown of release 1.1 (`runs/power_r12.rst`): the free fit
-  clock tree and registers take 14.1 mW of its 58.01 mW, and the idle gate
-  was expected to bring the workload to about 44.5 mW. The sign-off's power
-  check on run r14's routed layout, before its ECO rounds, reads 44.39 mW on
-  the workload and 52.36 mW on a stream of 512 x 64 frames (63.10 mW in
-  release 1.1).
-- The clock tree gives the fit domain's gates their own branch and the SRAMs
-  two short branches from the root; scan chains are ordered by clock domain
-  and gate with a lockup latch; the reset and scan-enable nets have planned
-  trees that no later repair touches. After the tree on release 1.2's
-  placement (run r14) 639 hold cells are inserted, 45 of them on scan
-  shift paths, against 2,538 and 1,167 in release 1.1, and the fit domain's
-  gated registers are clocked 0.05 ns before its free ones at both corners
-  (release 1.1: 0.34 ns after at fast). At global route, repair buffers and
-  the planned trees together are 8,171 (release 1.1: 8,427 repair buffers),
-  over the target of 8,000.
-- The fit gate's enable is timed over two core cycles from the fit domain
-  (`make fit-gate-enable-proof`).
-
-Runs r13 and r14 (`runs/closure_r13.rst`) are the first full passes. Run
-r14's frozen design reached GDS, and a plain sign-off run of it (not
-`--record`) ended SIGNOFF FAIL on two items: two synthesized NAND2 outputs
-with nine loads that no repair_design fixed (fanout), and 16 register clock
-pins over 150 ps at typical after the first ECO round's port-clock and
-clock-slew buffers (clock-pin slew). Every other check passed: setup
-+0.310 ns at slow, hold +0.080 ns at fast, 44.51 mW at typical on the
-workload, DRC and LVS clean. The ECO rounds now split such fanout, hang
-moved port registers and far clock sinks behind buffers of their own, and
-the clock report counts no antenna diode as a load. Run r15, the release
-run, is in progress; `runs/runs.rst` gives the stage each run reached.
+Release 1.1 is the design at commit 6b51663, built and signed off by run r12
+(`runs/release_r12.rst`): both configurations ended SIGNOFF PASS with
+`--record` and under the release bars. It is rebuilt with `make signoff` in
+a clean checkout of 6b51663 (4 h 13 min at `-j2` and eight threads). It
+carries the odd tile-column fix (review row R13), so erratum E1 is closed
+for it.
 
 ## Release 1.0
 
@@ -96,33 +84,34 @@ Nl a multiple of 16 are not affected. Release 1.1 has the fix.
 
 ## Targets and results
 
-The figures are run r12's (release 1.1, layout at commit 6b51663), from the
-sign-off reports of `--record`, against the locked limits. Release 1.0's
-figures (run r10) are in `runs/release_r10.rst`.
+The figures are run r15's (release 1.2, layout at commit 7399b04), from the
+sign-off reports of `--record`, against the locked limits. Release 1.1's
+figures (run r12) are in `runs/release_r12.rst`, release 1.0's (run r10) in
+`runs/release_r10.rst`.
 
-| Target | Limit | Frozen design, r12 | Kit-update ECO, r12 |
+| Target | Limit | Frozen design, r15 | Kit-update ECO, r15 |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.316 ns at slow (core_clk) | +0.086 ns at slow (fit_clk), on the update's rules at sign-off's scale |
-| Hold, every corner, both modes | slack >= 0 | +0.054 ns at fast (func and shift) | +0.066 ns at fast (func and shift) |
-| Recovery of the reset | slack >= 0 | +0.568 ns at slow | +0.647 ns at slow |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.335 ns at slow (core_clk) | +0.245 ns at slow (core_clk), on the update's rules at sign-off's scale |
+| Hold, every corner, both modes | slack >= 0 | +0.086 ns at fast (func and shift) | +0.082 ns at fast (func and shift) |
+| Recovery of the reset | slack >= 0 | +3.556 ns at slow | +3.423 ns at slow |
 | Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | pass |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.107 ns, fit_clk 0.309 ns at slow | core_clk 0.111 ns, fit_clk 0.319 ns at slow |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.413 ns against 0.595 at slow | pass; worst SRAM pin slew 0.446 ns |
-| Clock-pin slew at typical | 150 ps | 110 ps | 119 ps |
-| Static IR drop | at most 3% per rail | 0.069% VDD, 0.062% VSS, with the SoC's TopMetal2 feed points | 0.082% VDD, 0.065% VSS |
-| Power | none set | 58.01 mW at typical on the `workload` run; 63.10 mW on a stream of 512 x 64 frames (`short_frames`) | 58.70 mW |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,118 s), pass | pass (862 rules, 2,909 s), pass |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.254 ns, fit_clk 0.098 ns at slow | core_clk 0.283 ns, fit_clk 0.105 ns at slow |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.403 ns against 0.595 at slow | pass; worst SRAM pin slew 0.433 ns |
+| Clock-pin slew at typical | 150 ps | 126 ps | 119 ps |
+| Static IR drop | at most 3% per rail | 0.077% VDD, 0.051% VSS, with the SoC's TopMetal2 feed points | 0.079% VDD, 0.052% VSS |
+| Power | none set | 44.57 mW at typical on the `workload` run; 52.55 mW on a stream of 512 x 64 frames (`short_frames`) | 45.16 mW |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 2,858 s), pass | pass (862 rules, 2,937 s), pass |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
 | RTL against netlist | rtl and equiv | pass, pass | pass, pass |
-| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 52.8% starting utilization; LEF equal to release 1.0's | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
-| Banned cells after the kit update | none | - | none of 9 among 90,528 instances (own check) |
+| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 53.2% starting utilization; LEF equal to release 1.1's | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
+| Banned cells after the kit update | none | - | none of 9 among 90,176 instances (own check) |
 | TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | no shape (own check) |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 73,194 logic cells (73,266 synthesized) | 41 added, 22 resized, none removed |
-| Coverage | 90% of lines and branches | 99.20% lines, 98.95% branches | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same RTL |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 75,019 logic cells (75,091 synthesized) | its rounds' logs: 39 buffers inserted, 22 cells resized; 50 instances more, antenna diodes included |
+| Coverage | 90% of lines and branches | 99.21% lines, 98.99% branches | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (one proved equivalent in each) | same RTL |
 
 ## What is closed and what is open
 
@@ -153,6 +142,11 @@ Closed:
   the release bars, with every own check passing.
 - Release 1.1 (run r12): the same from a clean checkout of the odd
   tile-column fix, which closes erratum E1 (see Release 1.1).
+- Release 1.2 (run r15): the idle fit clock, the power breakdown, the scan
+  chain order, the planned reset and scan-enable trees and the clock tree's
+  own branches for the fit gates and the SRAMs, signed off in both
+  configurations with the views committed under `views/` (see Release 1.2
+  for how the run was made).
 - Run r11, the fix's first run on release 1.0's flow, failed sign-off on the
   reset's recovery into fit_clk registers (-0.026 ns at slow). The cause was
   fanout buffers that the last setup round added to the reset tree and
@@ -184,7 +178,10 @@ Closed:
   SPEF per corner, Liberty per corner and mode, SDC per mode, scan chains)
   were written once from r09 and once from r09e, with `make -o` on the
   final databases. For release 1.1 only the LEF was written (from r12, equal
-  to release 1.0's); the other views of r12 were not written.
+  to release 1.0's); the other views of r12 were not written. `make
+  signoff` now writes the views of both configurations; release 1.2's LEF
+  and Liberty models (run r15) are committed under `views/` and compared
+  with the built ones by both configurations.
 - The knot map's `ready` window: `make knot-check` proves that a fit leaves
   segmentation only after a knot map pass on its own knot step, with 116
   cycles to spare (Gain optimizer verification, Knot positions), and
@@ -217,55 +214,35 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is thin: +0.054 ns at fast in r12 (+0.066 ns in the
-  ECO), against a repair margin of 0.08 ns in the rounds. The final sizing
-  round does not time hold; sign-off does.
-- The kit-update ECO's setup margin is +0.086 ns at slow in r12, half of
-  release 1.0's +0.183 ns, on a fit engine path (`row_b_select` to
-  `coupling_sum`) after the update's 10% wire capacitance. The final sizing
-  round acted only below 0.05 ns on the flow's extraction, which read
-  +0.09 ns there. On main it repairs to 0.15 ns; no kit-update ECO has been
-  run with that yet.
-- In release 1.1 the reset's tree is built of `sg13g2_buf_2` fanout buffers
-  (655 for 3,642 loads in r12; r11's failing path passed ten in a row), and
-  its recovery into fit_clk is the worst path at global route (-0.10 ns in
-  r12, closed by the first ECO round). On main the reset and scan enable
-  have planned trees, five buffers deep, that no later repair touches, and
-  the reset's recovery reads +3.14 ns at global route (run r14). `make
-  tree-depth` passes on r14's routed netlist (five buffers to every load);
-  it has not been run on a final netlist yet.
+- Hold margin is +0.086 ns at fast in r15 (+0.082 ns in the ECO), against
+  a repair margin of 0.08 ns in the rounds. The final sizing round does not
+  time hold; sign-off does.
 - At the end of global route a few nets are over the fanout limit in the
-  flow's count, from antenna diodes (one in r12; in r14 four nets of the
-  planned reset tree, which no repair may touch, and two others). The
-  sign-off leaves antenna diodes out of the fanout; repairing the others
-  there stopped on an inconsistent parasitics state (EST-0104), so the first
-  ECO round buffers them.
-- In release 1.1 scan stitching in placement order costs about 1,200 hold
-  cells (`runs/inserted_cells.rst`). On main the chains are ordered by clock
-  domain and gate; with the new tree, 639 hold cells are inserted after the
-  tree on release 1.2's placement against 2,538 in r12. The final count by
-  class is not known until a release 1.2 layout is finished.
+  flow's count (in r14 and r15 four nets of the planned reset tree, from
+  antenna diodes, which the sign-off leaves out of the fanout, and two NAND2
+  outputs of the fit engine with nine loads from synthesis). repair_design
+  reports the two NAND2 nets in every stage and leaves them; the first ECO
+  round now splits them (`flow/fanout_split.tcl`), and run r14, made before
+  that, failed sign-off's fanout check on them.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
-- Release 1.2 has not been signed off. Run r14's frozen design failed
-  sign-off on fanout and clock-pin slew (see Work toward release 1.2). The
-  release run, the kit-update ECO with the 0.15 ns final sizing margin, the
-  hand-off views under `views/` with their `[[rebuilt]]` entries, the final
-  inserted-cell table and the LEF comparison with release 1.1 are still to
-  be made.
+- Release 1.2's run r15 was not one uninterrupted make at the release
+  commit (see Release 1.2): a clean `make signoff` at 7399b04, to show that
+  it rebuilds r15's GDS, has not been run.
 - The idle holds add about 1,600 cells (2.2%) that act on no edge in
   functional mode, since the gate removes every idle edge; they make the
   idle-gate proof hold from any state. `fit_idle` drives 720 loads through
   135 repair buffers.
-- Repair buffers and the planned trees together are 8,171 at global route in
-  run r14, over the target of 8,000. Of the repair buffers, 5,376 buffer
+- Repair buffers and the planned trees together are 8,241 on release 1.2's
+  final layout (8,171 at global route), over the target of 8,000. At global
+  route in run r14 (the same as r15's), 5,376 of the repair buffers buffer
   1,241 nets of over 8 loads, where trees at the fanout limit would need
   4,027 (one buffer for every seven loads past the eighth): repair_design's
   trees take a third more buffers than the limit asks. Building the
   non-critical high-fanout nets as planned trees is the change that this
   points to; it has not been made.
 - Hold cells from the core domain into the fit domain's parameter copies
-  rose from 42 to 95 at global route (r12 against r14). The copies sit on
+  rose from 49 to 97 on the final layouts (r12 against r15). The copies sit on
   the fit domain's free branch, 0.18 ns at fast after the swap-gated
   `fit_config` registers that load them (0.07 ns in r12); no change has
   been made for it.
