@@ -353,8 +353,22 @@ sign-off and ended with status 0:
 
 The ECO half (``make -o build/gain_optimizer/6_final.gds -o
 build/gain_optimizer_eco/6_final.gds signoff-eco SIGNOFF_MODE=--release
-THREADS=7``) started at 21:50, after the ECO's ``--record`` run; its result
-is added below when it ends.
+THREADS=7``) ran from 21:50 to 22:13, after the ECO's ``--record`` run, and
+ended with status 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 313 s
+   PASS  drc          3 of 3 items passed, 908 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gain_optimizer-eco: 32 passed; not applicable: levels, faults
+
+The record check compares every figure with ``runs/signoff.csv`` as the two
+``--record`` runs wrote it in this checkout, which is the file committed
+with this record. The own checks passed again in both halves, each with its
+bad-input run failing as it must. ``make ci`` passed 9 of 9 at 6d049be from
+a clean clone with an empty HOME.
 
 Left open and not run
 ---------------------
