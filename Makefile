@@ -51,7 +51,7 @@ $(BUILD)/pdn.stamp: FORCE
 
 $(BUILD)/global_place.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/global_place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl \
-	  flow/tie_split.tcl flow/signal_trees.tcl $(FUNC_SDC))
+	  flow/tie_split.tcl flow/signal_trees.tcl flow/net_trees.tcl $(FUNC_SDC))
 
 $(BUILD)/place.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/place.tcl $(FUNC_SDC))

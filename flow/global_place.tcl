@@ -24,6 +24,7 @@ source flow/tie_split.tcl
 # The scan controls are freed from their case analysis here, because repair leaves constant nets unbuffered.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 source flow/signal_trees.tcl
+source flow/net_trees.tcl
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_enable}]
 repair_design

@@ -69,18 +69,67 @@ foreach cell $tree_buffers {
   lappend tree_drives $cell $resistance
 }
 
-foreach {prefix root_name} $tree_roots {
-  set root [$block findNet $root_name]
-  if {$root eq "NULL"} {
-    error "signal trees: no net $root_name"
-  }
+# the loads of a net as nodes {x y capacitance iterm}
+proc tree_loads {net} {
   set nodes {}
-  foreach iterm [$root getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend nodes [list $x $y [tree_pin_cap $iterm] $iterm]
     }
   }
+  return $nodes
+}
+
+# A buffer for one group of nodes, at the group's centre, driving the group: the smallest of tree_buffers whose drive
+# resistance times its load stays within tree_slew_target. Returns the buffer, its output net, its centre and cell.
+proc tree_buffer {name cluster} {
+  global block dbu tree_wire_cap tree_drives tree_slew_target
+  set x_sum 0
+  set y_sum 0
+  foreach node $cluster {
+    incr x_sum [lindex $node 0]
+    incr y_sum [lindex $node 1]
+  }
+  lassign [tree_clear [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]] x y
+
+  # the star from the centre, which is longer than the net's Steiner tree
+  set wire 0
+  set load 0.0
+  foreach node $cluster {
+    lassign $node node_x node_y capacitance
+    incr wire [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    set load [expr {$load + $capacitance}]
+  }
+  set load [expr {$load + double($wire) / $dbu * $tree_wire_cap}]
+  foreach {cell resistance} $tree_drives {
+    if {$resistance * $load <= $tree_slew_target} {
+      break
+    }
+  }
+
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm X] connect $output
+  foreach node $cluster {
+    set iterm [lindex $node 3]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output $x $y $cell]
+}
+
+foreach {prefix root_name} $tree_roots {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "signal trees: no net $root_name"
+  }
+  set nodes [tree_loads $root]
   set load_count [llength $nodes]
   if {$load_count == 0} {
     error "signal trees: $root_name has no loads"
@@ -101,44 +150,8 @@ foreach {prefix root_name} $tree_roots {
     set index 0
     set cells [dict create]
     foreach cluster $clusters {
-      set x_sum 0
-      set y_sum 0
-      foreach node $cluster {
-        incr x_sum [lindex $node 0]
-        incr y_sum [lindex $node 1]
-      }
-      lassign [tree_clear [expr {$x_sum / [llength $cluster]}] [expr {$y_sum / [llength $cluster]}]] x y
-
-      # the star from the centre, which is longer than the net's Steiner tree
-      set wire 0
-      set load 0.0
-      foreach node $cluster {
-        lassign $node node_x node_y capacitance
-        incr wire [expr {abs($node_x - $x) + abs($node_y - $y)}]
-        set load [expr {$load + $capacitance}]
-      }
-      set load [expr {$load + double($wire) / $dbu * $tree_wire_cap}]
-      foreach {cell resistance} $tree_drives {
-        if {$resistance * $load <= $tree_slew_target} {
-          break
-        }
-      }
+      lassign [tree_buffer ${prefix}_${level}_[incr index] $cluster] buffer output x y cell
       dict incr cells $cell
-
-      set name ${prefix}_${level}_[incr index]
-      set master [[ord::get_db] findMaster $cell]
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_out]
-      [$buffer findITerm X] connect $output
-      foreach node $cluster {
-        set iterm [lindex $node 3]
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-        }
-        $iterm connect $output
-      }
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
       lappend tree_buffers_made $buffer
       lappend tree_nets $output
       set input [$buffer findITerm A]

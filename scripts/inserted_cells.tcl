@@ -288,6 +288,8 @@ foreach inst [$block getInsts] {
     dict incr counts clock_tree
   } elseif {[regexp {^(reset_tree|scan_enable_tree)_\d+_\d+$} $name]} {
     dict incr counts planned_trees
+  } elseif {[regexp {^net_tree_\d+_\d+_\d+$} $name]} {
+    dict incr counts net_trees
   } elseif {[string match tie_split_* $name]} {
     dict incr counts ties
   } else {
