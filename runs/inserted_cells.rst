@@ -214,3 +214,59 @@ where one buffer for every seven loads past the eighth makes 4,027). Release
 1.2 thus misses the target of 8,000 repair buffers by 241; building the
 non-critical high-fanout nets as planned trees is the change that the count
 points to, and it has not been made.
+
+Planned trees of the other high-fanout nets
+-------------------------------------------
+
+The second attempt at the target builds every other net over the fanout
+limit as a planned tree before repair_design (``flow/net_trees.tcl``, after
+the reset and scan-enable trees in the global placement stage). A net of N
+loads gets groups of at most eight neighbouring loads, each driven by a
+buffer at its centre, level by level; at the last level the loads nearest the
+driver stay on its net beside that level's buffers, so that a tree uses
+close to ceil((N - 8) / 7) buffers. Clock nets, the reset and scan-enable
+trees and nets with a port are left out. The trees are not dont_touch: later
+repair sizes, moves and removes their buffers as it does its own. Each buffer
+is the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose drive
+resistance times its load stays within the planned trees' slew target.
+
+It was judged at global route in trial t16, from run r15's floorplan
+database with seven threads, against run r15's global route (the same
+stages, the same thread count):
+
+.. list-table:: Trial t16 against run r15, at the end of global route
+   :header-rows: 1
+
+   * - Figure
+     - Run r15
+     - Trial t16
+   * - nets over the fanout limit, other than reset and scan enable
+     - 1,240 (repaired by repair_design)
+     - 1,240 (planned trees)
+   * - their buffers after global placement
+     - 5,446 (repair_design)
+     - 4,064 (trees; 4,009 at ceil((N - 8) / 7)) and 221 (repair_design)
+   * - repair buffers and planned trees at global route
+     - 8,171
+     - 7,053 (704 repair, 2,285 reset and scan enable, 4,064 other trees)
+   * - worst setup slack at global route, all corners (ns)
+     - +0.13
+     - +0.16
+   * - worst hold slack at global route, all corners (ns)
+     - -0.44
+     - -0.52
+   * - hold cells after the tree
+     - 639
+     - 623
+   * - design area at global route (um2)
+     - 2,190,360
+     - 2,193,205
+   * - global route overflow, wirelength (um)
+     - 0, 7,934,061
+     - 0, 7,968,240
+
+The trees' buffers are larger than repair_design's (the same slew target
+that sizes the reset and scan-enable trees for the kit update's raised
+capacitance), so the area rose by 0.13% while the count fell by 1,118. Hold
+at global route is repaired in the ECO rounds, as in run r15. The change
+went into the flow at commit a273ac8, and run r17 takes it to sign-off.

@@ -206,7 +206,7 @@ print(table(["cells", "count"], [
     ["tie cells", census.get("ties", 0)],
     ["macros", census.get("macros", 0)],
     ["total", census.get("hold", 0) + census.get("repair", 0) + others],
-]))
+], first=42))
 print(f"(antenna diodes {number(census.get('antenna', 0))} and fillers {number(census.get('fillers', 0))} not counted;"
       f" hold cells found by name alone {census.get('hold_by_name', 0)}, by master alone "
       f"{census.get('hold_by_master', 0)})")
