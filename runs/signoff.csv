@@ -2,20 +2,20 @@ name,figure,value
 gain_optimizer,bench_fit_cycles,11357
 gain_optimizer,bench_latency_cycles,10
 gain_optimizer,bench_samples_per_cycle,2
-gain_optimizer,cell_area_um2,1.57787e+06
+gain_optimizer,cell_area_um2,1.58261e+06
 gain_optimizer,core_area_um2,3.61525e+06
 gain_optimizer,die_area_um2,3.74482e+06
 gain_optimizer,excepted_endpoints,6
 gain_optimizer,exceptions,9
-gain_optimizer,hold_slack_ns,0.086386
+gain_optimizer,hold_slack_ns,0.085453
 gain_optimizer,max_delays_ns,7.27
 gain_optimizer,multicycles,3
 gain_optimizer,period_ns,7.27
-gain_optimizer,power_mw,44.5722
-gain_optimizer,setup_slack_ns,0.334811
+gain_optimizer,power_mw,44.6244
+gain_optimizer,setup_slack_ns,0.264265
 gain_optimizer,synth_cells,75091
 gain_optimizer,timed_endpoints,53063
-gain_optimizer,wire_length_um,6.1655e+06
+gain_optimizer,wire_length_um,6.19838e+06
 gain_optimizer-eco,bench_fit_cycles,11357
 gain_optimizer-eco,bench_latency_cycles,10
 gain_optimizer-eco,bench_samples_per_cycle,2

@@ -5,10 +5,12 @@ synth = "build/gain_optimizer/1_synth.v"
 odb = "build/gain_optimizer/6_final.odb"
 gds = "build/gain_optimizer/6_final.gds"
 
-# The LEF abstract under views/frozen, copied by make views-commit from the one that make views writes, equals the
-# one that the run has just built. The Liberty models under views/frozen are release 1.2's (run r15); the planned trees
-# of the other high-fanout nets change the layout and so its timing, and the models are compared again once those of
-# a run with the trees are committed.
+# The hand-off views under views/frozen, copied by make views-commit from those that make views writes, equal the
+# ones that the run has just built.
 [[rebuilt]]
 committed = "views/frozen/gain_optimizer.lef"
 built = "build/views/gain_optimizer.lef"
+
+[[rebuilt]]
+committed = "views/frozen/*.lib"
+built = "build/views/*.lib"
