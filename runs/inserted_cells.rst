@@ -270,3 +270,68 @@ that sizes the reset and scan-enable trees for the kit update's raised
 capacitance), so the area rose by 0.13% while the count fell by 1,118. Hold
 at global route is repaired in the ECO rounds, as in run r15. The change
 went into the flow at commit a273ac8, and run r17 takes it to sign-off.
+
+Run r17 took the trees to sign-off (``runs/release_r17.rst``). ``make
+inserted-cells`` on its frozen final database:
+
+.. list-table:: Inserted cells of the final frozen layouts
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (r12)
+     - Run r15
+     - Run r17
+   * - hold cells
+     - 2,676
+     - 729
+     - 762
+   * - of which scan shift
+     - 1,199
+     - 66
+     - 70
+   * - of which SRAM pins
+     - 996
+     - 403
+     - 373
+   * - of which within core_clk
+     - 36
+     - 70
+     - 120
+   * - of which core_clk to fit_clk
+     - 49
+     - 97
+     - 97
+   * - of which within fit_clk, fit_clk to core_clk, ports
+     - 396
+     - 93
+     - 102
+   * - repair buffers, high fanout
+     - 7,978
+     - 5,357
+     - 215
+   * - repair buffers, long wire, SRAM pins, timing, ports, clock nets
+     - 493
+     - 599
+     - 605
+   * - planned reset and scan-enable trees
+     - none
+     - 2,285
+     - 2,285
+   * - planned trees of the other high-fanout nets
+     - none
+     - none
+     - 4,064
+   * - repair buffers and planned trees
+     - 8,471
+     - 8,241
+     - 7,169
+
+The repair and planned-tree buffers meet the target of 8,000 with 831 to
+spare. The trees' 4,064 buffers on 1,240 nets are 55 more than one buffer
+for every seven loads past the eighth. 215 repair buffers are still in the
+high-fanout class, that is in buffer trees whose root reaches more than
+eight loads through repair buffers; their causes were not analysed. Of the
+hold cells, the repair after
+the tree inserted 623 and the ECO rounds 139; the class within core_clk rose
+from 70 to 120 with the new placement, and every class stays far below
+release 1.1's.

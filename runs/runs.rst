@@ -6,7 +6,8 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r15 (release 1.2).
+--record`` and holds the figures of run r17's frozen design and of run
+r15's ECO until r17's ECO records its own.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,38 @@ measure the figure. ``runs/signoff.csv`` is written by ``signoff run
      - 0
      - 1.58
      - release_r15.rst
+   * - t16
+     - ed53df3 with ``flow/net_trees.tcl`` (committed as a273ac8), from run
+       r15's floorplan database
+     - global route (trial of the planned net trees)
+     - +0.16 (global route)
+     - 0
+     - -0.52 (global route, all corners)
+     - 0
+     - -
+     - -
+     - inserted_cells.rst
+   * - r16
+     - 7399b04, from a clean checkout and an empty build folder (``make -j2
+       signoff THREADS=7``)
+     - frozen design to GDS, equal to r15's but for the time of writing;
+       stopped during sign-off and the ECO's fourth round
+     - (r15's)
+     - -
+     - (r15's)
+     - 0
+     - -
+     - 1.58
+     - release_r17.rst
+   * - r17
+     - d2d0af9, from a clean checkout and an empty build folder (``make -j2
+       signoff THREADS=7``)
+     - ``make -j2 signoff``: frozen design and kit-update ECO to GDS, views
+       of both, sign-off of both with --record, then --release
+     - +0.264
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1.58
+     - release_r17.rst

@@ -39,8 +39,12 @@ r14's sign-off showed a fanout and a clock-pin slew failure, and once more
 after its first ECO rounds put a whole clock subtree 0.6 ns late; those
 rounds were stopped and made again, and make went on from them. The stages
 before the ECO rounds read none of the changed files, and their result is
-byte for byte run r14's. A clean `make signoff` at 7399b04 runs the same
-scripts at every stage; that rebuild has not been run yet.
+byte for byte run r14's. Run r16, a clean `make -j2 signoff THREADS=7` at
+7399b04 with an empty build folder, rebuilt r15's routed and final
+databases, DEF and netlist byte for byte, and its SPEF and GDS except for
+the time of writing that each carries (`runs/release_r17.rst`). r16 was
+stopped during its sign-off once run r17 replaced its layout, so its own
+sign-off did not finish.
 
 | Figure (release 1.2 targets) | Release 1.1 (r12) | Release 1.2 (r15) | Target |
 |---|---|---|---|
@@ -60,6 +64,28 @@ The clock arrivals are `make clock-report` on the final layouts (release
 is the sign-off's, and the cells are `make inserted-cells`
 (`runs/inserted_cells.rst`). `doc/integration.rst` lists what changed for
 the SoC.
+
+### Run r17: release 1.2 with planned net trees, in progress
+
+The main branch after 7399b04 builds every other net over the fanout limit
+as a planned tree before repair (`flow/net_trees.tcl`, commit a273ac8).
+Run r17 builds it with one `make -j2 signoff THREADS=7` from a clean
+checkout of d2d0af9 and an empty build folder, with no change to the
+checkout while make runs (`runs/release_r17.rst`). As this section was
+last written:
+
+* The frozen design ended **SIGNOFF PASS** with `--record` (30 checks, the
+  LEF compared with the committed one) and every own check passed: setup
+  +0.264 ns at slow, hold +0.085 ns at fast, 44.62 mW, 762 hold cells (70
+  on scan shift), and 7,169 repair and planned-tree buffers, which meets
+  the target of 8,000. Its views and record are committed (89bc91a).
+* The frozen half of the release bars (`SIGNOFF_MODE=--release`) is
+  running on it.
+* The kit-update ECO on it, its views and its sign-off are still running;
+  the ECO half of the release bars has not been run.
+
+Once both halves pass the release bars, release 1.2 is r17's commit; until
+then it stays 7399b04 and run r15.
 
 ## Release 1.1
 
@@ -227,20 +253,21 @@ Open:
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
 - Release 1.2's run r15 was not one uninterrupted make at the release
-  commit (see Release 1.2): a clean `make signoff` at 7399b04, to show that
-  it rebuilds r15's GDS, has not been run.
+  commit (see Release 1.2). Run r16, a clean `make signoff` at 7399b04,
+  rebuilt its databases byte for byte, but was stopped before its own
+  sign-off ended.
 - The idle holds add about 1,600 cells (2.2%) that act on no edge in
   functional mode, since the gate removes every idle edge; they make the
   idle-gate proof hold from any state. `fit_idle` drives 720 loads through
-  135 repair buffers.
+  135 repair buffers in run r15, and through a planned tree in run r17.
 - Repair buffers and the planned trees together are 8,241 on release 1.2's
-  final layout (8,171 at global route), over the target of 8,000. At global
-  route in run r14 (the same as r15's), 5,376 of the repair buffers buffer
-  1,241 nets of over 8 loads, where trees at the fanout limit would need
-  4,027 (one buffer for every seven loads past the eighth): repair_design's
-  trees take a third more buffers than the limit asks. Building the
-  non-critical high-fanout nets as planned trees is the change that this
-  points to; it has not been made.
+  final layout of run r15 (8,171 at global route), over the target of
+  8,000. At global route in run r14 (the same as r15's), 5,376 of the
+  repair buffers buffer 1,241 nets of over 8 loads, where trees at the
+  fanout limit would need 4,027 (one buffer for every seven loads past the
+  eighth). Planned trees for those nets (`flow/net_trees.tcl`) give 7,169
+  on run r17's frozen final layout, which meets the target, but r17 has not
+  finished (see Release 1.2).
 - Hold cells from the core domain into the fit domain's parameter copies
   rose from 49 to 97 on the final layouts (r12 against r15). The copies sit on
   the fit domain's free branch, 0.18 ns at fast after the swap-gated
