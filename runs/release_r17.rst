@@ -333,8 +333,19 @@ folder after its ``--record`` run, with the committed views and
 ``[[rebuilt]]`` entries of 89bc91a copied in and ``make -o`` on the final
 GDS, so that make rebuilds no stage (``make -o
 build/gain_optimizer/6_final.gds signoff-frozen SIGNOFF_MODE=--release
-THREADS=7``, from 03:39:18, beside the kit-update ECO).
-It had not ended at this commit.
+THREADS=7``, from 03:39:18, beside the kit-update ECO). It ended with
+status 0 at 04:17:01:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1245 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gain_optimizer: 31 passed; not applicable: frozen, levels, faults
+
+The record check compares every figure with ``runs/signoff.csv`` as the
+frozen ``--record`` run wrote it, which is the file of 89bc91a. The own
+checks passed again, each with its bad-input run failing as it must.
 The ECO half runs after the ECO's ``--record`` run.
 
 Left open and not run

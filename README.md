@@ -79,10 +79,14 @@ last written:
   +0.264 ns at slow, hold +0.085 ns at fast, 44.62 mW, 762 hold cells (70
   on scan shift), and 7,169 repair and planned-tree buffers, which meets
   the target of 8,000. Its views and record are committed (89bc91a).
-* The frozen half of the release bars (`SIGNOFF_MODE=--release`) is
-  running on it.
-* The kit-update ECO on it, its views and its sign-off are still running;
-  the ECO half of the release bars has not been run.
+* The frozen half of the release bars (`SIGNOFF_MODE=--release`, with the
+  committed views and record of 89bc91a) ended **SIGNOFF PASS** (31
+  checks: rebuilt 7 of 7, DRC, record 19 of 19), with every own check
+  passing again.
+* The kit-update ECO on it reached its final layout (setup +0.27 ns at slow
+  and hold +0.09 ns at fast in the flow's final report); its `--record`
+  sign-off is still running, and the ECO half of the release bars has not
+  been run.
 
 Once both halves pass the release bars, release 1.2 is r17's commit; until
 then it stays 7399b04 and run r15.
