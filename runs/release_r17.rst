@@ -15,8 +15,9 @@ the checkout was changed while make ran. d2d0af9 is a273ac8 with the
 Liberty models left out of ``[[rebuilt]]`` (the committed ones were run
 r15's, which this layout does not reproduce); the LEF comparison stayed in.
 The views and the sign-off record that the run wrote were committed after
-it (89bc91a for the frozen design; the ECO's once its sign-off ends), as
-the release's views must come from its own run.
+it (89bc91a for the frozen design), as the release's views must come from
+its own run. The kit-update ECO failed its sign-off on one capacitance pin
+(below), so its views were not committed and release 1.2 stays run r15's.
 
 Run r16: a clean rebuild of 7399b04
 -----------------------------------
@@ -76,11 +77,11 @@ and sign-off ran beside the kit-update ECO.
      - 03:38
      - 1 h 22
    * - kit-update ECO: start and six rounds, finish
-     - running at this commit
-     -
+     - 04:04:30
+     - 1 h 48
    * - kit-update ECO: views, then sign-off with --record and own checks
-     - not started at this commit
-     -
+     - 05:11:14
+     - 1 h 07
 
 The global route database equals trial t16's byte for byte. The frozen
 design's ECO rounds: the first setup round took 51 minutes (318 nets routed
@@ -91,6 +92,11 @@ the flow's extraction setup read -0.33 ns at slow before the first round
 (-0.15 ns in r15), +0.43 ns after it, -0.25 ns after the functional hold
 round's 137 cells, and +0.26 ns after the second setup round; hold read
 -0.25 ns at fast before the functional hold round and +0.08 ns after it.
+In the kit-update ECO the update took setup to -0.01 ns at slow; its first
+setup round brought it to +0.18 ns (154 nets routed again) and its second to
++0.27 ns (12 nets); the hold rounds added one cell each, and the shift round
+and the final sizing round found nothing to change. No cell of the frozen
+layout is banned by the update.
 
 Sign-off with --record
 ----------------------
@@ -98,9 +104,28 @@ Sign-off with --record
 .. code-block:: text
 
    SIGNOFF PASS gain_optimizer: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF FAIL gain_optimizer-eco (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
 
-The frozen design compared its LEF abstract with the committed one
-(``[[rebuilt]]``, 1 of 1), which is release 1.1's. The main figures
+The ECO's one failure:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_stats_banks.read_register[13]$_DFF_/Q 610.8 fF (at most 600)
+   fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_stats_banks.read_register[13]$_DFF_/Q 610.8 fF (at most 600)
+
+The flow's own extraction shows the same pin over its limit (0.61 pF
+against 0.60) before every round of the kit-update ECO, from the first one
+on, so the update's raised wire capacitance put it there; in the frozen
+design it is under the limit. Both setup rounds run repair_design with a
+25% capacitance margin and left it; why was not established (repair_design
+may time the net on its global route's estimate rather than on the
+extraction). The hold rounds and the final sizing round do not repair
+capacitance. The fix is a step of the
+ECO rounds that repairs every pin that the extraction itself shows over a
+slew or capacitance limit; it has not been written or run.
+
+Both configurations compared their LEF abstracts with the committed one
+(``[[rebuilt]]``, 1 of 1 each), which is release 1.1's. The main figures
 against releases 1.1 (run r12) and 1.2's first build (run r15), from the
 reports of the ``--record`` runs:
 
@@ -120,70 +145,70 @@ reports of the ``--record`` runs:
      - +0.264
      - +0.086
      - +0.245
-     - running
+     - +0.274
    * - hold at fast (ns)
      - +0.054
      - +0.086
      - +0.085
      - +0.066
      - +0.082
-     - running
+     - +0.087
    * - recovery at slow (ns)
      - +0.568
      - +3.556
      - +3.219
      - +0.647
      - +3.423
-     - running
+     - +3.036
    * - port-register skew at slow, core_clk / fit_clk (ns)
      - 0.107 / 0.309
      - 0.254 / 0.098
      - 0.285 / 0.095
      - 0.111 / 0.319
      - 0.283 / 0.105
-     - running
+     - 0.308 / 0.095
    * - worst SRAM pin slew at slow (ns, limit 0.595)
      - 0.413
      - 0.403
      - 0.423
      - 0.446
      - 0.433
-     - running
+     - 0.435
    * - clock-pin slew at typical (ps, limit 150)
      - 110
      - 126
      - 112
      - 119
      - 119
-     - running
+     - 118
    * - IR drop, VDD / VSS (%)
      - 0.069 / 0.062
      - 0.077 / 0.051
      - 0.080 / 0.067
      - 0.082 / 0.065
      - 0.079 / 0.052
-     - running
+     - 0.082 / 0.072
    * - power at typical, workload (mW)
      - 58.01
      - 44.57
      - 44.62
      - 58.70
      - 45.16
-     - running
+     - 45.22
    * - cell area (mm2)
      - 1.60
      - 1.578
      - 1.583
      - 1.60
      - 1.579
-     - running
+     - 1.584
    * - DRC, LVS
      - pass, pass
      - pass (2,858 s), pass
      - pass (4,047 s), pass
      - pass, pass
      - pass (2,937 s), pass
-     - running
+     - pass (3,670 s), pass
 
 The frozen design's worst setup path runs from the tile writer's
 ``add_word[25]`` to ``u_stats_banks.bank_write_data[254]`` (r15: an apply
@@ -210,27 +235,27 @@ workload at typical:
      - 25.68
      - 18.48
      - 18.62
-     - running
+     - 18.93
    * - Registers
      - 23.77
      - 17.98
      - 18.19
-     - running
+     - 18.26
    * - Combinational
      - 6.17
      - 5.72
      - 5.43
-     - running
+     - 5.63
    * - Macros
      - 2.39
      - 2.39
      - 2.39
-     - running
+     - 2.39
    * - Total
      - 58.01
      - 44.57
      - 44.62
-     - running
+     - 45.22
 
 The combinational group fell by 0.30 mW with the fewer and larger tree
 buffers; the clock network and the registers rose by 0.35 mW together, with
@@ -283,7 +308,7 @@ the other high-fanout nets, 7,169 together (8,471; 8,241).
 Own checks
 ----------
 
-In the frozen design every own check passed and each bad-input run failed
+In both configurations every own check passed and each bad-input run failed
 as it must:
 
 .. code-block:: text
@@ -298,6 +323,16 @@ as it must:
    pass   lockup       1 domain crossings, 1 lockup latches, 0 faults
    PASS tree_depth: build/gain_optimizer/6_final.v
    PASS power_breakdown: 224,936 instances, 44.624 mW as the sign-off gives it
+   PASS banned_cells: none of 9 banned cells among 89006 instances
+   frozen check: all passed
+   pass   macros       8 frozen, 0 lost, 0 added
+   pass   VDD          41538 frozen, 0 lost, 0 added
+   pass   VSS          43034 frozen, 0 lost, 0 added
+   PASS topmetal2                                    (ECO GDS)
+   PASS tree_depth: build/gain_optimizer_eco/6_final.v
+   PASS power_breakdown: 224,947 instances, 45.215 mW as the sign-off gives it
+
+make ended with status 2 at 05:11:14, from the ECO's sign-off.
 
 Hand-off views
 --------------
@@ -307,7 +342,9 @@ databases (``make views``, ``make views-eco``), one OpenROAD session per
 mode and corner. The frozen design's LEF abstract equals release 1.1's and
 run r15's byte for byte. Its LEF and six Liberty models are committed under
 ``views/frozen`` (89bc91a), and the frozen configuration compares them with
-the built ones (``[[rebuilt]]``); ``views/eco`` still holds run r15's.
+the built ones (``[[rebuilt]]``). The ECO's LEF equals them too; its Liberty
+models were written but not committed, since its sign-off failed, and
+``views/eco`` still holds run r15's.
 
 .. list-table:: Files of run r17 not committed
    :header-rows: 1
@@ -324,6 +361,15 @@ the built ones (``[[rebuilt]]``); ``views/eco`` still holds run r15's.
    * - frozen ``6_final.spef``
      - 100,342,034
      - 317cdf4ff873b2106dd2babd661798859dc6c31335f8c2070985e95135cc979b
+   * - ECO ``6_final.gds``
+     - 127,270,664
+     - fc963282c4a6f1d58dc2fb2b2cb68b7f7399778ac3080c5e49ddbbc045c8686f
+   * - ECO ``6_final.v``
+     - 13,904,875
+     - e9413f1acd06e57b98d4c23c96adaa46f81d664c16ec566dd37dc12600d9f244
+   * - ECO ``6_final.spef``
+     - 100,542,233
+     - db713f6a4faed9554f83e6f0b604865cd1ee2af49637a6c418324d69e69ca29d
 
 Release sign-off
 ----------------
@@ -346,13 +392,16 @@ status 0 at 04:17:01:
 The record check compares every figure with ``runs/signoff.csv`` as the
 frozen ``--record`` run wrote it, which is the file of 89bc91a. The own
 checks passed again, each with its bad-input run failing as it must.
-The ECO half runs after the ECO's ``--record`` run.
+The ECO half was not run, since the ECO's ``--record`` run failed.
 
 Left open and not run
 ---------------------
 
-* The kit-update ECO of r17, its views, its ``--record`` sign-off and both
-  halves of the release bars had not ended at this commit.
+* The kit-update ECO of r17 fails sign-off on one pin's capacitance at
+  slow (610.8 fF against 600); the ECO rounds lack a repair of what the
+  extraction shows over a limit. Its views are not committed, and the ECO
+  half of the release bars was not run. Release 1.2 stays commit 7399b04
+  (run r15).
 * 215 repair buffers remain in the high-fanout class; their causes were
   not analysed.
 * The core-to-fit hold class stays at 97 cells (parameter copies on the fit

@@ -7,7 +7,7 @@ hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of run r17's frozen design and of run
-r15's ECO until r17's ECO records its own.
+r15's ECO, since r17's ECO failed its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +224,11 @@ r15's ECO until r17's ECO records its own.
      - d2d0af9, from a clean checkout and an empty build folder (``make -j2
        signoff THREADS=7``)
      - ``make -j2 signoff``: frozen design and kit-update ECO to GDS, views
-       of both, sign-off of both with --record, then --release
-     - +0.264
+       of both, sign-off of both with --record; frozen SIGNOFF PASS and its
+       --release half PASS, ECO SIGNOFF FAIL on one pin's capacitance
+     - +0.264 (ECO +0.274)
      - 0
-     - +0.085
+     - +0.085 (ECO +0.087)
      - 0
      - 0
      - 1.58

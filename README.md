@@ -65,14 +65,13 @@ is the sign-off's, and the cells are `make inserted-cells`
 (`runs/inserted_cells.rst`). `doc/integration.rst` lists what changed for
 the SoC.
 
-### Run r17: release 1.2 with planned net trees, in progress
+### Run r17: release 1.2 with planned net trees, not yet signed off
 
 The main branch after 7399b04 builds every other net over the fanout limit
 as a planned tree before repair (`flow/net_trees.tcl`, commit a273ac8).
 Run r17 builds it with one `make -j2 signoff THREADS=7` from a clean
 checkout of d2d0af9 and an empty build folder, with no change to the
-checkout while make runs (`runs/release_r17.rst`). As this section was
-last written:
+checkout while make ran (`runs/release_r17.rst`):
 
 * The frozen design ended **SIGNOFF PASS** with `--record` (30 checks, the
   LEF compared with the committed one) and every own check passed: setup
@@ -83,13 +82,19 @@ last written:
   committed views and record of 89bc91a) ended **SIGNOFF PASS** (31
   checks: rebuilt 7 of 7, DRC, record 19 of 19), with every own check
   passing again.
-* The kit-update ECO on it reached its final layout (setup +0.27 ns at slow
-  and hold +0.09 ns at fast in the flow's final report); its `--record`
-  sign-off is still running, and the ECO half of the release bars has not
-  been run.
+* The kit-update ECO on it ended **SIGNOFF FAIL** with `--record` on one
+  check item: `u_stats_banks.read_register[13]$_DFF_/Q` drives 610.8 fF at
+  slow against its limit of 600 fF. Everything else passed (30 checks, with
+  setup +0.274 ns, hold +0.087 ns, 45.22 mW), and so did its own checks.
+  The flow's extraction shows the pin over its limit from the first ECO
+  round on, and the two setup rounds' repair_design (25% capacitance
+  margin) left it; why was not established (it may time the net on its
+  global route's estimate). A repair of what the extraction itself shows
+  over a limit is the missing step. The ECO's views were not committed and the
+  ECO half of the release bars was not run.
 
-Once both halves pass the release bars, release 1.2 is r17's commit; until
-then it stays 7399b04 and run r15.
+Release 1.2 stays 7399b04 and run r15 until a run with the trees passes
+both configurations and both halves of the release bars.
 
 ## Release 1.1
 
@@ -270,8 +275,9 @@ Open:
   repair buffers buffer 1,241 nets of over 8 loads, where trees at the
   fanout limit would need 4,027 (one buffer for every seven loads past the
   eighth). Planned trees for those nets (`flow/net_trees.tcl`) give 7,169
-  on run r17's frozen final layout, which meets the target, but r17 has not
-  finished (see Release 1.2).
+  on run r17's frozen final layout, which meets the target, but r17's
+  kit-update ECO failed sign-off on one pin's capacitance (see Release
+  1.2), so the target is met only on a layout that is not yet released.
 - Hold cells from the core domain into the fit domain's parameter copies
   rose from 49 to 97 on the final layouts (r12 against r15). The copies sit on
   the fit domain's free branch, 0.18 ns at fast after the swap-gated
