@@ -66,7 +66,8 @@ $(BUILD)/route.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/route.tcl $(FUNC_SDC))
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_split.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_split.tcl \
+	  flow/extracted_electrical.tcl flow/$(DESIGN)/eco.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(BUILD)/finish.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/finish.tcl flow/final_report.tcl $(FUNC_SDC) $(SHIFT_SDC))
@@ -150,8 +151,8 @@ $(KIT_UPDATE)/banned_cells.txt: eco/kit_update.py
 
 $(ECO_BUILD)/kit.stamp: FORCE
 	$(call stamp,$(SETUP) $(WIRE_RC) flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_split.tcl \
-	  flow/$(DESIGN)/eco.tcl flow/finish.tcl flow/final_report.tcl eco/kit_start.tcl eco/kit_update.py $(FUNC_SDC) \
-	  $(SHIFT_SDC))
+	  flow/extracted_electrical.tcl flow/$(DESIGN)/eco.tcl flow/finish.tcl flow/final_report.tcl eco/kit_start.tcl \
+	  eco/kit_update.py $(FUNC_SDC) $(SHIFT_SDC))
 
 # The own checks read built files and build nothing, so that they run on a kept database under any make options; a
 # missing file fails the check.

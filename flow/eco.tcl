@@ -87,6 +87,7 @@ if {[info exists ::env(ECO_FINAL)]} {
   unset_case_analysis [get_ports {test_mode scan_enable}]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
   source flow/fanout_split.tcl
+  source flow/extracted_electrical.tcl
   set_case_analysis [expr {$mode eq "shift"}] [get_ports {test_mode scan_enable}]
   repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $repair_iterations \
     -max_utilization $max_utilization

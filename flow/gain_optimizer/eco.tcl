@@ -33,3 +33,9 @@ set clock_slew_bound 0.17
 set clock_slew_buffer sg13g2_buf_8
 # far clock pins are grouped by place within boxes of this width plus height (um), one buffer each
 set clock_slew_span 150
+# After repair_design, drivers whose net the extraction reads within this many percent of a capacitance or slew limit
+# are sized up or buffered (flow/extracted_electrical.tcl). The flow's extraction read the one pin that failed run
+# r17's kit-update ECO at 610.80 fF, as sign-off did, and the inputs of that run's later frozen rounds read no pin
+# above 93% of its limit.
+set eco_extracted_margin 5
+set eco_extracted_buffer sg13g2_buf_4
