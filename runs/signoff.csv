@@ -19,17 +19,17 @@ gain_optimizer,wire_length_um,6.19838e+06
 gain_optimizer-eco,bench_fit_cycles,11357
 gain_optimizer-eco,bench_latency_cycles,10
 gain_optimizer-eco,bench_samples_per_cycle,2
-gain_optimizer-eco,cell_area_um2,1.5785e+06
+gain_optimizer-eco,cell_area_um2,1.58401e+06
 gain_optimizer-eco,core_area_um2,3.61525e+06
 gain_optimizer-eco,die_area_um2,3.74482e+06
 gain_optimizer-eco,excepted_endpoints,6
 gain_optimizer-eco,exceptions,9
-gain_optimizer-eco,hold_slack_ns,0.0817
+gain_optimizer-eco,hold_slack_ns,0.086713
 gain_optimizer-eco,max_delays_ns,7.27
 gain_optimizer-eco,multicycles,3
 gain_optimizer-eco,period_ns,7.27
-gain_optimizer-eco,power_mw,45.1577
-gain_optimizer-eco,setup_slack_ns,0.244932
+gain_optimizer-eco,power_mw,45.2119
+gain_optimizer-eco,setup_slack_ns,0.302991
 gain_optimizer-eco,synth_cells,75091
 gain_optimizer-eco,timed_endpoints,53063
-gain_optimizer-eco,wire_length_um,6.16593e+06
+gain_optimizer-eco,wire_length_um,6.19189e+06

@@ -25,10 +25,12 @@ start = "build/gain_optimizer/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the kit-update ECO may only resize, buffer and reroute; the outline, pins, macros and grid stay"
 
-# The LEF abstract under views/eco, copied by make views-commit from the one that make views-eco writes, equals the
-# one that the run has just built. The Liberty models under views/eco are release 1.2's (run r15); the planned trees
-# of the other high-fanout nets change the layout and so its timing, and the models are compared again once those of
-# a run with the trees are committed.
+# The hand-off views under views/eco, copied by make views-commit from those that make views-eco writes, equal the
+# ones that the run has just built.
 [[rebuilt]]
 committed = "views/eco/gain_optimizer.lef"
 built = "build/views_eco/gain_optimizer.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views_eco/*.lib"
