@@ -186,10 +186,10 @@ frozen RTL.
        the free branch keeps its load and depth.
      - ``make clock-report``, mean arrival by register group at slow and
        fast
-     - on run r15's final layout (release 1.2): gated against free fit
-       registers -0.024 ns at slow and -0.013 ns at fast (r12 final: +0.757
-       and +0.337 ns), fit against core +0.107 and +0.009 ns (r12 final:
-       +0.695 and +0.312 ns)
+     - on run r18's frozen final layout (release 1.2, equal to run r17's):
+       gated against free fit registers -0.035 ns at slow and -0.027 ns at
+       fast (r12 final: +0.757 and +0.337 ns), fit against core +0.081 and
+       -0.013 ns (r12 final: +0.695 and +0.312 ns)
    * - R16
      - Mutants in the new gating logic could survive the locked bench.
      - serious
@@ -208,9 +208,9 @@ frozen RTL.
        opens their nets for diodes, which the sign-off leaves out of the
        fanout.
      - ``make tree-depth``, ``tree-depth-eco``, ``tree-depth-bad``
-     - run r15's final netlists, frozen and ECO: every reset pin (3,631) and
+     - run r18's final netlists, frozen and ECO: every reset pin (3,631) and
        scan-enable pin (12,003) five buffers from its root, at most eight
-       loads a net; the bad netlist fails; recovery +3.56 ns at slow
+       loads a net; the bad netlist fails; recovery +3.22 ns at slow
        (frozen, sign-off)
    * - R18
      - Chains ordered by clock gate could end in a gated subtree, where a
@@ -219,10 +219,10 @@ frozen RTL.
      - Every chain starts and ends on the free subtree of its domain.
      - ``make floorplan-check`` (its ``scan_ends`` item) and the sign-off's
        port-register skew at both corners
-     - the floorplan check passes on run r15 (eight chains of 1,501 and
+     - the floorplan check passes on run r18 (eight chains of 1,501 and
        1,500, every end on a free subtree, one lockup latch) and fails on its
-       bad database; sign-off's port-register skew at slow 0.254 ns
-       (core_clk) and 0.098 ns (fit_clk) against 0.5 ns
+       bad database; sign-off's port-register skew at slow 0.285 ns
+       (core_clk) and 0.095 ns (fit_clk) against 0.5 ns
    * - R19
      - The workload fits one frame in three, so its power overstates the
        saving in sustained use.
@@ -231,15 +231,16 @@ frozen RTL.
        beside the workload's.
      - ``signoff/gain_optimizer_frames.toml`` and ``make power-breakdown``
      - release 1.1: 58.01 mW (workload) and 63.10 mW (512 x 64 frames);
-       release 1.2 (run r15): 44.57 and 52.55 mW
+       release 1.2 (run r18, the frozen layout of run r17): 44.62 and
+       52.63 mW
    * - R20
      - The kit-update ECO's setup target had no change behind it.
      - minor
      - The last ECO round sizes cells to a 0.15 ns margin on the extraction
        of the whole layout.
      - Kit-update ECO of the release run
-     - run r15: the ECO's setup at slow is +0.245 ns at sign-off (release
-       1.1: +0.086 ns), the frozen design's +0.335 ns
+     - run r18: the ECO's setup at slow is +0.303 ns at sign-off (release
+       1.1: +0.086 ns), the frozen design's +0.264 ns
    * - R21
      - Clock skew at the SRAMs may not reduce their hold cells.
      - minor
@@ -252,8 +253,9 @@ frozen RTL.
        were within about 0.1 ns of each other in run r12.
      - Hold repair after the tree
      - 639 hold cells after the tree in runs r14 and r15 (r12: 2,538, of
-       which 957 on SRAM pins); run r15's final layout holds 729, of which
-       403 on SRAM pins (r12: 2,676 and 996)
+       which 957 on SRAM pins), 623 in run r17; run r18's frozen final
+       layout (run r17's) holds 762, of which 373 on SRAM pins (r12: 2,676
+       and 996)
 
 The reset synchronizer's flip-flops in shift mode, and the scan order around
 them, were left to the design. They are bypassed in shift, and no chain ends

@@ -8,10 +8,11 @@ abstract. The functional ports and the packet formats are described in *Gain
 optimizer interface*.
 
 Figures that depend on the layout are marked with the run that made them.
-Release 1.2 is run r15, release 1.1 is run r12, and release 1.0 is run r10,
-whose layout equals run r09's. Both configurations of release 1.2 passed
-sign-off, with a setup slack of 0.335 ns at the slow corner and a hold slack
-of 0.086 ns at the fast corner for the frozen design (0.245 ns and 0.082 ns
+Release 1.2 is run r18 (whose frozen layout is run r17's), release 1.1 is
+run r12, and release 1.0 is run r10, whose layout equals run r09's. Both
+configurations of release 1.2 passed
+sign-off, with a setup slack of 0.264 ns at the slow corner and a hold slack
+of 0.085 ns at the fast corner for the frozen design (0.303 ns and 0.087 ns
 after the kit-update ECO). The outline, pins and power grid are frozen and
 will not change with the next layout.
 
@@ -23,9 +24,9 @@ ports is release 1.1's, cycle for cycle: the testbench passes unchanged.
 
 What changed:
 
-* Power: 44.57 mW at typical on the workload (58.01 mW in release 1.1) and
-  52.55 mW on a stream of 512 x 64 frames (63.10 mW), see Power. The
-  clock network takes 18.48 mW (25.68 mW) and the registers 17.98 mW
+* Power: 44.62 mW at typical on the workload (58.01 mW in release 1.1) and
+  52.63 mW on a stream of 512 x 64 frames (63.10 mW), see Power. The
+  clock network takes 18.62 mW (25.68 mW) and the registers 18.19 mW
   (23.77 mW).
 * Idle fit clock: the fit gate passes no edge while the fit domain is idle,
   so fit_clk runs only during a fit (see Clocks). On the workload it passes
@@ -37,14 +38,17 @@ What changed:
   flip-flops on each chain is new (``scan_chains.txt`` in the views).
 * Reset and scan enable reach their 3,631 and 12,003 pins through planned
   trees, five buffers deep, that no repair touches. The reset's recovery
-  slack at the slow corner is 3.56 ns (0.57 ns in release 1.1).
+  slack at the slow corner is 3.22 ns (0.57 ns in release 1.1).
+* Every other net over the fanout limit of 8 is built as a planned tree
+  before repair, so the layout holds 7,169 repair and tree buffers (8,471
+  in release 1.1).
 * The fit domain's clock arrives with the core domain's: mean arrival of
-  fit registers against core registers +0.107 ns at slow and +0.009 ns at
+  fit registers against core registers +0.081 ns at slow and -0.013 ns at
   fast (+0.695 and +0.312 ns in release 1.1).
 * The timing models, the netlist, the SPEF and the GDS are new.
 
 What did not change: the outline, every pin, the pin order, the blockages
-and the supply pins (the LEF abstracts of run r15's frozen design and ECO
+and the supply pins (the LEF abstracts of run r18's frozen design and ECO
 equal release 1.1's byte for byte), the ports, packets, clocks, modes, port
 budgets, the macro placement, the power grid and the TopMetal2 rules of this
 document.
@@ -256,11 +260,11 @@ chains and the fit domain the last, and the one chain that crosses from core
 to fit passes a lockup latch (``sg13g2_dllrq_1``, transparent while its clock
 is low), clocked by the last core flip-flop. Every chain's first and last
 flip-flop sit on the free subtree of their domain. Their lengths are from
-``scan_chains.txt`` of run r15 (release 1.2), written by the scan stitching
-at global placement. Stitching follows placement, so the lengths can change by a few
+``scan_chains.txt`` of run r18 (release 1.2, equal to run r15's), written
+by the scan stitching at global placement. Stitching follows placement, so the lengths can change by a few
 flip-flops with the next layout, and the latch can move to another chain.
 
-.. list-table:: Scan chains, run r15
+.. list-table:: Scan chains, run r18
    :header-rows: 1
 
    * - Chain
@@ -392,21 +396,21 @@ power check on the final layout.
      - 25%
      - 63.10 mW
      - 52.6 mA
-   * - 1.2 (run r15)
+   * - 1.2 (run r18)
      - Workload (testbench case ``workload``, whole run)
      - 5.5%
-     - 44.57 mW
-     - 37.1 mA
-   * - 1.2 (run r15)
+     - 44.62 mW
+     - 37.2 mA
+   * - 1.2 (run r18)
      - Stream of 512 x 64 frames (case ``short_frames``, frames 2 to 7)
      - 25%
-     - 52.55 mW
-     - 43.8 mA
+     - 52.63 mW
+     - 43.9 mA
 
 Power at the slow and fast corners was not reported. The SoC must budget its
 supply and its grid for the stream of the shortest frames. In release 1.2
 the fit clock stops between fits, so the saving is largest where fits are
-rare: 13.4 mW on the workload, 10.55 mW on the stream of short frames.
+rare: 13.4 mW on the workload, 10.47 mW on the stream of short frames.
 
 Hand-off views
 --------------
@@ -458,9 +462,10 @@ without parasitics, all of them the clock tree's load cells
 
 Release 1.2's LEF abstracts and Liberty models are committed under
 ``views/frozen`` (frozen design) and ``views/eco`` (kit-update ECO), written
-by run r15 with ``make signoff``, which writes the views of both
-configurations, and copied there by ``make views-commit``. Both sign-off
+by run r18 with ``make signoff-frozen`` and ``make signoff-eco``, the two
+halves of ``make signoff``, which write the views of both configurations,
+and copied there by ``make views-commit``. Both sign-off
 configurations compare the committed files with the ones that a run has just
 built (``[[rebuilt]]``). The GDS, netlist, SPEF and SDC files are not
-committed; ``runs/release_r15.rst`` lists the GDS, netlist and SPEF of run
-r15 with size and SHA-256.
+committed; ``runs/release_r18.rst`` lists the GDS, netlist and SPEF of run
+r18 with size and SHA-256.

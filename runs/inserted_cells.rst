@@ -335,3 +335,6 @@ hold cells, the repair after
 the tree inserted 623 and the ECO rounds 139; the class within core_clk rose
 from 70 to 120 with the new placement, and every class stays far below
 release 1.1's.
+
+Run r18, release 1.2 (``runs/release_r18.rst``), rebuilt run r17's frozen
+final database byte for byte, so the table above is also release 1.2's.

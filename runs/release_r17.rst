@@ -18,6 +18,8 @@ The views and the sign-off record that the run wrote were committed after
 it (89bc91a for the frozen design), as the release's views must come from
 its own run. The kit-update ECO failed its sign-off on one capacitance pin
 (below), so its views were not committed and release 1.2 stays run r15's.
+Run r18 (``runs/release_r18.rst``) adds the missing repair to the ECO
+rounds and signs off both configurations.
 
 Run r16: a clean rebuild of 7399b04
 -----------------------------------

@@ -6,8 +6,8 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r17's frozen design and of run
-r15's ECO, since r17's ECO failed its sign-off.
+--record`` and holds the figures of run r18, release 1.2 (its frozen
+design is run r17's layout).
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,17 @@ r15's ECO, since r17's ECO failed its sign-off.
      - 0
      - 1.58
      - release_r17.rst
+   * - r18
+     - 636042b: run r17's stages up to detailed route, then the frozen ECO
+       rounds and finish; the kit-update ECO in a second checkout from r17's
+       frozen final database (``runs/release_r18.rst``)
+     - frozen design equal to r17's byte for byte; kit-update ECO to GDS;
+       views, sign-off with --record and own checks of both: SIGNOFF PASS
+       and SIGNOFF PASS
+     - +0.264 (ECO +0.303)
+     - 0
+     - +0.085 (ECO +0.087)
+     - 0
+     - 0
+     - 1.58
+     - release_r18.rst

@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of release 1.2 (run r15): SRAMs grey, standard cells blue](runs/final.png)
+![routed layout of release 1.2 (frozen design of runs r17 and r18): SRAMs grey, standard cells blue](runs/final_r17.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -19,44 +19,55 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 
 ## Release 1.2
 
-Release 1.2 is the design at commit 7399b04; its sign-off record
-(`runs/signoff.csv`) and run record (`runs/release_r15.rst`) were committed
-after it. It keeps release 1.1's function at the ports, outline, pins, pin
-order, macro placement and power grid (both LEF abstracts equal release
-1.1's byte for byte), and stops the fit clock while the fit domain is idle.
-Run r15 built it with `make -j2 signoff THREADS=7` from a clean checkout and
-an empty build folder: the frozen design to GDS, the kit-update ECO on it,
-the hand-off views of both, and `signoff run --record` and the own checks on
-both. Both configurations ended **SIGNOFF PASS** (29 and 30 checks) and
-every own check passed. Under the release bars, run one configuration after
-the other with the committed views and the record, the frozen design ended
-**SIGNOFF PASS** (31 checks) and the ECO **SIGNOFF PASS** (32 checks), with
-their own checks passing.
+Release 1.2 is the design at commit 221557c, built by run r18
+(`runs/release_r18.rst`). It keeps release 1.1's function at the ports,
+outline, pins, pin order, macro placement and power grid (both LEF
+abstracts equal release 1.1's byte for byte), stops the fit clock while the
+fit domain is idle, and builds every net over the fanout limit as a planned
+tree. Both configurations ended **SIGNOFF PASS** with `signoff run
+--record` (30 and 31 checks) and every own check passed. Under the release
+bars, run one configuration after the other with the committed views and
+record, the frozen design ended **SIGNOFF PASS** (31 checks) and the ECO
+**SIGNOFF PASS** (32 checks), each comparing its LEF and six Liberty models
+with the committed ones, and their own checks passed again; the frozen half
+ran with the checkout at 636042b, whose frozen views, configuration and
+record equal the release commit's. The release commit adds to 636042b only
+what the run wrote: the ECO's views under `views/eco`, their `[[rebuilt]]`
+entry and the ECO's sign-off record (the frozen design's equal run r17's,
+committed before).
 
-The run was not one uninterrupted make at the release commit. It started at
-a13db62; the ECO rounds' scripts were changed while it routed, after run
-r14's sign-off showed a fanout and a clock-pin slew failure, and once more
-after its first ECO rounds put a whole clock subtree 0.6 ns late; those
-rounds were stopped and made again, and make went on from them. The stages
-before the ECO rounds read none of the changed files, and their result is
-byte for byte run r14's. Run r16, a clean `make -j2 signoff THREADS=7` at
-7399b04 with an empty build folder, rebuilt r15's routed and final
-databases, DEF and netlist byte for byte, and its SPEF and GDS except for
-the time of writing that each carries (`runs/release_r17.rst`). r16 was
-stopped during its sign-off once run r17 replaced its layout, so its own
-sign-off did not finish.
+Run r18 was not one uninterrupted `make signoff` from an empty build
+folder. Run r17 was one, at d2d0af9: its frozen design passed sign-off and
+its half of the release bars, and its kit-update ECO failed sign-off on
+one pin's capacitance (`runs/release_r17.rst`). Commit 636042b adds to the
+ECO rounds a repair of every driver that the flow's extraction reads
+within 5% of a capacitance or slew limit (`flow/extracted_electrical.tcl`)
+and changes nothing that the stages up to detailed route read. Run r18
+took r17's stages up to detailed route, since make reruns a stage only when
+its inputs' content changes, and reran the frozen design's ECO rounds at
+636042b: the new step changed nothing there, and the frozen final
+database, DEF and netlist equal r17's byte for byte. The kit-update ECO ran
+at 636042b in a second checkout from a copy of r17's frozen final
+database, and its build folder then joined the first one, where views,
+sign-off and own checks of both configurations ran. A clean `make signoff`
+at the release commit has not been run since; run r16 showed that one
+rebuilds a layout byte for byte at a fixed thread count.
 
-| Figure (release 1.2 targets) | Release 1.1 (r12) | Release 1.2 (r15) | Target |
+Release 1.2 was first built by run r15 at commit 7399b04, without the
+planned trees of the other nets, which missed the repair-buffer target by
+241 (`runs/release_r15.rst`).
+
+| Figure (release 1.2 targets) | Release 1.1 (r12) | Release 1.2 (r18) | Target |
 |---|---|---|---|
-| Power at typical, workload, frozen design | 58.01 mW | 44.57 mW (ECO 45.16 mW) | at most 52.2 mW: met |
-| Power, stream of 512 x 64 frames | 63.10 mW | 52.55 mW | given |
-| Hold cells | 2,676 | 729 | at most 2,100: met |
-| of which scan shift | 1,199 | 66 | at most 600: met |
-| Repair buffers, planned trees included | 8,471 | 8,241 (5,956 repair, 2,285 planned) | at most 8,000: missed by 241 |
-| Gated against free fit flip-flops, mean clock arrival | +0.757 ns slow, +0.337 ns fast | -0.024 ns slow, -0.013 ns fast | at most 0.10 ns: met |
-| Core to fit, mean clock arrival | +0.695 ns slow, +0.312 ns fast | +0.107 ns slow, +0.009 ns fast | no larger than 1.1's: met |
-| Setup at slow, frozen / ECO | +0.316 / +0.086 ns | +0.335 / +0.245 ns | at least +0.15 ns: met |
-| Hold at fast, frozen / ECO | +0.054 / +0.066 ns | +0.086 / +0.082 ns | at least +0.05 ns: met |
+| Power at typical, workload, frozen design | 58.01 mW | 44.62 mW (ECO 45.21 mW) | at most 52.2 mW: met |
+| Power, stream of 512 x 64 frames | 63.10 mW | 52.63 mW | given |
+| Hold cells | 2,676 | 762 | at most 2,100: met |
+| of which scan shift | 1,199 | 70 | at most 600: met |
+| Repair buffers, planned trees included | 8,471 | 7,169 (820 repair, 2,285 reset and scan-enable trees, 4,064 other trees) | at most 8,000: met |
+| Gated against free fit flip-flops, mean clock arrival | +0.757 ns slow, +0.337 ns fast | -0.035 ns slow, -0.027 ns fast | at most 0.10 ns: met |
+| Core to fit, mean clock arrival | +0.695 ns slow, +0.312 ns fast | +0.081 ns slow, -0.013 ns fast | no larger than 1.1's: met |
+| Setup at slow, frozen / ECO | +0.316 / +0.086 ns | +0.264 / +0.303 ns | at least +0.15 ns: met |
+| Hold at fast, frozen / ECO | +0.054 / +0.066 ns | +0.085 / +0.087 ns | at least +0.05 ns: met |
 | LEF abstract | | equal to 1.1's byte for byte, frozen and ECO | equal: met |
 
 The clock arrivals are `make clock-report` on the final layouts (release
@@ -64,37 +75,6 @@ The clock arrivals are `make clock-report` on the final layouts (release
 is the sign-off's, and the cells are `make inserted-cells`
 (`runs/inserted_cells.rst`). `doc/integration.rst` lists what changed for
 the SoC.
-
-### Run r17: release 1.2 with planned net trees, not yet signed off
-
-The main branch after 7399b04 builds every other net over the fanout limit
-as a planned tree before repair (`flow/net_trees.tcl`, commit a273ac8).
-Run r17 builds it with one `make -j2 signoff THREADS=7` from a clean
-checkout of d2d0af9 and an empty build folder, with no change to the
-checkout while make ran (`runs/release_r17.rst`):
-
-* The frozen design ended **SIGNOFF PASS** with `--record` (30 checks, the
-  LEF compared with the committed one) and every own check passed: setup
-  +0.264 ns at slow, hold +0.085 ns at fast, 44.62 mW, 762 hold cells (70
-  on scan shift), and 7,169 repair and planned-tree buffers, which meets
-  the target of 8,000. Its views and record are committed (89bc91a).
-* The frozen half of the release bars (`SIGNOFF_MODE=--release`, with the
-  committed views and record of 89bc91a) ended **SIGNOFF PASS** (31
-  checks: rebuilt 7 of 7, DRC, record 19 of 19), with every own check
-  passing again.
-* The kit-update ECO on it ended **SIGNOFF FAIL** with `--record` on one
-  check item: `u_stats_banks.read_register[13]$_DFF_/Q` drives 610.8 fF at
-  slow against its limit of 600 fF. Everything else passed (30 checks, with
-  setup +0.274 ns, hold +0.087 ns, 45.22 mW), and so did its own checks.
-  The flow's extraction shows the pin over its limit from the first ECO
-  round on, and the two setup rounds' repair_design (25% capacitance
-  margin) left it; why was not established (it may time the net on its
-  global route's estimate). A repair of what the extraction itself shows
-  over a limit is the missing step. The ECO's views were not committed and the
-  ECO half of the release bars was not run.
-
-Release 1.2 stays 7399b04 and run r15 until a run with the trees passes
-both configurations and both halves of the release bars.
 
 ## Release 1.1
 
@@ -119,32 +99,33 @@ Nl a multiple of 16 are not affected. Release 1.1 has the fix.
 
 ## Targets and results
 
-The figures are run r15's (release 1.2, layout at commit 7399b04), from the
-sign-off reports of `--record`, against the locked limits. Release 1.1's
-figures (run r12) are in `runs/release_r12.rst`, release 1.0's (run r10) in
-`runs/release_r10.rst`.
+The figures are run r18's (release 1.2 at commit 221557c; its frozen
+layout is run r17's), from the sign-off reports of `--record`, against the
+locked limits. Release 1.2's first build (run r15) is in
+`runs/release_r15.rst`, release 1.1's (run r12) in `runs/release_r12.rst`,
+release 1.0's (run r10) in `runs/release_r10.rst`.
 
-| Target | Limit | Frozen design, r15 | Kit-update ECO, r15 |
+| Target | Limit | Frozen design, r18 | Kit-update ECO, r18 |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.335 ns at slow (core_clk) | +0.245 ns at slow (core_clk), on the update's rules at sign-off's scale |
-| Hold, every corner, both modes | slack >= 0 | +0.086 ns at fast (func and shift) | +0.082 ns at fast (func and shift) |
-| Recovery of the reset | slack >= 0 | +3.556 ns at slow | +3.423 ns at slow |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.264 ns at slow (core_clk) | +0.303 ns at slow (core_clk), on the update's rules at sign-off's scale |
+| Hold, every corner, both modes | slack >= 0 | +0.085 ns at fast (func and shift) | +0.087 ns at fast (func and shift) |
+| Recovery of the reset | slack >= 0 | +3.219 ns at slow | +3.039 ns at slow |
 | Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | pass |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.254 ns, fit_clk 0.098 ns at slow | core_clk 0.283 ns, fit_clk 0.105 ns at slow |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.403 ns against 0.595 at slow | pass; worst SRAM pin slew 0.433 ns |
-| Clock-pin slew at typical | 150 ps | 126 ps | 119 ps |
-| Static IR drop | at most 3% per rail | 0.077% VDD, 0.051% VSS, with the SoC's TopMetal2 feed points | 0.079% VDD, 0.052% VSS |
-| Power | none set | 44.57 mW at typical on the `workload` run; 52.55 mW on a stream of 512 x 64 frames (`short_frames`) | 45.16 mW |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 2,858 s), pass | pass (862 rules, 2,937 s), pass |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.285 ns, fit_clk 0.095 ns at slow | core_clk 0.314 ns, fit_clk 0.096 ns at slow |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.423 ns against 0.595 at slow | pass; worst SRAM pin slew 0.435 ns; worst capacitance 284.9 fF against 300 |
+| Clock-pin slew at typical | 150 ps | 112 ps | 117 ps |
+| Static IR drop | at most 3% per rail | 0.080% VDD, 0.067% VSS, with the SoC's TopMetal2 feed points | 0.082% VDD, 0.072% VSS |
+| Power | none set | 44.62 mW at typical on the `workload` run; 52.63 mW on a stream of 512 x 64 frames (`short_frames`) | 45.21 mW |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,630 s), pass | pass (862 rules, 3,902 s), pass |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
 | RTL against netlist | rtl and equiv | pass, pass | pass, pass |
 | Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 53.2% starting utilization; LEF equal to release 1.1's | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
-| Banned cells after the kit update | none | - | none of 9 among 90,176 instances (own check) |
+| Banned cells after the kit update | none | - | none of 9 among 89,022 instances (own check) |
 | TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | no shape (own check) |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 75,019 logic cells (75,091 synthesized) | its rounds' logs: 39 buffers inserted, 22 cells resized; 50 instances more, antenna diodes included |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 75,019 logic cells (75,091 synthesized) | sign-off's frozen check: 67 cells added, 23 resized, 15 moved, 444 nets routed again |
 | Coverage | 90% of lines and branches | 99.21% lines, 98.99% branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (one proved equivalent in each) | same RTL |
 
@@ -177,11 +158,19 @@ Closed:
   the release bars, with every own check passing.
 - Release 1.1 (run r12): the same from a clean checkout of the odd
   tile-column fix, which closes erratum E1 (see Release 1.1).
-- Release 1.2 (run r15): the idle fit clock, the power breakdown, the scan
-  chain order, the planned reset and scan-enable trees and the clock tree's
-  own branches for the fit gates and the SRAMs, signed off in both
-  configurations with the views committed under `views/` (see Release 1.2
-  for how the run was made).
+- Release 1.2 (run r18): the idle fit clock, the power breakdown, the scan
+  chain order, the planned reset and scan-enable trees, the planned trees
+  of the other high-fanout nets and the clock tree's own branches for the
+  fit gates and the SRAMs, signed off in both configurations and under the
+  release bars, with the views committed under `views/`. Its first build,
+  run r15 at 7399b04, missed the repair-buffer target; run r16 rebuilt
+  r15's databases byte for byte from a clean checkout.
+- Run r17's kit-update ECO failed sign-off on one register output's
+  capacitance at slow (610.8 fF against 600), which repair_design left in
+  every round, since on a routed database it times nets on wire-load
+  estimates. Each setup round now sizes up or buffers every driver that the
+  extraction reads within 5% of a limit (`flow/extracted_electrical.tcl`),
+  and run r18's ECO ends with no pin over a limit.
 - Run r11, the fix's first run on release 1.0's flow, failed sign-off on the
   reset's recovery into fit_clk registers (-0.026 ns at slow). The cause was
   fanout buffers that the last setup round added to the reset tree and
@@ -215,7 +204,7 @@ Closed:
   final databases. For release 1.1 only the LEF was written (from r12, equal
   to release 1.0's); the other views of r12 were not written. `make
   signoff` now writes the views of both configurations; release 1.2's LEF
-  and Liberty models (run r15) are committed under `views/` and compared
+  and Liberty models (run r18) are committed under `views/` and compared
   with the built ones by both configurations.
 - The knot map's `ready` window: `make knot-check` proves that a fit leaves
   segmentation only after a knot map pass on its own knot step, with 116
@@ -249,7 +238,7 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is +0.086 ns at fast in r15 (+0.082 ns in the ECO), against
+- Hold margin is +0.085 ns at fast in r18 (+0.087 ns in the ECO), against
   a repair margin of 0.08 ns in the rounds. The final sizing round does not
   time hold; sign-off does.
 - At the end of global route a few nets are over the fanout limit in the
@@ -258,28 +247,27 @@ Open:
   outputs of the fit engine with nine loads from synthesis). repair_design
   reports the two NAND2 nets in every stage and leaves them; the first ECO
   round now splits them (`flow/fanout_split.tcl`), and run r14, made before
-  that, failed sign-off's fanout check on them.
+  that, failed sign-off's fanout check on them. At the end of run r17's global
+  route no net is over the limit in the flow's count.
 - Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
   constant (`doc/integration.rst`).
-- Release 1.2's run r15 was not one uninterrupted make at the release
-  commit (see Release 1.2). Run r16, a clean `make signoff` at 7399b04,
-  rebuilt its databases byte for byte, but was stopped before its own
-  sign-off ended.
 - The idle holds add about 1,600 cells (2.2%) that act on no edge in
   functional mode, since the gate removes every idle edge; they make the
   idle-gate proof hold from any state. `fit_idle` drives 720 loads through
   135 repair buffers in run r15, and through a planned tree in run r17.
-- Repair buffers and the planned trees together are 8,241 on release 1.2's
-  final layout of run r15 (8,171 at global route), over the target of
-  8,000. At global route in run r14 (the same as r15's), 5,376 of the
-  repair buffers buffer 1,241 nets of over 8 loads, where trees at the
-  fanout limit would need 4,027 (one buffer for every seven loads past the
-  eighth). Planned trees for those nets (`flow/net_trees.tcl`) give 7,169
-  on run r17's frozen final layout, which meets the target, but r17's
-  kit-update ECO failed sign-off on one pin's capacitance (see Release
-  1.2), so the target is met only on a layout that is not yet released.
+- Release 1.2's run r18 was not one uninterrupted make at the release
+  commit (see Release 1.2): it took run r17's stages up to detailed route
+  and built the kit-update ECO in a second checkout. A clean `make
+  signoff` at the release commit has not been run.
+- The ECO's new electrical step uses a margin of 5%, and pins between 90%
+  and 95% of a limit stay as they are (the worst in run r18's ECO:
+  `u_stats_banks.read_register[97]` at 284.9 fF against 300).
+- 215 repair buffers of run r17's frozen layout (run r18's) are still in
+  the high-fanout class (trees whose root reaches over eight loads through
+  repair buffers); their causes were not analysed.
 - Hold cells from the core domain into the fit domain's parameter copies
-  rose from 49 to 97 on the final layouts (r12 against r15). The copies sit on
+  rose from 49 to 97 on the final layouts (r12 against r15, and r17 and
+  r18). The copies sit on
   the fit domain's free branch, 0.18 ns at fast after the swap-gated
   `fit_config` registers that load them (0.07 ns in r12); no change has
   been made for it.
@@ -308,7 +296,7 @@ needed.
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | runs/ | the run table, run records, the layout picture |
 | doc/ | the documents |
-| views/ | the hand-off LEF and Liberty models, generated by `make views` and `make views-eco`: the frozen design's of run r17, the ECO's of run r15 (release 1.2), see `views/README.rst` |
+| views/ | the hand-off LEF and Liberty models of the current release, frozen design and ECO, generated by `make views` and `make views-eco` |
 
 ## Tools
 
