@@ -394,6 +394,21 @@ power-breakdown-bad:
 	! python3 scripts/power_breakdown.py $(CHECKS)/power_bad $(POWER_SIDE) > $(CHECKS)/power_bad.log
 	grep "^FAIL power_breakdown: .*instances.tsv line [0-9]* not understood" $(CHECKS)/power_bad.log
 
+# the ECO rounds' electrical step on a two-net netlist, and on a check report with a malformed line
+.PHONY: extracted-electrical extracted-electrical-bad
+extracted-electrical:
+	mkdir -p $(CHECKS)/electrical
+	$(FLOW_ENV) ELECTRICAL_WORK=$(CHECKS)/electrical $(OPENROAD) scripts/extracted_electrical_test.tcl \
+	  > $(CHECKS)/electrical.log 2>&1 || { tail -n 20 $(CHECKS)/electrical.log; exit 1; }
+	grep "^PASS extracted_electrical" $(CHECKS)/electrical.log
+
+extracted-electrical-bad:
+	mkdir -p $(CHECKS)/electrical
+	! $(FLOW_ENV) ELECTRICAL_WORK=$(CHECKS)/electrical ELECTRICAL_BAD=1 $(OPENROAD) \
+	  scripts/extracted_electrical_test.tcl > $(CHECKS)/electrical_bad.log 2>&1
+	grep "extracted electrical: unparsed line in report_check_types: u_heavy/X 300.00 two hundred" \
+	  $(CHECKS)/electrical_bad.log
+
 # Hand-off views of a final layout: GDS, LEF, netlist, and for each corner its SPEF and a Liberty model per mode, and
 # the SDC of each mode. views-eco writes those of the kit-update ECO.
 VIEWS ?= build/views

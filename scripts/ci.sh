@@ -50,6 +50,8 @@ step four-state make four-state BUILD="$BUILD"
 step four-state-bad make four-state-bad BUILD="$BUILD"
 step early verdict build/ci/early.log signoff run "$CONFIG" --early "$BUILD/3_1_place_gp.odb"
 step floorplan-bad make floorplan-check-bad THREADS="$THREADS" BUILD="$BUILD"
+step electrical make extracted-electrical THREADS="$THREADS"
+step electrical-bad make extracted-electrical-bad THREADS="$THREADS"
 
 for name in "${names[@]}"; do
   echo "failed: $name"

@@ -213,7 +213,15 @@ Closed:
 - CI: `make ci` (cases, fit accuracy, signoff lock, design, bench, coverage
   and mutants, the flow through global placement, the four-state simulation
   and its bad input, `signoff --early`, the floorplan and scan check and its
-  bad input).
+  bad input, and the ECO rounds' electrical step on a two-net netlist and on
+  a malformed check report).
+- The ECO rounds' electrical step (`flow/extracted_electrical.tcl`): `make
+  extracted-electrical` runs it at the slow corner on a netlist of two
+  buffers, one loaded to 97% of its capacitance limit, which must take the
+  next larger drive while the other stays, and `make
+  extracted-electrical-bad` sees the step stop on a check report with a
+  malformed line. The step's buffer insertion needs a placed design and is
+  exercised only by the ECO rounds.
 
 Open:
 
