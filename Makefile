@@ -394,6 +394,16 @@ power-breakdown-bad:
 	! python3 scripts/power_breakdown.py $(CHECKS)/power_bad $(POWER_SIDE) > $(CHECKS)/power_bad.log
 	grep "^FAIL power_breakdown: .*instances.tsv line [0-9]* not understood" $(CHECKS)/power_bad.log
 
+# the repair buffers of the high-fanout class of make inserted-cells, with their root net, position and first stage
+.PHONY: high-fanout-buffers
+high-fanout-buffers:
+	mkdir -p $(CHECKS)
+	HIGH_FANOUT_DB=$(INSERTED_DB) $(OPENROAD) -threads $(THREADS) scripts/high_fanout_buffers.tcl \
+	  > $(CHECKS)/high_fanout_buffers.log 2>&1 || { tail -n 20 $(CHECKS)/high_fanout_buffers.log; exit 1; }
+	sed -n '/^buffer\tprefix/,$$p' $(CHECKS)/high_fanout_buffers.log > $(CHECKS)/high_fanout_buffers.tsv
+	awk -F '\t' 'NR > 1 {count[$$6 " " $$7]++} END {for (key in count) print key, count[key]}' \
+	  $(CHECKS)/high_fanout_buffers.tsv | sort
+
 # the ECO rounds' electrical step on a two-net netlist, and on a check report with a malformed line
 .PHONY: extracted-electrical extracted-electrical-bad
 extracted-electrical:

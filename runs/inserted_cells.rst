@@ -328,13 +328,49 @@ inserted-cells`` on its frozen final database:
 
 The repair and planned-tree buffers meet the target of 8,000 with 831 to
 spare. The trees' 4,064 buffers on 1,240 nets are 55 more than one buffer
-for every seven loads past the eighth. 215 repair buffers are still in the
-high-fanout class, that is in buffer trees whose root reaches more than
-eight loads through repair buffers; their causes were not analysed. Of the
-hold cells, the repair after
+for every seven loads past the eighth. Of the hold cells, the repair after
 the tree inserted 623 and the ECO rounds 139; the class within core_clk rose
 from 70 to 120 with the new placement, and every class stays far below
 release 1.1's.
+
+215 repair buffers are still in the high-fanout class, whose loads are
+counted through buffers and include antenna diodes. ``make
+high-fanout-buffers`` (``scripts/high_fanout_buffers.tcl``) lists each one
+with its root net, its place in the tree and the first stage database that
+holds it. On run r17's frozen final database, 213 of them sit on 170 nets
+that ``flow/net_trees.tcl`` built as planned trees at global placement,
+so the tree rule did not miss those nets.
+
+.. list-table:: Repair buffers of the high-fanout class, run r17's frozen layout
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - First stage
+   * - slew, capacitance and wire buffers between the root driver and the
+       top of its planned tree
+     - 195
+     - global placement 118, global route 38, ECO setup rounds 39
+   * - fanout buffers on tree nets of at most eight loads, taken past
+       eight pins by antenna diodes
+     - 18
+     - global route and ECO setup rounds
+   * - fanout buffers on a three-load net with nine antenna diodes
+       (``u_gain_tables.depth_read_register[58]``)
+     - 2
+     - global route
+
+The planned trees size each tree buffer for its own group but leave the
+root driver's own net unchecked. That net joins a drive 1 or 2 cell, most
+often a scan flip-flop's Q, to the top-level tree buffers spread over the
+tree. The root nets that repair_design buffered at global placement span a
+median half-perimeter of 1,390 um, against 404 um for all 1,240 trees.
+Holding the root net to the tree's slew rule, by sizing the driver up or by
+a tree buffer beside it, would plan these. The fanout buffers come from
+repair_design counting antenna diodes as loads, which sign-off's fanout
+check does not. Leaving one pin free on each tree net, as the reset and
+scan-enable trees do, would avoid the 7 cases with a single diode over
+eight loads. Neither change has been made.
 
 Run r18, release 1.2 (``runs/release_r18.rst``), rebuilt run r17's frozen
 final database byte for byte, so the table above is also release 1.2's.

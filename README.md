@@ -271,8 +271,11 @@ Open:
   and 95% of a limit stay as they are (the worst in run r18's ECO:
   `u_stats_banks.read_register[97]` at 284.9 fF against 300).
 - 215 repair buffers of run r17's frozen layout (run r18's) are still in
-  the high-fanout class (trees whose root reaches over eight loads through
-  repair buffers); their causes were not analysed.
+  the high-fanout class. 195 of them sit between a planned tree's root
+  driver and its top-level buffers, a net that the planned trees do not
+  check, and 20 are fanout buffers on nets that antenna diodes take past
+  eight pins in repair_design's count (`runs/inserted_cells.rst`,
+  `make high-fanout-buffers`). The flow has not been changed for either.
 - Hold cells from the core domain into the fit domain's parameter copies
   rose from 49 to 97 on the final layouts (r12 against r15, and r17 and
   r18). The copies sit on
