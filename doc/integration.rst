@@ -8,7 +8,8 @@ abstract. The functional ports and the packet formats are described in *Gain
 optimizer interface*.
 
 Figures that depend on the layout are marked with the run that made them.
-Release 1.2 is run r18 (whose frozen layout is run r17's), release 1.1 is
+Release 1.2 is run r18 (whose frozen layout is run r17's, and which run
+r19 rebuilt byte for byte from a clean checkout), release 1.1 is
 run r12, and release 1.0 is run r10, whose layout equals run r09's. Both
 configurations of release 1.2 passed
 sign-off, with a setup slack of 0.264 ns at the slow corner and a hold slack

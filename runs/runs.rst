@@ -7,7 +7,7 @@ hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of run r18, release 1.2 (its frozen
-design is run r17's layout).
+design is run r17's layout); run r19's ``--record`` runs left it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,17 @@ design is run r17's layout).
      - 0
      - 1.58
      - release_r18.rst
+   * - r19
+     - 221557c, clean clone, empty build folder (``make -j2 signoff
+       THREADS=7``)
+     - frozen design and kit-update ECO to GDS, views, sign-off with
+       --record and own checks of both: SIGNOFF PASS and SIGNOFF PASS, then
+       both halves of the release bars PASS; every database and view equal
+       to r18's
+     - +0.264 (ECO +0.303)
+     - 0
+     - +0.085 (ECO +0.087)
+     - 0
+     - 0
+     - 1.58
+     - release_r19.rst

@@ -19,45 +19,36 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 
 ## Release 1.2
 
-Release 1.2 is the design at commit 221557c, built by run r18
-(`runs/release_r18.rst`). It keeps release 1.1's function at the ports,
-outline, pins, pin order, macro placement and power grid (both LEF
+Release 1.2 is the design at commit 221557c. Run r19
+(`runs/release_r19.rst`) built it in one `make -j2 signoff THREADS=7` from
+a clean clone of that commit with an empty build folder, and every
+database, netlist and view of both configurations equals run r18's
+(`runs/release_r18.rst`), whose figures the commit records. It keeps
+release 1.1's function at the ports, outline, pins, pin order, macro placement and power grid (both LEF
 abstracts equal release 1.1's byte for byte), stops the fit clock while the
 fit domain is idle, and builds every net over the fanout limit as a planned
-tree. Both configurations ended **SIGNOFF PASS** with `signoff run
---record` (30 and 31 checks) and every own check passed. Under the release
-bars, run one configuration after the other with the committed views and
-record, the frozen design ended **SIGNOFF PASS** (31 checks) and the ECO
-**SIGNOFF PASS** (32 checks), each comparing its LEF and six Liberty models
-with the committed ones, and their own checks passed again; the frozen half
-ran with the checkout at 636042b, whose frozen views, configuration and
-record equal the release commit's. The release commit adds to 636042b only
-what the run wrote: the ECO's views under `views/eco`, their `[[rebuilt]]`
-entry and the ECO's sign-off record (the frozen design's equal run r17's,
-committed before).
+tree. In run r19 both configurations ended **SIGNOFF PASS** with `signoff
+run --record` (30 and 31 checks), which left the committed record
+unchanged, and every own check passed. The release bars, run on the
+views that the make had written, ended **SIGNOFF PASS** for
+the frozen design (31 checks) and for the ECO (32 checks), each comparing
+its LEF and six Liberty models with the committed ones and every figure
+with the record. The ECO's half ran beside the ECO's `--record` run rather
+than after it, on the same files.
 
-Run r18 was not one uninterrupted `make signoff` from an empty build
-folder. Run r17 was one, at d2d0af9: its frozen design passed sign-off and
-its half of the release bars, and its kit-update ECO failed sign-off on
-one pin's capacitance (`runs/release_r17.rst`). Commit 636042b adds to the
-ECO rounds a repair of every driver that the flow's extraction reads
-within 5% of a capacitance or slew limit (`flow/extracted_electrical.tcl`)
-and changes nothing that the stages up to detailed route read. Run r18
-took r17's stages up to detailed route, since make reruns a stage only when
-its inputs' content changes, and reran the frozen design's ECO rounds at
-636042b: the new step changed nothing there, and the frozen final
-database, DEF and netlist equal r17's byte for byte. The kit-update ECO ran
-at 636042b in a second checkout from a copy of r17's frozen final
-database, and its build folder then joined the first one, where views,
-sign-off and own checks of both configurations ran. A clean `make signoff`
-at the release commit has not been run since; run r16 showed that one
-rebuilds a layout byte for byte at a fixed thread count.
+Run r18 made the release commit's views and record without one
+uninterrupted make: it took run r17's stages up to detailed route and
+built the kit-update ECO in a second checkout, after commit 636042b added
+the ECO rounds' repair of every driver that the flow's extraction reads
+within 5% of a capacitance or slew limit (`flow/extracted_electrical.tcl`).
+Run r17, the last clean make before it, failed the ECO's sign-off on one
+pin's capacitance (`runs/release_r17.rst`).
 
 Release 1.2 was first built by run r15 at commit 7399b04, without the
 planned trees of the other nets, which missed the repair-buffer target by
 241 (`runs/release_r15.rst`).
 
-| Figure (release 1.2 targets) | Release 1.1 (r12) | Release 1.2 (r18) | Target |
+| Figure (release 1.2 targets) | Release 1.1 (r12) | Release 1.2 (r18, r19) | Target |
 |---|---|---|---|
 | Power at typical, workload, frozen design | 58.01 mW | 44.62 mW (ECO 45.21 mW) | at most 52.2 mW: met |
 | Power, stream of 512 x 64 frames | 63.10 mW | 52.63 mW | given |
@@ -100,7 +91,7 @@ Nl a multiple of 16 are not affected. Release 1.1 has the fix.
 ## Targets and results
 
 The figures are run r18's (release 1.2 at commit 221557c; its frozen
-layout is run r17's), from the sign-off reports of `--record`, against the
+layout is run r17's, and run r19 rebuilt both layouts byte for byte), from the sign-off reports of `--record`, against the
 locked limits. Release 1.2's first build (run r15) is in
 `runs/release_r15.rst`, release 1.1's (run r12) in `runs/release_r12.rst`,
 release 1.0's (run r10) in `runs/release_r10.rst`.
@@ -158,11 +149,12 @@ Closed:
   the release bars, with every own check passing.
 - Release 1.1 (run r12): the same from a clean checkout of the odd
   tile-column fix, which closes erratum E1 (see Release 1.1).
-- Release 1.2 (run r18): the idle fit clock, the power breakdown, the scan
+- Release 1.2 (runs r18 and r19): the idle fit clock, the power breakdown, the scan
   chain order, the planned reset and scan-enable trees, the planned trees
   of the other high-fanout nets and the clock tree's own branches for the
   fit gates and the SRAMs, signed off in both configurations and under the
-  release bars, with the views committed under `views/`. Its first build,
+  release bars, with the views committed under `views/`, and built by one
+  clean `make signoff` at the release commit (run r19). Its first build,
   run r15 at 7399b04, missed the repair-buffer target; run r16 rebuilt
   r15's databases byte for byte from a clean checkout.
 - Run r17's kit-update ECO failed sign-off on one register output's
@@ -263,10 +255,6 @@ Open:
   functional mode, since the gate removes every idle edge; they make the
   idle-gate proof hold from any state. `fit_idle` drives 720 loads through
   135 repair buffers in run r15, and through a planned tree in run r17.
-- Release 1.2's run r18 was not one uninterrupted make at the release
-  commit (see Release 1.2): it took run r17's stages up to detailed route
-  and built the kit-update ECO in a second checkout. A clean `make
-  signoff` at the release commit has not been run.
 - The ECO's new electrical step uses a margin of 5%, and pins between 90%
   and 95% of a limit stay as they are (the worst in run r18's ECO:
   `u_stats_banks.read_register[97]` at 284.9 fF against 300).
