@@ -20,21 +20,21 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 ## Release 1.2
 
 Release 1.2 is the design at commit 221557c. Run r19
-(`runs/release_r19.rst`) built it in one `make -j2 signoff THREADS=7` from
-a clean clone of that commit with an empty build folder, and every
-database, netlist and view of both configurations equals run r18's
-(`runs/release_r18.rst`), whose figures the commit records. It keeps
-release 1.1's function at the ports, outline, pins, pin order, macro placement and power grid (both LEF
-abstracts equal release 1.1's byte for byte), stops the fit clock while the
-fit domain is idle, and builds every net over the fanout limit as a planned
-tree. In run r19 both configurations ended **SIGNOFF PASS** with `signoff
-run --record` (30 and 31 checks), which left the committed record
-unchanged, and every own check passed. The release bars, run on the
-views that the make had written, ended **SIGNOFF PASS** for
-the frozen design (31 checks) and for the ECO (32 checks), each comparing
-its LEF and six Liberty models with the committed ones and every figure
-with the record. The ECO's half ran beside the ECO's `--record` run rather
-than after it, on the same files.
+(`runs/release_r19.rst`) built it in one `make -j2 signoff THREADS=7` from a
+clean clone of that commit with an empty build folder, and every database,
+netlist and view of both configurations equals run r18's
+(`runs/release_r18.rst`), whose figures the commit records. It keeps release
+1.1's function at the ports, outline, pins, pin order, macro placement and
+power grid (both LEF abstracts equal release 1.1's byte for byte), stops the
+fit clock while the fit domain is idle, and builds every net over the fanout
+limit as a planned tree. In run r19 both configurations ended **SIGNOFF
+PASS** with `signoff run --record` (30 and 31 checks), which left the
+committed record unchanged, and every own check passed. The release bars,
+run on the views that the make had written, ended **SIGNOFF PASS** for the
+frozen design (31 checks) and for the ECO (32 checks), each comparing its
+LEF and six Liberty models with the committed ones and every figure with the
+record. The ECO's half ran beside the ECO's `--record` run rather than after
+it, on the same files.
 
 Run r18 made the release commit's views and record without one
 uninterrupted make: it took run r17's stages up to detailed route and
