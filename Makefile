@@ -437,6 +437,38 @@ endef
 views: $(BUILD)/6_final.gds
 	$(call write_views,$(BUILD),$(VIEWS))
 
+# Timing of a capture cycle (test_mode high, scan_enable low) on the final layout at both corners, a session each.
+# The bad input is the capture SDC with the hold uncertainty raised to 0.5 ns, which the check must fail.
+define scan_capture
+	@mkdir -p $(CHECKS)
+	@failed=0; pids=; for corner in slow fast; do \
+	  $(2) CAPTURE_BUILD=$(1) CAPTURE_CORNER=$$corner THREADS=2 $(OPENROAD) scripts/scan_capture.tcl \
+	    > $(CHECKS)/$(3)_$$corner.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	  grep -h -E "^(capture paths|every endpoint|PASS|FAIL)" $(CHECKS)/$(3)_slow.log $(CHECKS)/$(3)_fast.log; \
+	  exit $$failed
+endef
+
+.PHONY: scan-capture scan-capture-eco scan-capture-bad
+
+scan-capture:
+	$(call need,$(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef)
+	$(call scan_capture,$(BUILD),,scan_capture)
+
+scan-capture-eco:
+	$(call need,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_slow.spef $(ECO_BUILD)/6_final_fast.spef)
+	$(call scan_capture,$(ECO_BUILD),KIT_UPDATE=$(abspath $(KIT_UPDATE)),scan_capture_eco)
+
+scan-capture-bad:
+	$(call need,$(BUILD)/6_final.odb $(BUILD)/6_final_fast.spef)
+	mkdir -p $(CHECKS)
+	sed 's/^set_clock_uncertainty -hold 0.05 /set_clock_uncertainty -hold 0.5 /' constraints/$(DESIGN).capture.sdc \
+	  > $(CHECKS)/scan_capture_bad.sdc
+	grep -q "^set_clock_uncertainty -hold 0.5 " $(CHECKS)/scan_capture_bad.sdc
+	! CAPTURE_BUILD=$(BUILD) CAPTURE_CORNER=fast CAPTURE_SDC=$(CHECKS)/scan_capture_bad.sdc THREADS=2 \
+	  $(OPENROAD) scripts/scan_capture.tcl > $(CHECKS)/scan_capture_bad.log 2>&1
+	grep "^FAIL scan_capture: hold -0\.[0-9]* ns at fast" $(CHECKS)/scan_capture_bad.log
+
 # the ECO keeps the frozen design's scan chains, so their listing comes from the frozen build
 views-eco: $(ECO_BUILD)/6_final.gds
 	$(call write_views,$(ECO_BUILD),$(ECO_VIEWS))
@@ -452,9 +484,10 @@ views-commit:
 
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
-	clock-report-bad floorplan-check floorplan-check-bad tree-depth tree-depth-bad power-breakdown power-breakdown-bad
+	clock-report-bad floorplan-check floorplan-check-bad tree-depth tree-depth-bad power-breakdown power-breakdown-bad \
+	scan-capture scan-capture-bad
 ECO_CHECKS = banned-cells banned-cells-bad frozen-check frozen-check-bad topmetal2-eco topmetal2-eco-bad tree-depth-eco \
-	power-breakdown-eco
+	power-breakdown-eco scan-capture-eco
 
 define own_checks
 	@failed=0; for target in $(1); do \

@@ -316,9 +316,19 @@ flip-flops with the next layout, and the latch can move to another chain.
 
 The 12,003 scan flip-flops take 1,501 scan_clk cycles to load, 60.0 us at
 25 MHz. The latch adds no cycle, because it passes its data in the low half of
-the same scan_clk cycle. No chain ends on a synchronizer's first stage. The
-block's constraints time the shift only. A capture cycle (test_mode high,
-scan_enable low) is not a mode of the block's sign-off.
+the same scan_clk cycle. No chain ends on a synchronizer's first stage.
+
+The sign-off times the shift (shift mode) and not the capture. A capture
+cycle is one scan_clk edge with test_mode high and scan_enable low, on which
+every flip-flop loads its functional input. It is timed by an own check,
+``make scan-capture`` (``make scan-capture-eco`` for the ECO), on the final
+layout at the slow and the fast corner, with the constraints in
+``constraints/gain_optimizer.capture.sdc``: the scan_clk period of 40 ns and
+the shift mode's port delays. On the final layouts of run r19 (release 1.2)
+every path meets setup and hold in capture. The worst hold on a functional
+input is +0.095 ns at fast in the frozen design and +0.092 ns in the ECO
+(``runs/scan_capture.rst``). Only a capture at the scan_clk rate is timed. A
+capture at the core_clk rate, as a transition-fault test would need, is not.
 
 The SoC's test controller must connect all eight chains, hold rst_n high and
 test_mode high for the whole test, and switch scan_enable only while scan_clk

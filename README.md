@@ -149,14 +149,14 @@ Closed:
   the release bars, with every own check passing.
 - Release 1.1 (run r12): the same from a clean checkout of the odd
   tile-column fix, which closes erratum E1 (see Release 1.1).
-- Release 1.2 (runs r18 and r19): the idle fit clock, the power breakdown, the scan
-  chain order, the planned reset and scan-enable trees, the planned trees
-  of the other high-fanout nets and the clock tree's own branches for the
-  fit gates and the SRAMs, signed off in both configurations and under the
-  release bars, with the views committed under `views/`, and built by one
-  clean `make signoff` at the release commit (run r19). Its first build,
-  run r15 at 7399b04, missed the repair-buffer target; run r16 rebuilt
-  r15's databases byte for byte from a clean checkout.
+- Release 1.2 (runs r18 and r19): the idle fit clock, the power breakdown, the
+  scan chain order, the planned reset and scan-enable trees, the planned trees
+  of the other high-fanout nets and the clock tree's own branches for the fit
+  gates and the SRAMs, signed off in both configurations and under the release
+  bars, with the views committed under `views/`, and built by one clean `make
+  signoff` at the release commit (run r19). Its first build, run r15 at
+  7399b04, missed the repair-buffer target; run r16 rebuilt r15's databases
+  byte for byte from a clean checkout.
 - Run r17's kit-update ECO failed sign-off on one register output's
   capacitance at slow (610.8 fF against 600), which repair_design left in
   every round, since on a routed database it times nets on wire-load
@@ -168,24 +168,26 @@ Closed:
   fanout buffers that the last setup round added to the reset tree and
   judged on estimates; a last ECO round at slow now sizes cells only, on
   the extraction of the whole layout (`runs/release_r12.rst`).
-- The flow to GDS from a clean checkout (2 h 27 min at eight threads in
-  r12), with scan stitched into eight chains, hold repair after the tree in
-  a session of the fast corner alone, the last electrical repair of global
-  route after its antenna repair, and six ECO rounds on the routed database,
-  each timed on the flow's own extraction at sign-off's capacitance scale
-  for its corner; a round that changes nothing keeps its input. The finish
-  stage's timing is reported per mode and corner, one corner a session
-  (`6_report_MODE_CORNER.log`).
+- The flow to GDS from a clean checkout (3 h 50 min at seven threads in r19,
+  2 h 27 min at eight in r12), with scan stitched into eight chains, hold
+  repair after the tree in a session of the fast corner alone, the last
+  electrical repair of global route after its antenna repair, and six ECO
+  rounds on the routed database, each timed on the flow's own extraction at
+  sign-off's capacitance scale for its corner; a round that changes nothing
+  keeps its input. The finish stage's timing is reported per mode and
+  corner, one corner a session (`6_report_MODE_CORNER.log`).
 - The own checks: scan shift through all eight chains of the final netlist,
   clock fanout, TopMetal2 and TM2.bR on the frozen and the ECO layout,
-  four-state simulation, floorplan and scan targets, banned cells, and
-  macros and grid of the ECO against the frozen layout; each has been seen
-  to fail on its bad input. They read built files and build nothing, so
-  they run on a kept database after `make -o`.
+  four-state simulation, floorplan and scan targets, banned cells, scan
+  capture timing of both layouts, and macros and grid of the ECO against
+  the frozen layout; each has been seen to fail on its bad input. They read
+  built files and build nothing, so they run on a kept database after
+  `make -o`.
 - The kit-update ECO: the update on the frozen final database in six rounds
-  (57 minutes in r12), with no banned cell, the outline, pins, macros and
-  grid unchanged, and SIGNOFF PASS under `signoff/gain_optimizer_eco.toml`
-  with the update's extraction rules at each corner's scale.
+  (1 h 07 min in r19, 57 minutes in r12), with no banned cell, the outline,
+  pins, macros and grid unchanged, and SIGNOFF PASS under
+  `signoff/gain_optimizer_eco.toml` with the update's extraction rules at
+  each corner's scale.
 - Where the inserted cells go (`make inserted-cells`,
   `runs/inserted_cells.rst`): 2,676 hold cells, of which 1,199 are on scan
   shift paths that the chain order takes across clock subtrees, and 8,471
@@ -198,6 +200,14 @@ Closed:
   signoff` now writes the views of both configurations; release 1.2's LEF
   and Liberty models (run r18) are committed under `views/` and compared
   with the built ones by both configurations.
+- Scan capture (`make scan-capture`, `scan-capture-eco`): a capture cycle,
+  test_mode high and scan_enable low at the scan_clk period of 40 ns, timed
+  on the final layout at slow and fast with
+  `constraints/gain_optimizer.capture.sdc`. On run r19's final layouts
+  every endpoint meets setup and hold, the worst hold on a functional input
+  being +0.095 ns in the frozen design and +0.092 ns in the ECO at fast, and
+  `make scan-capture-bad` sees the check fail with the hold uncertainty
+  raised to 0.5 ns (`runs/scan_capture.rst`).
 - The knot map's `ready` window: `make knot-check` proves that a fit leaves
   segmentation only after a knot map pass on its own knot step, with 116
   cycles to spare (Gain optimizer verification, Knot positions), and
@@ -249,8 +259,14 @@ Open:
   round now splits them (`flow/fanout_split.tcl`), and run r14, made before
   that, failed sign-off's fanout check on them. At the end of run r17's global
   route no net is over the limit in the flow's count.
-- Scan capture is not timed: both modes hold `scan_enable` and `test_mode`
-  constant (`doc/integration.rst`).
+- Scan capture is timed by an own check at the scan_clk rate only, not by
+  sign-off, whose modes are func and shift. A capture at the core_clk rate
+  (transition-fault test) is not timed (`runs/scan_capture.rst`).
+- Nine flip-flops hold a constant in functional mode and serve only as scan
+  cells: bit 1 of the squares' partial products in both lanes, three bits of
+  `u_input_stage.committed_config` and bit 15 of `table_base` in both apply
+  lanes. Synthesis keeps every register of the RTL by name for the rtl check
+  (`runs/scan_capture.rst`, Tied inputs).
 - The idle holds add about 1,600 cells (2.2%) that act on no edge in
   functional mode, since the gate removes every idle edge; they make the
   idle-gate proof hold from any state. `fit_idle` drives 720 loads through
@@ -288,7 +304,7 @@ needed.
 | tb/ | the self-checking testbench, the four-state and scan-shift benches, unit benches of the fit domain |
 | model/ | the bit-exact reference model, the case generator, the fit accuracy check |
 | tests/cases/ | test inputs generated by `model/make_cases.py`, and the bad inputs of the own checks |
-| constraints/ | one SDC per mode, `func` and `shift` |
+| constraints/ | one SDC per mode, `func` and `shift`, and the capture constraints of the own check `make scan-capture` |
 | flow/ | the Tcl flow library, with the block's own setup, floorplan, grid and clock files in `flow/gain_optimizer/` |
 | scripts/ | the project's own checks |
 | formal/ | the formal proofs of the mutant survivors (miters and the line edits that make each mutant), of the knot map's ready window and of the pivot skip |
@@ -338,9 +354,10 @@ Other targets:
 | `make fit-gate-enable-proof` | the proof that the fit gate's enable is low in the cycle after every fit edge, which the two-cycle paths from the fit domain to the gate rest on (`fit-gate-enable-proof-bad` runs it on an enable formed without `fit_phase`) |
 | `make clock-report` | clock arrivals, fanout and slew of the clock nets at slow and fast, and the mean arrival of each domain's free and gated registers, of a database with a tree (`CLOCK_DB`) |
 | `make tree-depth`, `tree-depth-eco` | buffers from the root to every load of the planned reset and scan-enable trees in the frozen and the ECO netlist, at most six for the reset and eight loads a net (`tree-depth-bad` runs it on a netlist with a deeper reset pin, a ninth load and a load off the tree) |
+| `make scan-capture`, `scan-capture-eco` | setup and hold of a capture cycle (test_mode high, scan_enable low, scan_clk at 40 ns) on the frozen and the ECO final layout at slow and fast, each corner in a session of its own (`scan-capture-bad` runs it with the hold uncertainty raised to 0.5 ns) |
 | `make knot-check`, `pivot-skip-proof` | the formal checks of the knot map's ready window and of the pivot skip into `build/knot/` (`knot-check-bad` and `pivot-skip-proof-bad` run them on bad inputs) |
 | `make mutant-proofs` | the formal proofs of the mutant survivors' reasons into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
-| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, the hand-off views of both, `signoff run` on both configurations, and the own checks; with `-j2` the frozen design's sign-off runs beside the ECO (4 h 13 min in r12). Under `SIGNOFF_MODE=--release` run the two halves one after the other, since side by side with another layout run they ran out of memory in r10 |
+| `make signoff` | the whole flow and the kit-update ECO from a clean checkout, the hand-off views of both, `signoff run` on both configurations, and the own checks; with `-j2` the frozen design's sign-off runs beside the ECO (5 h 49 min at seven threads in r19, 4 h 13 min at eight in r12). Under `SIGNOFF_MODE=--release` run the two halves one after the other, since side by side with another layout run they ran out of memory in r10 |
 | `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
