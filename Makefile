@@ -50,7 +50,7 @@ $(BUILD)/pdn.stamp: FORCE
 	$(call stamp,$(SETUP) flow/pdn.tcl flow/$(DESIGN)/pdn.tcl)
 
 $(BUILD)/global_place.stamp: FORCE
-	$(call stamp,$(SETUP) $(WIRE_RC) flow/global_place.tcl flow/macro_registers.tcl flow/scan_stitch.tcl \
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/global_place.tcl flow/macro_registers.tcl flow/spares.tcl flow/scan_stitch.tcl \
 	  flow/tie_split.tcl flow/signal_trees.tcl flow/net_trees.tcl $(FUNC_SDC))
 
 $(BUILD)/place.stamp: FORCE
@@ -91,8 +91,19 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.stamp
 	$(call stage,$(OPENROAD) flow/cts.tcl,4_1_cts)
 	$(call stage,$(OPENROAD) flow/cts_hold.tcl,4_2_cts_hold)
 
+# A stop on GRT-0183 adds the clock net that it names to plain_clock_nets, and the stage runs again, up to five times.
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/grt.stamp
-	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
+	@echo "$(notdir $@)"
+	@rm -f $(BUILD)/plain_clock_nets.txt
+	@for attempt in 1 2 3 4 5 6; do \
+	  if $(FLOW_ENV) PLAIN_CLOCK_NETS=$(BUILD)/plain_clock_nets.txt $(OPENROAD) flow/global_route.tcl \
+	    > $(BUILD)/5_1_grt.log 2>&1; then exit 0; fi; \
+	  net=$$(sed -n 's/^\[ERROR GRT-0183\] Net \(.*\): heap underflow.*/\1/p' $(BUILD)/5_1_grt.log | head -n 1); \
+	  if test -z "$$net" || test $$attempt -eq 6; then tail -n 30 $(BUILD)/5_1_grt.log; exit 1; fi; \
+	  cp $(BUILD)/5_1_grt.log $(BUILD)/5_1_grt_attempt$$attempt.log; \
+	  echo "$$net" >> $(BUILD)/plain_clock_nets.txt; \
+	  echo "5_1_grt.odb: GRT-0183 on $$net, again without its non-default rule"; \
+	done
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call stage,$(OPENROAD) flow/route.tcl,5_2_route)
@@ -198,7 +209,7 @@ banned-cells-bad:
 	! python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(CHECKS)/banned_cell_bad.v > $(CHECKS)/banned_cells_bad.log
 	grep "^FAIL banned_cells: 1 banned instances" $(CHECKS)/banned_cells_bad.log
 
-# macros and power grid exactly as frozen; the check must fail on a moved macro
+# macros, spare cells and power grid exactly as frozen; the check must fail on a moved macro and a moved spare
 frozen-check:
 	$(call need,$(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb)
 	FROZEN_DB=$(BUILD)/6_final.odb ECO_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/frozen_check.tcl
@@ -209,10 +220,11 @@ frozen-check-bad:
 	FROZEN_DB=$(BUILD)/6_final.odb FROZEN_BAD=$(CHECKS)/frozen_bad.odb $(OPENROAD) tests/cases/frozen_bad.tcl
 	! FROZEN_DB=$(BUILD)/6_final.odb ECO_DB=$(CHECKS)/frozen_bad.odb $(OPENROAD) scripts/frozen_check.tcl > $(CHECKS)/frozen_bad.log
 	grep "^FAIL   macros .* lost {u_stats_banks.u_bank1.u_macro " $(CHECKS)/frozen_bad.log
+	grep "^FAIL   spares .* 1 moved, 0 resized, 0 added, 0 removed, moved {spare_" $(CHECKS)/frozen_bad.log
 
-# Depth, fanout and reach of the planned reset and scan-enable trees in a final netlist. The bad input is a copy of
-# the frozen netlist with a reset pin three buffers deeper, a ninth load on a tree net and a scan-enable pin fed from
-# test_mode.
+# Depth, fanout and reach of the planned reset and scan-enable trees in a final netlist, spare flip-flops counted on
+# their own. The bad input is a copy of the frozen netlist with a reset pin three buffers deeper, a spare flip-flop
+# reset from a buffer outside the tree, a ninth load on a tree net and a scan-enable pin fed from test_mode.
 TREE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
@@ -235,6 +247,7 @@ tree-depth-bad:
 	python3 tests/cases/tree_depth_bad.py $(TREE_NETLIST) $(CHECKS)/tree_depth_bad.v $(TREE_LIBERTY:%=--liberty %)
 	! python3 scripts/tree_depth.py $(CHECKS)/tree_depth_bad.v $(TREE_LIBERTY:%=--liberty %) > $(CHECKS)/tree_depth_bad.log
 	grep "^FAIL tree_depth: reset: .* more than 6 buffers deep" $(CHECKS)/tree_depth_bad.log
+	grep "^FAIL tree_depth: reset: spare flip-flop .* is not reached through the tree" $(CHECKS)/tree_depth_bad.log
 	grep "^FAIL tree_depth: scan_enable: tree net .* drives 9 loads" $(CHECKS)/tree_depth_bad.log
 	grep "^FAIL tree_depth: scan_enable: .* is not reached through the tree" $(CHECKS)/tree_depth_bad.log
 
@@ -248,7 +261,8 @@ floorplan-check:
 	$(FLOW_ENV) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(PLACED_DB) $(OPENROAD) scripts/floorplan_check.tcl
 
 # The check must fail on a placed database with a turned macro, a pin on the wrong edge, a chain cut short, a chain
-# that ends behind a clock gate and a domain crossing without its lockup latch.
+# that ends behind a clock gate, a domain crossing without its lockup latch, and a logic cell out of reach of the
+# spare clusters, with a spare gate left free and a spare flip-flop made dont_touch.
 floorplan-check-bad:
 	$(call need,$(BUILD)/2_floorplan.odb $(BUILD)/3_1_place_gp.odb)
 	$(FLOW_ENV) $(OPENROAD) tests/cases/floorplan_bad.tcl
@@ -256,8 +270,29 @@ floorplan-check-bad:
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad database"; exit 1; fi
 	@grep -E "^FAIL" $(BUILD)/floorplan_bad.log
-	@for item in bank1 pins scan scan_ends lockup; do grep -q "^FAIL   $$item " $(BUILD)/floorplan_bad.log || \
+	@for item in bank1 pins scan scan_ends lockup spares; do grep -q "^FAIL   $$item " $(BUILD)/floorplan_bad.log || \
 	  { echo "floorplan check missed $$item"; exit 1; }; done
+	@for fault in "dont_touch clear: 1 (spare_c[0-9]*_nand2_1_0)" "dont_touch set: 1 (spare_c[0-9]*_dff0)" \
+	  "farthest logic cell [0-9.]* um from a cluster (.*), beyond"; do \
+	  grep "^FAIL   spares " $(BUILD)/floorplan_bad.log | grep -q "$$fault" || \
+	  { echo "floorplan check missed the spare fault: $$fault"; exit 1; }; done
+
+# spare cells within reach of each unit on a final database, as text and as a list-table for the integration notes;
+# the bad input loses every cluster near the output stage
+SPARE_DB ?= $(BUILD)/6_final.odb
+.PHONY: spare-reach spare-reach-bad
+spare-reach:
+	$(call need,$(SPARE_DB))
+	mkdir -p $(CHECKS)
+	$(FLOW_ENV) SPARE_DB=$(SPARE_DB) SPARE_OUT=$(CHECKS)/spare_reach $(OPENROAD) scripts/spare_reach.tcl
+
+spare-reach-bad:
+	$(call need,$(SPARE_DB))
+	mkdir -p $(CHECKS)
+	$(FLOW_ENV) SPARE_DB=$(SPARE_DB) SPARE_BAD_DB=$(CHECKS)/spare_reach_bad.odb $(OPENROAD) tests/cases/spare_reach_bad.tcl
+	! $(FLOW_ENV) SPARE_DB=$(CHECKS)/spare_reach_bad.odb SPARE_OUT=$(CHECKS)/spare_reach_bad $(OPENROAD) \
+	  scripts/spare_reach.tcl > $(CHECKS)/spare_reach_bad.log 2>&1
+	grep "^FAIL spare_reach: u_output_stage has 0 spare flip-flops and 0 spare gates" $(CHECKS)/spare_reach_bad.log
 
 # project targets
 
@@ -363,6 +398,15 @@ inserted-cells:
 	    { tail -n 20 $(INSERTED_WORK)/$$stage.log; exit 1; }; done; fi
 	@set -o pipefail; python3 scripts/inserted_cells.py $(INSERTED_WORK) | tee $(CHECKS)/inserted_cells.txt
 
+# Decoupling and fill cells of a final layout, and the runs of plain fill wide enough for a decoupling cell
+DECAP_DB ?= $(BUILD)/6_final.odb
+.PHONY: decap-census
+decap-census:
+	$(call need,$(DECAP_DB))
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; DESIGN=$(DESIGN) DECAP_DB=$(DECAP_DB) $(OPENROAD) scripts/decap_census.tcl 2>&1 | \
+	  grep -E "^(decap census|FAIL)" | tee $(CHECKS)/decap_census.txt
+
 # Power at typical by group, unit and clock domain, from the power folder of a sign-off run and the netlist, activity
 # and report beside it. The bad input is that folder with instances.tsv cut in half.
 POWER_DIR ?= build/signoff/$(DESIGN)/power
@@ -419,13 +463,16 @@ extracted-electrical-bad:
 	grep "extracted electrical: unparsed line in report_check_types: u_heavy/X 300.00 two hundred" \
 	  $(CHECKS)/electrical_bad.log
 
-# Hand-off views of a final layout: GDS, LEF, netlist, and for each corner its SPEF and a Liberty model per mode, and
-# the SDC of each mode. views-eco writes those of the kit-update ECO.
+# Hand-off views of a final layout: GDS, LEF, netlist, and for each corner its SPEF and a Liberty model per mode, the
+# SDC of each mode, and the list of spare cells with place, cluster and clock domain (spare_cells.tsv, generated by
+# scripts/spare_view.tcl). views-eco writes those of the kit-update ECO.
 VIEWS ?= build/views
 ECO_VIEWS ?= build/views_eco
 
 define write_views
 	mkdir -p $(2)
+	SPARE_DB=$(1)/6_final.odb SPARE_VIEW=$(2)/spare_cells.tsv $(OPENROAD) scripts/spare_view.tcl \
+	  > $(2)/spare_cells.log 2>&1 || { tail -n 20 $(2)/spare_cells.log; exit 1; }
 	for mode in func shift; do for corner in slow typ fast; do \
 	  $(FLOW_ENV) BUILD=$(1) VIEWS=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
 	    > $(2)/$${mode}_$$corner.log 2>&1 || { tail -n 20 $(2)/$${mode}_$$corner.log; exit 1; }; done; done
@@ -473,14 +520,31 @@ scan-capture-bad:
 views-eco: $(ECO_BUILD)/6_final.gds
 	$(call write_views,$(ECO_BUILD),$(ECO_VIEWS))
 
-# the LEF abstracts and Liberty models of both configurations, copied into views/ for a release's commit
+# the LEF abstracts and Liberty models of both configurations, and the ECO's spare cells, copied into views/ for a
+# release's commit
 .PHONY: views-commit
 views-commit:
-	$(call need,$(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef)
+	$(call need,$(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/spare_cells.tsv)
 	mkdir -p views/frozen views/eco
 	rm -f views/frozen/* views/eco/*
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_*.lib $(VIEWS)/$(DESIGN)_shift_*.lib views/frozen/
 	cp $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN)_func_*.lib $(ECO_VIEWS)/$(DESIGN)_shift_*.lib views/eco/
+	cp $(ECO_VIEWS)/spare_cells.tsv views/eco/
+
+# The spare list must fail on a final layout with a cluster short of a nand2_1, a cluster gate without its clock and
+# a spare outside any cluster, and write no list then.
+.PHONY: spare-view-bad
+spare-view-bad:
+	$(call need,$(BUILD)/6_final.odb)
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/spare_view_bad.tsv
+	SPARE_DB=$(BUILD)/6_final.odb SPARE_BAD=$(CHECKS)/spare_view_bad.odb $(OPENROAD) tests/cases/spare_view_bad.tcl
+	! SPARE_DB=$(CHECKS)/spare_view_bad.odb SPARE_VIEW=$(CHECKS)/spare_view_bad.tsv $(OPENROAD) scripts/spare_view.tcl \
+	  > $(CHECKS)/spare_view_bad.log
+	test ! -e $(CHECKS)/spare_view_bad.tsv
+	grep "^FAIL spare_view: spare_c[0-9]* holds 2 nand2_1, not 3" $(CHECKS)/spare_view_bad.log
+	grep "^FAIL spare_view: spare_c[0-9]*_gate: clock pin traced to no clock root" $(CHECKS)/spare_view_bad.log
+	grep "^FAIL spare_view: spare_stray_0 (sg13g2_buf_2) belongs to no cluster" $(CHECKS)/spare_view_bad.log
 
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
@@ -623,3 +687,138 @@ mutant-proof-%: FORCE
 
 mutant-proof-%-bad: FORCE
 	@entry=$(filter $*:%,$(MUTANT_PROOFS)); set -- $${entry//:/ }; formal/prove.sh $$1 bad $$3
+
+# Metal-only change on the kit-update ECO's final database. A patch in eco/ reconnects spare cells, only the nets whose
+# pins changed are routed again, and the metal fill is drawn again on the routing layers alone. The change builds on a
+# kept ECO database as it is, and builds the ECO only when that database is missing.
+METAL_BUILD ?= build/$(DESIGN)_metal
+METAL_START = $(ECO_BUILD)/6_final.odb
+METAL_START_DEP = $(if $(wildcard $(METAL_START)),$(METAL_START),$(ECO_BUILD)/6_final.gds)
+METAL_PATCH ?= eco/metal_trial.toml
+METAL_SPARES ?= $(METAL_BUILD)/spare_cells.tsv
+METAL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+METAL_ENV = DESIGN=$(DESIGN) BUILD=$(METAL_BUILD) THREADS=$(THREADS) KIT_UPDATE=$(abspath $(KIT_UPDATE))
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: metal-eco metal-finish metal-trial-patch spare-list metal-patch-bad topmetal2-metal topmetal2-metal-bad \
+	banned-cells-metal tree-depth-metal scan-shift-metal frozen-check-metal own-checks-metal signoff-metal
+
+metal-eco: $(METAL_BUILD)/5_metal.odb
+metal-finish: $(METAL_BUILD)/metal_record.txt
+
+define metal_stage
+	@echo "$(2)"
+	@$(METAL_ENV) $(1) > $(METAL_BUILD)/$(2).log 2>&1 || { tail -n 30 $(METAL_BUILD)/$(2).log; exit 1; }
+endef
+
+# the spare list in the columns of the hand-off view (scripts/spare_view.tcl), from the database given
+define spare_list
+	@mkdir -p $(dir $(2))
+	SPARE_DB=$(1) SPARE_VIEW=$(2) $(OPENROAD) scripts/spare_view.tcl > $(2:.tsv=.log) 2>&1 || \
+	  { tail -n 20 $(2:.tsv=.log); exit 1; }
+endef
+
+$(METAL_BUILD)/spare_cells.tsv: $(METAL_START_DEP) scripts/spare_view.tcl
+	$(call spare_list,$(METAL_START),$@)
+
+# The patch is read against the spare list and the cells' LEF before any database is read. Its Tcl form is rewritten
+# only when it changes, as a stamp is.
+$(METAL_BUILD)/metal_patch.tcl: $(METAL_PATCH) $(METAL_SPARES) eco/metal_patch.py
+	@mkdir -p $(METAL_BUILD)
+	python3 eco/metal_patch.py $(METAL_PATCH) --spares $(METAL_SPARES) --lef $(CELL_LEF) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_BUILD)/metal.stamp: FORCE
+	$(call stamp,$(SETUP) flow/kit.tcl flow/metal_eco.tcl,METAL_LAYERS=$(METAL_LAYERS))
+
+$(METAL_BUILD)/finish.stamp: FORCE
+	$(call stamp,$(SETUP) $(WIRE_RC) flow/finish.tcl flow/final_report.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC),METAL_LAYERS=$(METAL_LAYERS))
+
+$(METAL_BUILD)/5_metal.odb: $(METAL_BUILD)/metal_patch.tcl $(METAL_START_DEP) $(METAL_BUILD)/metal.stamp
+	$(call metal_stage,METAL_START=$(METAL_START) METAL_PATCH=$(METAL_BUILD)/metal_patch.tcl \
+	  METAL_LAYERS="$(METAL_LAYERS)" $(OPENROAD) flow/metal_eco.tcl,5_metal)
+	@grep "^metal eco:" $(METAL_BUILD)/5_metal.log
+
+$(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/5_metal.odb $(METAL_BUILD)/finish.stamp
+	$(call metal_stage,FINISH_IN=5_metal FILL_LAYERS="$(METAL_LAYERS)" PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) \
+	  flow/finish.tcl,6_finish)
+	$(call final_reports,$(METAL_BUILD),$(METAL_ENV))
+
+# nets rerouted, untouched wires that moved, antenna repairs, and timing before and after, for the run record
+$(METAL_BUILD)/metal_record.txt: $(METAL_BUILD)/6_final.gds scripts/metal_record.py
+	python3 scripts/metal_record.py --start $(ECO_BUILD) --final $(METAL_BUILD) --out $@
+
+# The trial patch, from the kit-update ECO's final layout and its extraction, one corner a session.
+METAL_TRIAL ?= eco/metal_trial.toml
+TRIAL_ENV = DESIGN=$(DESIGN) TRIAL_DB=$(METAL_START) TRIAL_SPARES=$(METAL_SPARES) TRIAL_SYNTH=$(BUILD)/1_synth.v \
+	TRIAL_CANDIDATES=$(METAL_BUILD)/trial_candidates.tsv TRIAL_PATCH=$(METAL_TRIAL)
+
+metal-trial-patch: $(METAL_SPARES)
+	$(call need,$(METAL_START) $(ECO_BUILD)/6_final_slow.spef $(ECO_BUILD)/6_final_fast.spef $(BUILD)/1_synth.v)
+	$(TRIAL_ENV) TRIAL_CORNER=slow $(OPENROAD) -threads $(THREADS) scripts/metal_trial_patch.tcl \
+	  > $(METAL_BUILD)/trial_slow.log 2>&1 || { tail -n 20 $(METAL_BUILD)/trial_slow.log; exit 1; }
+	$(TRIAL_ENV) TRIAL_CORNER=fast $(OPENROAD) -threads $(THREADS) scripts/metal_trial_patch.tcl \
+	  > $(METAL_BUILD)/trial_fast.log 2>&1 || { tail -n 20 $(METAL_BUILD)/trial_fast.log; exit 1; }
+	grep -h "^trial patch:" $(METAL_BUILD)/trial_slow.log $(METAL_BUILD)/trial_fast.log
+
+# the spare list of another database, such as CI's placed one (SPARE_LIST_DB)
+SPARE_LIST_DB ?= $(METAL_START)
+spare-list:
+	$(call need,$(SPARE_LIST_DB))
+	$(call spare_list,$(SPARE_LIST_DB),$(METAL_SPARES))
+
+# The reader must take the one-buffer change of tests/cases and refuse each of its three faulty copies with that
+# fault's own message alone.
+define metal_patch_bad
+	! python3 eco/metal_patch.py tests/cases/metal_patch_$(1).toml --spares $(METAL_SPARES) --lef $(CELL_LEF) \
+	  > $(CHECKS)/metal_patch_$(1).log
+	grep "^FAIL metal_patch: change [0-9]* (.*): $(2)$$" $(CHECKS)/metal_patch_$(1).log
+	test $$(grep -c "^FAIL" $(CHECKS)/metal_patch_$(1).log) -eq 1
+endef
+
+metal-patch-bad:
+	$(call need,$(METAL_SPARES) $(CELL_LEF))
+	mkdir -p $(CHECKS)
+	python3 eco/metal_patch.py tests/cases/metal_patch_buffer.toml --spares $(METAL_SPARES) --lef $(CELL_LEF)
+	$(call metal_patch_bad,not_spare,u_output_stage.cycle_count\[5\]\$$_DFF_ is not a spare cell)
+	$(call metal_patch_bad,spare_twice,spare spare_c00_buf_2_0 is used twice. first in change 1)
+	$(call metal_patch_bad,no_pin,spare spare_c00_buf_2_0 (sg13g2_buf_2) has no pin Y)
+
+# own checks on the change's layout and netlist
+topmetal2-metal:
+	$(call need,$(METAL_BUILD)/6_final.gds)
+	$(PYTHON_EXE) scripts/topmetal2_check.py $(METAL_BUILD)/6_final.gds
+
+topmetal2-metal-bad:
+	$(call topmetal2_bad,$(METAL_BUILD),topmetal2_metal_bad)
+
+banned-cells-metal:
+	$(call need,$(KIT_UPDATE)/banned_cells.txt $(METAL_BUILD)/6_final.v)
+	python3 scripts/banned_cells.py $(KIT_UPDATE)/banned_cells.txt $(METAL_BUILD)/6_final.v
+
+tree-depth-metal:
+	$(call need,$(TREE_LIBERTY) $(METAL_BUILD)/6_final.v)
+	python3 scripts/tree_depth.py $(METAL_BUILD)/6_final.v $(TREE_LIBERTY:%=--liberty %)
+
+scan-shift-metal:
+	$(call need,$(METAL_BUILD)/6_final.odb)
+	scripts/scan_shift.sh $(METAL_BUILD)/6_final.odb $(CHECKS)/scan_shift_metal
+
+# Sign-off holds the layers above Metal5, and the grid's Metal5 stripes are held by the project's own check.
+frozen-check-metal:
+	$(call need,$(METAL_START) $(METAL_BUILD)/6_final.odb)
+	FROZEN_DB=$(METAL_START) ECO_DB=$(METAL_BUILD)/6_final.odb $(OPENROAD) scripts/frozen_check.tcl
+
+METAL_CHECKS = metal-patch-bad topmetal2-metal topmetal2-metal-bad banned-cells-metal tree-depth-metal \
+	scan-shift-metal frozen-check-metal
+
+own-checks-metal:
+	$(call own_checks,$(METAL_CHECKS))
+
+signoff-metal: metal-finish
+	@failed=0; \
+	  signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) -v $(SIGNOFF_MODE) | tee $(METAL_BUILD)/signoff.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	  $(MAKE) own-checks-metal || failed=1; \
+	  exit $$failed

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-remove_fillers
+set fill_record [fill_lift]
 global_route -start_incremental
 
 if {[info exists ::env(ECO_FINAL)]} {
@@ -154,13 +154,13 @@ if {$rerouted == 0} {
 }
 global_route -end_incremental -congestion_report_file $build/${stage}_congestion.rpt
 
-filler_placement $filler_cells
+fill_restore $fill_record $filler_cells
 detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < $antenna_rounds} {
-  remove_fillers
+  set fill_record [fill_lift]
   repair_antennas_with_trees $antenna_cell -ratio_margin 10
-  filler_placement $filler_cells
+  fill_restore $fill_record $filler_cells
   detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr rounds
 }

@@ -4,14 +4,18 @@ read_db $build/$finish_in.odb
 source flow/kit.tcl
 
 # Metal fill for the density rules on every layer but TopMetal2, which the SoC keeps for its own straps: the fill
-# rules are a run-time copy of the kit's without that layer.
+# rules are a run-time copy of the kit's without that layer. A metal-only change fills again only the layers that
+# it routes on (FILL_LAYERS), and any other layer keeps the fill that it has.
+set fill_layers [expr {[info exists ::env(FILL_LAYERS)] ? $::env(FILL_LAYERS) : ""}]
 exec python3 -c {import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; \
-  json.dump(rules, open(sys.argv[2], "w"), indent=2)} $platform_dir/fill.json $build/6_fill.json
+  keep = sys.argv[3].split(); rules["layers"] = {name: layer for name, layer in rules["layers"].items() \
+  if name in keep or not keep}; json.dump(rules, open(sys.argv[2], "w"), indent=2)} $platform_dir/fill.json \
+  $build/6_fill.json $fill_layers
 density_fill -rules $build/6_fill.json
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells $filler_cells $build/6_final.v
+write_verilog -remove_cells [concat $filler_cells $decap_cells] $build/6_final.v
 
 # parasitics from the kit's extraction rules
 define_process_corner -ext_model_index 0 X

@@ -16,9 +16,15 @@ set_dont_use $place_dont_use
 global_placement -density $place_density {*}$global_place_options
 source flow/macro_registers.tcl
 
+# spare flip-flops and their clock gates join the scan chains and the reset tree; the spare gates come after the tie
+# split, with tie cells of their own
+set spare_part flops
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 source flow/tie_split.tcl
+set spare_part gates
+source flow/spares.tcl
 
 # port buffers, planned trees and electrical repair
 # The scan controls are freed from their case analysis here, because repair leaves constant nets unbuffered.

@@ -23,6 +23,21 @@ proc legalize {} {
   }
 }
 
+# The maze router can stop on a clock net that keeps the tree's non-default rule (GRT-0183, heap underflow). The
+# stage then runs again with the rule taken off each net that it stopped on, as listed in plain_clock_nets.
+if {[info exists ::env(PLAIN_CLOCK_NETS)] && [file exists $::env(PLAIN_CLOCK_NETS)]} {
+  set file [open $::env(PLAIN_CLOCK_NETS)]
+  foreach name [lsearch -all -inline -not -exact [split [read $file] \n] {}] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "global route: no clock net $name"
+    }
+    $net setNonDefaultRule NULL
+    puts "global route: $name routed without its non-default rule"
+  }
+  close $file
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -6,19 +6,20 @@ source flow/kit.tcl
 source flow/$::env(DESIGN)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 
-# fill cells go in before detailed routing, and decap cells stay out because they break Metal1 spacing
-filler_placement $filler_cells
+# Decoupling cells go into every gap of four sites or more and plain fill into the rest, once and before detailed
+# routing, so that the router sees them.
+filler_placement $decap_fill_cells
 check_placement -verbose
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# antennas left on the detailed routes get diodes, with the fill cells lifted to make room
+# antennas left on the detailed routes get diodes, with the fill and decoupling cells under them lifted
 set rounds 0
 while {[check_antennas] && $rounds < $antenna_rounds} {
-  remove_fillers
+  set fill_record [fill_lift]
   repair_antennas_with_trees $antenna_cell -ratio_margin 10
-  filler_placement $filler_cells
+  fill_restore $fill_record $filler_cells
   detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr rounds
 }

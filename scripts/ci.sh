@@ -46,6 +46,8 @@ step cases make cases-check
 step fit-accuracy python3 model/check_fit.py
 step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
 step place make ci-place THREADS="$THREADS" BUILD="$BUILD"
+step spare-list make spare-list SPARE_LIST_DB="$BUILD/3_1_place_gp.odb" METAL_SPARES="$BUILD/spare_cells.tsv"
+step metal-patch-bad make metal-patch-bad METAL_SPARES="$BUILD/spare_cells.tsv"
 step four-state make four-state BUILD="$BUILD"
 step four-state-bad make four-state-bad BUILD="$BUILD"
 step early verdict build/ci/early.log signoff run "$CONFIG" --early "$BUILD/3_1_place_gp.odb"

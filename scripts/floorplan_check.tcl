@@ -396,6 +396,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   }
   lappend lengths [llength $chain_flops]
   incr stitched [llength $chain_flops]
+  foreach inst $chain_flops {
+    set chained([$inst getName]) $chain
+  }
   incr latches [expr {[llength $members] - [llength $chain_flops]}]
   if {$next ne $port} {
     lappend faults "chain $chain is open"
@@ -463,6 +466,239 @@ verdict scan_ends [expr {$chain > 0 && [llength $end_faults] == 0}] \
   "first and last flip-flops on free subtrees, [llength $end_faults] faults [lrange $end_faults 0 3]"
 verdict lockup [expr {$chain > 0 && [llength $lockup_faults] == 0}] \
   "$crossings domain crossings, $latches lockup latches, [llength $lockup_faults] faults [lrange $lockup_faults 0 3]"
+
+# spare cells
+# The share is taken against the synthesised netlist's logic cells (buffers, tie cells and macros aside), because the
+# layout's own count grows with every repair and tree buffer.
+set share_low 1.5
+set share_high 2.5
+set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set synth_logic 0
+set netlist_file $::env(BUILD)/1_synth.v
+if {[file exists $netlist_file]} {
+  set netlist [open $netlist_file]
+  while {[gets $netlist line] >= 0} {
+    if {[string match "  sg13g2_*" $line] && [regexp {^\s+(sg13g2_\w+)\s+\S} $line -> cell] && \
+      ![string match sg13g2_buf_* $cell] && $cell ni $ties} {
+      incr synth_logic
+    }
+  }
+  close $netlist
+}
+
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return 0
+  }
+  return [expr {[[[$driver getInst] getMaster] getName] eq [lindex $::tie_low 0]}]
+}
+
+# whether a pin hangs on the named net, directly or through buffers whose names match pattern
+proc behind_buffers {iterm name pattern} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq $name} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# The clock gate's enable is tied low, or held low by its cluster's first flip-flop, whose data is tied low, so
+# that the enable is no constant in timing.
+proc held_low {iterm cluster} {
+  if {[tied_low $iterm]} {
+    return 1
+  }
+  set driver [clock_driver $iterm]
+  return [expr {$driver ne "NULL" && [$driver getName] eq "${cluster}_dff0" && [tied_low [$driver findITerm D]]}]
+}
+
+proc family {master} {
+  return [regsub {_[0-9]+$} $master {}]
+}
+
+set reset_pattern none
+foreach {prefix root} $tree_roots {
+  if {$root eq $spare_reset} {
+    set reset_pattern ${prefix}_*
+  }
+}
+set domain_roots [lmap {domain root} $scan_domains {set root}]
+
+# clusters and the layout's own cells
+set cluster_cells [dict create]
+set logic_points {}
+set layout_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set type [[$inst getMaster] getType]
+  if {[regexp {^(spare_c[0-9]+)_} $name -> cluster]} {
+    dict lappend cluster_cells $cluster $inst
+  } elseif {![string match spare_* $name] && $type ni {BLOCK CORE_SPACER}} {
+    incr layout_cells
+    if {$type eq "CORE"} {
+      set bounds [$inst getBBox]
+      lappend logic_points [expr {([$bounds xMin] + [$bounds xMax]) / 2.0}] \
+        [expr {([$bounds yMin] + [$bounds yMax]) / 2.0}] $name
+    }
+  }
+}
+
+# faults by kind, each with the names it was found on
+set spare_faults [dict create]
+proc spare_fault {kind name} {
+  dict lappend ::spare_faults $kind $name
+}
+set spare_cells 0
+set tie_cells 0
+set sites {}
+dict for {cluster insts} $cluster_cells {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach inst $insts {
+    set bounds [$inst getBBox]
+    set x_sum [expr {$x_sum + ([$bounds xMin] + [$bounds xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$bounds yMin] + [$bounds yMax]) / 2.0}]
+    if {[string match ${cluster}_tie_* [$inst getName]]} {
+      incr tie_cells
+    } else {
+      incr spare_cells
+    }
+  }
+  lappend sites [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]
+
+  # clock gate and flip-flops, which stay free for the tree builder and repair
+  set gate [$block findInst ${cluster}_gate]
+  if {$gate eq "NULL" || [family [[$gate getMaster] getName]] ne [family $spare_clock_gate]} {
+    spare_fault missing ${cluster}_gate
+  } else {
+    if {[$gate isDoNotTouch]} {
+      spare_fault "dont_touch set" ${cluster}_gate
+    }
+    if {![held_low [$gate findITerm GATE] $cluster]} {
+      spare_fault "data not tied low" ${cluster}_gate/GATE
+    }
+    if {![behind_buffers [$gate findITerm SCE] $spare_test_enable *]} {
+      spare_fault "SCE off $spare_test_enable" ${cluster}_gate
+    }
+    set driver [clock_driver [$gate findITerm CLK]]
+    if {$driver eq "NULL" || [$driver getName] ni $domain_roots} {
+      spare_fault "gate off a free subtree" ${cluster}_gate
+    }
+  }
+  for {set k 0} {$k < $spare_flops} {incr k} {
+    set name ${cluster}_dff$k
+    set flop [$block findInst $name]
+    if {$flop eq "NULL" || [family [[$flop getMaster] getName]] ne [family $spare_flop]} {
+      spare_fault missing $name
+      continue
+    }
+    if {[$flop isDoNotTouch]} {
+      spare_fault "dont_touch set" $name
+    }
+    if {![tied_low [$flop findITerm D]]} {
+      spare_fault "data not tied low" $name/D
+    }
+    if {![behind_buffers [$flop findITerm RESET_B] $spare_reset $reset_pattern]} {
+      spare_fault "reset off the tree" $name
+    }
+    if {![info exists chained($name)]} {
+      spare_fault "in no chain" $name
+    }
+    if {$gate ne "NULL" && [clock_driver [$flop findITerm CLK]] ne $gate} {
+      spare_fault "clock off its gate" $name
+    }
+  }
+
+  # gates and diodes, tied low and dont_touch
+  foreach {cell count} $spare_gates {
+    for {set k 0} {$k < $count} {incr k} {
+      set name ${cluster}_[string map {sg13g2_ {}} $cell]_$k
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cell} {
+        spare_fault missing $name
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        spare_fault "dont_touch clear" $name
+      }
+      if {$cell ne $antenna_cell} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && ![tied_low $iterm]} {
+            spare_fault "data not tied low" $name/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+  }
+  set cluster_ties 0
+  foreach inst $insts {
+    if {![string match ${cluster}_tie_* [$inst getName]]} {
+      continue
+    }
+    incr cluster_ties
+    set output [$inst findITerm [lindex $tie_low 1]]
+    if {$output eq "NULL" || ![$inst isDoNotTouch] || [$output getNet] eq "NULL" || ![[$output getNet] isDoNotTouch]} {
+      spare_fault "dont_touch clear" [$inst getName]
+    }
+  }
+  if {$cluster_ties == 0} {
+    spare_fault "no tie cell" $cluster
+  }
+}
+
+# reach from every logic cell to the nearest cluster site, the centre of the cluster's cells
+set farthest 0.0
+set farthest_name none
+foreach {x y name} $logic_points {
+  set least Inf
+  foreach {u v} $sites {
+    set distance [expr {($u - $x) * ($u - $x) + ($v - $y) * ($v - $y)}]
+    if {$distance < $least} {
+      set least $distance
+    }
+  }
+  if {$least > $farthest} {
+    set farthest $least
+    set farthest_name $name
+  }
+}
+set farthest [microns [expr {sqrt($farthest)}]]
+set reach_text "no cluster"
+if {[llength $sites]} {
+  set reach_text [format "farthest logic cell %.1f um from a cluster (%s), %s %.0f um" $farthest $farthest_name \
+    [expr {$farthest <= $spare_reach ? "within" : "beyond"}] $spare_reach]
+}
+
+set clusters [dict size $cluster_cells]
+set share [expr {$synth_logic ? 100.0 * $spare_cells / $synth_logic : 0.0}]
+set layout_share [expr {$layout_cells ? 100.0 * $spare_cells / $layout_cells : 0.0}]
+if {!$clusters} {
+  spare_fault "no spare cells" [$block getName]
+}
+if {!$synth_logic} {
+  spare_fault "no logic cells read" $netlist_file
+}
+set fault_text {}
+dict for {kind names} $spare_faults {
+  lappend fault_text "$kind: [llength $names] ([lindex $names 0])"
+}
+verdict spares [expr {[dict size $spare_faults] == 0 && $share >= $share_low && $share <= $share_high && \
+  $farthest <= $spare_reach && $chain > 0 && $spread <= 1}] \
+  [format "%d clusters, %d cells and %d tie cells, %.2f%% of %d synthesised logic cells (%.2f%% of %d in the layout),\
+ %s, chains within %d, faults %s" $clusters $spare_cells $tie_cells $share $synth_logic $layout_share \
+  $layout_cells $reach_text $spread [expr {[llength $fault_text] ? [join $fault_text {, }] : "none"}]]
 
 if {$failures} {
   puts "floorplan check: $failures failed"

@@ -37,7 +37,7 @@ proc report {name frozen eco} {
   verdict $name [expr {[llength $frozen] > 0 && [llength $lost] == 0 && [llength $added] == 0}] $detail
 }
 
-# macros and grid of both databases
+# macros, spares and grid of both databases
 foreach side {frozen eco} variable {FROZEN_DB ECO_DB} {
   set path [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
   if {![file isfile $path]} {
@@ -53,6 +53,14 @@ foreach side {frozen eco} variable {FROZEN_DB ECO_DB} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros($side) [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+
+  set spares($side) [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set spares($side) [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
     }
   }
 
@@ -81,6 +89,40 @@ foreach side {frozen eco} variable {FROZEN_DB ECO_DB} {
 }
 
 report macros $macros(frozen) $macros(eco)
+
+# Every spare keeps its master, place, orientation and placement status, so that a metal-only change finds it where
+# the frozen layout has it. A design without spares passes with none on either side.
+set changes [dict create moved {} resized {} added {} removed {}]
+dict for {name entry} $spares(frozen) {
+  if {![dict exists $spares(eco) $name]} {
+    dict lappend changes removed $name
+    continue
+  }
+  set other [dict get $spares(eco) $name]
+  if {[lindex $entry 0] ne [lindex $other 0]} {
+    dict lappend changes resized [list $name [lindex $entry 0] [lindex $other 0]]
+  }
+  if {[lrange $entry 1 end] ne [lrange $other 1 end]} {
+    dict lappend changes moved [list $name [lrange $entry 1 end] [lrange $other 1 end]]
+  }
+}
+dict for {name entry} $spares(eco) {
+  if {![dict exists $spares(frozen) $name]} {
+    dict lappend changes added $name
+  }
+}
+set detail "[dict size $spares(frozen)] frozen"
+set changed 0
+dict for {label entries} $changes {
+  append detail ", [llength $entries] $label"
+  incr changed [llength $entries]
+}
+dict for {label entries} $changes {
+  if {[llength $entries]} {
+    append detail ", $label [lrange $entries 0 1]"
+  }
+}
+verdict spares [expr {$changed == 0}] $detail
 
 verdict supplies [expr {[llength $nets(frozen)] > 0 && $nets(frozen) eq $nets(eco)}] \
   "special nets [expr {[llength $nets(eco)] ? $nets(eco) : "none"}], frozen [expr {[llength $nets(frozen)] ? $nets(frozen) : "none"}]"

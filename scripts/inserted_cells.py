@@ -12,6 +12,7 @@ work = sys.argv[1]
 failures = []
 meta = {}
 census = {}
+spares = Counter()
 holds = []
 repairs = []
 hops = []
@@ -28,6 +29,7 @@ fields = {
     "hop": 14,
     "arrival": 2,
     "census": 2,
+    "spare": 2,
     "meta": 2,
 }
 with open(final_file) as handle:
@@ -41,6 +43,8 @@ with open(final_file) as handle:
             meta[values[0]] = values[1]
         elif kind == "census":
             census[values[0]] = int(values[1])
+        elif kind == "spare":
+            spares[values[0]] = int(values[1])
         elif kind == "arrival":
             arrivals[values[0]] = float(values[1])
         elif kind == "hold":
@@ -204,12 +208,15 @@ print(table(["cells", "count"], [
     ["reset and scan-enable trees", census.get("planned_trees", 0)],
     ["planned trees of other nets over fanout 8", census.get("net_trees", 0)],
     ["tie cells", census.get("ties", 0)],
+    ["spare cells", sum(spares.values())],
     ["macros", census.get("macros", 0)],
-    ["total", census.get("hold", 0) + census.get("repair", 0) + others],
+    ["total", census.get("hold", 0) + census.get("repair", 0) + others + sum(spares.values())],
 ], first=42))
 print(f"(antenna diodes {number(census.get('antenna', 0))} and fillers {number(census.get('fillers', 0))} not counted;"
       f" hold cells found by name alone {census.get('hold_by_name', 0)}, by master alone "
       f"{census.get('hold_by_master', 0)})")
+print("spare cells by kind, their own tie cells and diodes included: "
+      + (", ".join(f"{kind} {number(count)}" for kind, count in sorted(spares.items())) or "none"))
 
 # table 1
 print()

@@ -266,10 +266,14 @@ set hold_cells {}
 set repair_cells {}
 set repair_pattern {^(fanout|wire|max_cap|max_length|split|rebuffer|load_slew|gain|input|output)\d+$}
 append repair_pattern {|^(port_clock|clock_slew)_\d+$}
+set spares [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[is_hold $inst]} {
+  # spares and their tie cells go first, since their masters also serve as buffers, diodes and ties
+  if {[regexp {^spare_c\d+_} $name]} {
+    dict incr spares [string map {sg13g2_ {}} [$master getName]]
+  } elseif {[is_hold $inst]} {
     lappend hold_cells $inst
     if {![regexp {^hold\d+$} $name]} {
       dict incr counts hold_by_master
@@ -306,6 +310,9 @@ puts $out "meta\thold_margin\t$hold_margin"
 puts $out "meta\tworst_hold\t[format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
 dict for {kind count} $counts {
   puts $out "census\t$kind\t$count"
+}
+dict for {kind count} $spares {
+  puts $out "spare\t$kind\t$count"
 }
 
 # Repair round of each hold cell: the first of the flow's databases after a hold repair, beside this one, that holds

@@ -14,6 +14,7 @@ MAX_FANOUT = 8
 DIODE_CELLS = {"sg13g2_antennanp"}
 # the reset synchronizer's own flip-flops are reset from the port
 RESET_PORTS = {"rst_n"}
+SPARE_FLOP = re.compile(r"spare_c\d+_dff\d+$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
@@ -106,7 +107,7 @@ def read_netlist(file_name):
 
 class Netlist:
     def __init__(self, file_name, cells):
-        self.text, self.instances, self.inputs, aliases = read_netlist(file_name)
+        self.text, self.instances, self.inputs, self.aliases = read_netlist(file_name)
         if not self.instances:
             raise ValueError(f"no cell instance read from {file_name}")
         unknown = sorted({cell for cell, pins, span in self.instances.values() if cell not in cells})
@@ -121,7 +122,7 @@ class Netlist:
                 self.diodes += 1
                 continue
             for pin, net in pins.items():
-                net = self.resolve(net, aliases)
+                net = self.resolve(net, self.aliases)
                 if pin in cells[cell]["outputs"]:
                     self.drivers[net] = (name, pin)
                 else:
@@ -152,6 +153,23 @@ class Netlist:
             net = pins.get(self.cells[cell]["input"])
             buffers += 1
         return net, buffers
+
+    def planned_path(self, net, root, prefix):
+        """Whether a net hangs below the root behind at least one buffer, every one of them a planned one."""
+        net = self.resolve(net, self.aliases)
+        buffers = 0
+        seen = set()
+        while net != root:
+            if net not in self.drivers or net in seen:
+                return False
+            seen.add(net)
+            name, pin = self.drivers[net]
+            cell, pins, span = self.instances[name]
+            if not self.cells[cell]["buffer"] or not name.startswith(prefix):
+                return False
+            net = self.resolve(pins.get(self.cells[cell]["input"], ""), self.aliases)
+            buffers += 1
+        return buffers > 0
 
     def walk(self, root):
         """Each load below a root net through buffers, with its depth, and the tree's nets and buffers."""
@@ -236,6 +254,18 @@ def check(netlist, kind, failures):
     if unplanned:
         failures.append(f"{kind}: {len(unplanned)} buffers in the tree that are not planned ones, "
                         f"such as {unplanned[0]}")
+
+    # A metal-only change cannot give a spare flip-flop its reset later, so each one must hang on the planned tree.
+    if kind == "reset":
+        spares = [(name, pin) for name, (cell, pins, span) in sorted(netlist.instances.items())
+                  if SPARE_FLOP.match(name) for pin in sorted(netlist.cells[cell]["asynchronous"])]
+        stray = [f"{name}/{pin}" for name, pin in spares
+                 if not netlist.planned_path(netlist.instances[name][1].get(pin, ""), root, prefix)]
+        print(f"tree_depth: reset: spare flip-flops: {len(spares) - len(stray)} reset pins through the tree")
+        for load in stray[:5]:
+            failures.append(f"reset: spare flip-flop {load} is not reached through the tree")
+        if len(stray) > 5:
+            failures.append(f"reset: {len(stray)} spare flip-flop reset pins not reached through the tree in all")
 
 
 def main():

@@ -34,3 +34,8 @@ built = "build/views_eco/gain_optimizer.lef"
 [[rebuilt]]
 committed = "views/eco/*.lib"
 built = "build/views_eco/*.lib"
+
+# Enabled once the release's first list of spare cells is committed.
+# [[rebuilt]]
+# committed = "views/eco/spare_cells.tsv"
+# built = "build/views_eco/spare_cells.tsv"

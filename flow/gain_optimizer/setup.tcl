@@ -67,6 +67,23 @@ set place_density 0.62
 set global_place_options {}
 set port_buffer sg13g2_buf_4
 
+# Spare cells for metal-only changes: clusters on a grid of about spare_pitch um over the standard-cell area, with
+# none farther than spare_reach um from a logic cell and no logic cell farther than that from a cluster. Each holds
+# spare_flops scan flip-flops behind a clock gate of its own, and the gates and diodes of spare_gates (cell, count).
+set spare_pitch 215.0
+set spare_reach 150.0
+# no cluster within spare_clearance um of a macro's halo, where the pin registers stand
+set spare_clearance 20.0
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops 4
+set spare_clock_gate sg13g2_slgcp_1
+set spare_gates {
+  sg13g2_mux2_1 2 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_antennanp 2
+  sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+}
+set spare_test_enable test_enable
+set spare_reset reset_n
+
 # planned reset and scan-enable trees, as prefix and root net
 set tree_roots {reset_tree reset_n scan_enable_tree scan_enable}
 set tree_fanout 8
@@ -91,6 +108,9 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# A gap of four sites (1.92 um) or more takes decoupling cells, which the kit's decap_4 fills exactly.
+set decap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set antenna_cell sg13g2_antennanp
 set route_iterations 64
 set antenna_rounds 3

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Writes a copy of a final netlist with three faults in its planned trees: the deepest reset pin three buffers
-# further down, one tree net given a ninth load, and one scan-enable pin fed from test_mode instead of the tree.
+# Writes a copy of a final netlist with four faults in its planned trees: the deepest reset pin three buffers
+# further down, the first other spare flip-flop reset from a buffer of its own, one tree net given a ninth load, and
+# one scan-enable pin fed from test_mode instead of the tree.
 import argparse
 import os
 import re
@@ -37,6 +38,15 @@ for step in range(1, 4):
     previous = f"{prefix}bad_{step}_out"
 edits.append((name, pin, previous))
 
+# A netlist without spare flip-flops would leave this input short of a fault, so it stops here.
+spares = sorted(load for load in reset_pins if tree_depth.SPARE_FLOP.match(load[0]) and load != deepest)
+if not spares:
+    print(f"FAIL tree_depth_bad: no spare flip-flop in {arguments.source}")
+    sys.exit(1)
+spare = spares[0]
+added.append(f" sg13g2_buf_2 tree_bad_spare (.A({verilog_name(root)}), .X(tree_bad_spare_out));")
+edits.append((*spare, "tree_bad_spare_out"))
+
 # a ninth load on the scan-enable tree net with the most, taken from another leaf net
 root, prefix, limit = tree_depth.TREES["scan_enable"]
 depths, nets, buffers = netlist.walk(root)
@@ -54,15 +64,17 @@ added.append(" sg13g2_buf_2 tree_bad_stray (.A(test_mode), .X(tree_bad_stray_out
 edits.append((*stray, "tree_bad_stray_out"))
 
 text = netlist.text
-for name, pin, net in sorted(edits, key=lambda edit: netlist.instances[edit[0]][2][0], reverse=True):
+for name in sorted({edit[0] for edit in edits}, key=lambda name: netlist.instances[name][2][0], reverse=True):
     start, end = netlist.instances[name][2]
-    statement, count = re.subn(rf"\.{pin}\s*\([^)]*\)", lambda match: f".{pin}({net})", text[start:end])
-    if count != 1:
-        sys.exit(f"tree_depth_bad: pin {pin} of {name} not found")
+    statement = text[start:end]
+    for pin, net in [(pin, net) for other, pin, net in edits if other == name]:
+        statement, count = re.subn(rf"\.{pin}\s*\([^)]*\)", lambda match: f".{pin}({net})", statement)
+        if count != 1:
+            sys.exit(f"tree_depth_bad: pin {pin} of {name} not found")
     text = text[:start] + statement + text[end:]
 end = text.rindex("endmodule")
 text = text[:end] + "\n".join(added) + "\n" + text[end:]
 with open(arguments.target, "w") as handle:
     handle.write(text)
-print(f"tree_depth_bad: {deepest[0]}/{deepest[1]} three buffers deeper, {moved[0]}/{moved[1]} moved to {crowded}, "
-      f"{stray[0]}/{stray[1]} fed from test_mode")
+print(f"tree_depth_bad: {deepest[0]}/{deepest[1]} three buffers deeper, {spare[0]}/{spare[1]} on a buffer of its "
+      f"own, {moved[0]}/{moved[1]} moved to {crowded}, {stray[0]}/{stray[1]} fed from test_mode")
