@@ -9,7 +9,9 @@ DEPTH_KNOTS ?=
 OPENROAD ?= openroad -no_init -exit
 YOSYS ?= yosys
 
-FLOW_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS)
+# The frozen design's stages never read a kit update, even when the caller names one for the ECO on make's command
+# line, which exports it.
+FLOW_ENV = env -u KIT_UPDATE DESIGN=$(DESIGN) BUILD=$(BUILD) THREADS=$(THREADS)
 SETUP = flow/open.tcl flow/repair.tcl flow/$(DESIGN)/setup.tcl
 WIRE_RC = flow/kit.tcl flow/$(DESIGN)/wire_rc.tcl
 FUNC_SDC = constraints/$(DESIGN).func.sdc
@@ -400,12 +402,16 @@ inserted-cells:
 
 # Decoupling and fill cells of a final layout, and the runs of plain fill wide enough for a decoupling cell
 DECAP_DB ?= $(BUILD)/6_final.odb
-.PHONY: decap-census
+DECAP_OUT ?= $(CHECKS)/decap_census.txt
+.PHONY: decap-census decap-census-eco
 decap-census:
 	$(call need,$(DECAP_DB))
 	@mkdir -p $(CHECKS)
 	@set -o pipefail; DESIGN=$(DESIGN) DECAP_DB=$(DECAP_DB) $(OPENROAD) scripts/decap_census.tcl 2>&1 | \
-	  grep -E "^(decap census|FAIL)" | tee $(CHECKS)/decap_census.txt
+	  grep -E "^(decap census|FAIL)" | tee $(DECAP_OUT)
+
+decap-census-eco:
+	$(MAKE) --no-print-directory decap-census DECAP_DB=$(ECO_BUILD)/6_final.odb DECAP_OUT=$(CHECKS)/decap_census_eco.txt
 
 # Power at typical by group, unit and clock domain, from the power folder of a sign-off run and the netlist, activity
 # and report beside it. The bad input is that folder with instances.tsv cut in half.
@@ -549,9 +555,9 @@ spare-view-bad:
 # each own check, then its bad-input run; all are run, and the target fails if any failed
 FROZEN_CHECKS = four-state four-state-bad scan-shift scan-shift-bad topmetal2 topmetal2-bad clock-report \
 	clock-report-bad floorplan-check floorplan-check-bad tree-depth tree-depth-bad power-breakdown power-breakdown-bad \
-	scan-capture scan-capture-bad
+	scan-capture scan-capture-bad spare-view-bad spare-reach spare-reach-bad decap-census
 ECO_CHECKS = banned-cells banned-cells-bad frozen-check frozen-check-bad topmetal2-eco topmetal2-eco-bad tree-depth-eco \
-	power-breakdown-eco scan-capture-eco
+	power-breakdown-eco scan-capture-eco decap-census-eco
 
 define own_checks
 	@failed=0; for target in $(1); do \

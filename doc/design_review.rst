@@ -7,7 +7,9 @@ change that answers it, and the test or run that covers it. The outcome column
 names the run that showed it, or says that it has not run yet. Bench
 outcomes are from the signoff bench run of the twelve cases at K = 12. R12
 was found after the RTL freeze, and its fix changes one constant of the
-frozen RTL.
+frozen RTL. R22 to R29 come from the review of the plan for release 1.3
+(spare and decoupling cells and a metal-only change), and their outcomes so
+far are from trial run r20, not from a release run.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +258,91 @@ frozen RTL.
        which 957 on SRAM pins), 623 in run r17; run r18's frozen final
        layout (run r17's) holds 762, of which 373 on SRAM pins (r12: 2,676
        and 996)
+   * - R22
+     - A metal-only change had no legal way to close an antenna violation:
+       the flow closed antennas only with new diodes, which a change in
+       metal alone cannot add.
+     - serious
+     - The metal-only flow closes antennas on the rerouted nets by layer
+       jumpers at the incremental global route, and else connects the
+       nearest free spare diode; each cluster carries two.
+     - ``make metal-eco`` and sign-off's ``antenna`` check under
+       ``gain_optimizer-metal``; the change's record counts the repairs
+     - trial run r20 (nine changes, 30 nets rerouted): no antenna on the
+       global routes, no jumper or diode needed, antenna check passes; a
+       harness change of about 1,950 um took one spare diode and ended
+       with none. Not yet run on a release layout
+   * - R23
+     - Antenna and ECO rounds would put decoupling cells back beside routed
+       wires.
+     - serious
+     - Decoupling cells go in once, before the first detailed route. Later
+       rounds lift every fill-class cell, put back each one that no new,
+       moved or resized cell overlaps, where it was, and fill what is left
+       with plain fill.
+     - DRC of the trial layout and of both final layouts (sign-off ``drc``),
+       ``make decap-census``
+     - trial run r20: 99,209 decoupling cells (91.9% of the free sites),
+       18 runs of plain fill left by the antenna rounds; DRC in the outcome
+       of ``runs/trial_r20.rst``. Final layouts not yet built
+   * - R24
+     - Spares made before the tie split would stop global placement.
+     - serious
+     - Spare flip-flops and their clock gates are made after global
+       placement and before scan stitching; the spare gates and diodes after
+       the tie split, with tie cells of their own, supplies joined, then
+       dont_touch.
+     - CI's flow through global placement with the spares in; ``make
+       floorplan-check`` (its ``spares`` item) and its bad input
+     - CI passes on commit 9fd046d with the spares; the spares item passes
+       on run r20's placed and clock-tree databases and fails on its bad
+       database
+   * - R25
+     - A metal-only change could not give a spare flip-flop its reset.
+     - serious
+     - Every spare flip-flop's reset is on the reset net before the planned
+       tree is built, and its data is tied low.
+     - ``make tree-depth``, ``tree-depth-eco``, ``tree-depth-bad``
+     - run r20's placed and clock-tree netlists: 304 spare reset pins
+       through the tree, five levels, 3,935 reset pins in all; the bad
+       netlist fails. Final netlists not yet built
+   * - R26
+     - Twenty flip-flops and a hundred gates within one unit cannot hold in
+       small units.
+     - serious
+     - The basis is a change within 300 um of any point, and the
+       integration notes give the spares within reach of each unit.
+     - ``make spare-reach`` and its bad input
+     - run r20 (routed, before the ECO rounds): 2 to 4 clusters (8 to 16
+       flip-flops, 32 to 64 gates) within 300 um of each unit's worst-placed
+       cell and 4 to 7 of its centroid, fewer than the plan's seven
+   * - R27
+     - TopMetal1 carries density fill as well as the grid.
+     - minor
+     - The metal-only flow strips and draws the fill again on Metal1 to
+       Metal5 only.
+     - Sign-off's ``frozen`` check under ``gain_optimizer-metal``, which holds
+       TopVia1 to TopMetal2
+     - trial run r20: 18,540 TopMetal1 fill shapes before and after, frozen
+       check 9 of 9
+   * - R28
+     - The router also moves neighbouring wires and clock trunks.
+     - minor
+     - The change's record lists the wires of untouched nets that moved, and
+       its hold is judged on sign-off's extraction.
+     - ``scripts/metal_record.py`` (``make metal-finish``), sign-off
+       ``slack`` under ``gain_optimizer-metal``
+     - trial run r20: 463 untouched nets moved, 315 of them clock nets;
+       flow timing within 0.01 ns of the start at every corner
+   * - R29
+     - Spare flip-flops on a free clock would take about 1 mW.
+     - minor
+     - Each cluster's flip-flops sit behind a clock gate of the cluster. Its
+       enable is held low by the cluster's first flip-flop, since a tie cell
+       would leave the flip-flops unclocked to the timer.
+     - Sign-off's ``power`` and ``constrained`` checks
+     - trial run r20 before the ECO rounds: 45.27 mW at typical on the
+       workload (release 1.2's final layout: 44.62 mW); constrained passes
 
 The reset synchronizer's flip-flops in shift mode, and the scan order around
 them, were left to the design. They are bypassed in shift, and no chain ends

@@ -423,6 +423,79 @@ supply and its grid for the stream of the shortest frames. In release 1.2
 the fit clock stops between fits, so the saving is largest where fits are
 rare: 13.4 mW on the workload, 10.47 mW on the stream of short frames.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the rows hold spare cells and decoupling cells, so that a
+later fix can be made in Metal1 to Metal5 and their vias alone, with every
+cell and fill cell where it was. The spares stand in clusters on a grid with
+every other row shifted by half a column (12 columns of 223.9 um, rows
+224.3 um apart), thinned to the sites that the logic needs and completed by
+a row along the middle of each statistics pair's channel. No cluster lies
+within 20 um of a macro's halo, where the registers at the macro pins stand.
+Every cell's name starts with ``spare_`` and its cluster (``spare_c00`` to
+``spare_c75``), and the list of all spares with kind, place, cluster and clock
+domain is a hand-off view (``spare_cells.tsv``).
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - Connection
+   * - 4
+     - ``sg13g2_sdfrbpq_1`` (``_dff0`` to ``_dff3``)
+     - in a scan chain, reset by the reset tree, data tied low
+   * - 1
+     - ``sg13g2_slgcp_1`` (``_gate``)
+     - clock from the free subtree of the surrounding domain, test enable on
+       ``test_enable``, enable from ``_dff0``
+   * - 2
+     - ``sg13g2_mux2_1``
+     - inputs tied low, output open
+   * - 3 each
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - inputs tied low, output open
+   * - 2 each
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - inputs tied low, output open
+   * - 2
+     - ``sg13g2_antennanp``
+     - open
+   * - 1 each
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+     - inputs tied low, output open
+
+The gates' inputs are tied low by four tie cells of the cluster
+(``_tie_0`` to ``_tie_3``, at most eight inputs each). Gates, diodes, tie
+cells and their nets are dont_touch, so no repair or ECO round changes them.
+The flip-flops and their clock gate are ordinary members of the design: the
+scan chains pass through them and the reset tree drives them. The gate's
+enable comes from the cluster's first flip-flop, which resets to 0 and loads
+0, so the gate passes no edge in functional mode after reset, and in shift
+mode its test enable holds it open. A tie cell on the enable would make the
+gated clock a constant for timing, and the spare flip-flops and the scan
+inputs after them would then be unconstrained. A change that uses the spare
+flip-flops connects the gate's enable to a signal of the change (or ties it
+high) and their data inputs to their new sources.
+
+A metal-only change is a patch in ``eco/``, a TOML file with one
+``[[change]]`` table for each change: the spares that it uses, the nets that
+it creates, the pins that it connects to a net and the pins that it leaves
+open (the format is described in ``eco/metal_patch.py``). ``make metal-eco``
+reads the patch against the spare list and the cells' LEF before any
+database is read, and refuses a patch that names a cell that is not a spare,
+uses a spare twice or names a pin that the spare lacks. It then applies the
+patch to the kit-update ECO's final database, routes again only the nets
+whose pins changed, closes antennas on them by layer jumpers or, where a
+jumper does not serve, by a free spare diode of the nearest cluster, and
+draws the metal fill again on Metal1 to Metal5. TopMetal1, with the grid and
+its fill, is not touched. ``make signoff-metal`` finishes the change and
+signs it off under ``signoff/gain_optimizer_metal.toml``, which holds every
+cell, fill cell, pin and the outline to the ECO's layout and the layers from
+TopVia1 up unchanged.
+
 Hand-off views
 --------------
 

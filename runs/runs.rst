@@ -261,3 +261,16 @@ design is run r17's layout); run r19's ``--record`` runs left it unchanged.
      - 0
      - 1.58
      - release_r19.rst
+   * - r20
+     - 9fd046d (working tree), trial of release 1.3's flow: spare and
+       decoupling cells (``runs/trial_r20.rst``)
+     - detailed route; the routed copy finished without the ECO rounds and
+       signed off in part; a metal-only trial patch on that copy (frozen
+       check 9 of 9); the ECO rounds not finished by this record
+     - -0.43 (routed copy, sign-off)
+     - -0.92 (routed copy, sign-off)
+     - -0.32 (routed copy, before hold repair)
+     - 0
+     - 0 (router)
+     - -
+     - trial_r20.rst

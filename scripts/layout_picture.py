@@ -1,5 +1,5 @@
 # writes a PNG of a placed or routed DEF: klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd png=Y.png
-# standard cells in blue, SRAM macros in grey, the die outline in black
+# standard cells in blue, spare cells in orange, SRAM macros in grey, the die outline in black
 import os
 
 import pya
@@ -17,6 +17,7 @@ options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
+lefdef.instance_property_name = "name"
 options.lefdef_config = lefdef
 # macro sizes from the LEF files, since the reader gives the cells no outline
 sizes = {}
@@ -39,12 +40,18 @@ canvas = picture.create_cell("picture")
 cells = picture.layer(1, 0)
 macros = picture.layer(2, 0)
 die = picture.layer(3, 0)
+spares = picture.layer(4, 0)
 for instance in top.each_inst():
     name = instance.cell.name
     if not name.startswith(("sg13g2_", "RM_IHPSG13")) or name.startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
     width, height = sizes[name]
-    target = macros if name.startswith("RM_IHPSG13") else cells
+    if name.startswith("RM_IHPSG13"):
+        target = macros
+    elif str(instance.property("name")).startswith("spare_"):
+        target = spares
+    else:
+        target = cells
     outline = pya.Box(0, 0, int(round(width / source.dbu)), int(round(height / source.dbu)))
     canvas.shapes(target).insert(outline.transformed(instance.cplx_trans))
 canvas.shapes(die).insert(pya.Box(top.bbox()))
@@ -55,7 +62,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.max_hier()
-styles = {1: (0x3050b0, 1), 2: (0x909090, 0), 3: (0x000000, 1)}
+styles = {1: (0x3050b0, 1), 2: (0x909090, 0), 3: (0x000000, 1), 4: (0xff8000, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current().dup()

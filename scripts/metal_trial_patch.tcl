@@ -219,33 +219,38 @@ if {$corner eq "slow"} {
   set file [open $candidates_file w]
   foreach target $targets {
     lassign $target label kind rule cluster spares u v
+
+    # Where no net lies within reach of the cluster, the reach grows by half its first value, up to three times it.
     set found {}
-    foreach item $nets {
-      lassign $item net driver loads points repaired
-      set near Inf
-      set far 0
-      foreach point $points {
-        lassign $point x y
-        set distance [expr {(abs($x - $u) + abs($y - $v)) / double($dbu)}]
-        set near [expr {min($near, $distance)}]
-        set far [expr {max($far, $distance)}]
-      }
-      if {$rule eq "long"} {
-        if {$near < [lindex $long_reach 0] || $far > [lindex $long_reach 1]} {
+    for {set reach $near_reach} {![llength $found] && $reach <= 3 * $near_reach} \
+      {set reach [expr {$reach + $near_reach / 2}]} {
+      foreach item $nets {
+        lassign $item net driver loads points repaired
+        set near Inf
+        set far 0
+        foreach point $points {
+          lassign $point x y
+          set distance [expr {(abs($x - $u) + abs($y - $v)) / double($dbu)}]
+          set near [expr {min($near, $distance)}]
+          set far [expr {max($far, $distance)}]
+        }
+        if {$rule eq "long"} {
+          if {$near < [lindex $long_reach 0] || $far > [lindex $long_reach 1]} {
+            continue
+          }
+        } elseif {$far > $reach} {
           continue
         }
-      } elseif {$far > $near_reach} {
-        continue
+        set slack [get_property [get_pins $driver] slack_max]
+        set domain [lmap clock [get_property [get_pins [string range $driver 0 end-1]CLK] clocks] {get_name $clock}]
+        if {$slack < ($rule eq "long" ? $long_setup_floor : $setup_floor) || [llength $domain] != 1 || \
+          ($rule eq "fit_clk" && $domain ne "fit_clk")} {
+          continue
+        }
+        lappend found [list [expr {1000 * $repaired + ($rule eq "long" ? -$slack : $far)}] [$net getName] $driver $loads \
+          $slack $domain [expr {$rule eq "long" ? [format "%.0f um or more from" $near] : \
+          [format "within %.0f um of" $far]}]]
       }
-      set slack [get_property [get_pins $driver] slack_max]
-      set domain [lmap clock [get_property [get_pins [string range $driver 0 end-1]CLK] clocks] {get_name $clock}]
-      if {$slack < ($rule eq "long" ? $long_setup_floor : $setup_floor) || [llength $domain] != 1 || \
-        ($rule eq "fit_clk" && $domain ne "fit_clk")} {
-        continue
-      }
-      lappend found [list [expr {1000 * $repaired + ($rule eq "long" ? -$slack : $far)}] [$net getName] $driver $loads \
-        $slack $domain [expr {$rule eq "long" ? [format "%.0f um or more from" $near] : \
-        [format "within %.0f um of" $far]}]]
     }
     set found [lrange [lsort -real -index 0 $found] 0 [expr {$list_length - 1}]]
     if {![llength $found]} {

@@ -17,6 +17,36 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
+## Release 1.3, in work
+
+Release 1.3 keeps release 1.2's RTL, bench, function at the ports, outline,
+pins, macro placement and power grid, and puts spare cells and decoupling
+cells into the rows, so that the SoC can make a later fix in Metal1 to
+Metal5 alone on the kit-update ECO's layout. The flow for it is in the tree
+from commit 9fd046d: 76 clusters of 23 spare cells (`flow/spares.tcl`),
+decoupling cells in every gap of four sites or more before detailed routing,
+ECO and antenna rounds that put back every fill and decoupling cell that no
+new, moved or resized cell covers, and the metal-only flow (`make
+metal-eco`, `make signoff-metal`, `signoff/gain_optimizer_metal.toml`).
+
+No release run has built it yet, so release 1.3 is not signed off and has
+no targets table. Trial run r20 (`runs/trial_r20.rst`) took the flow
+through detailed routing, and a copy of its routed layout, finished without
+the ECO rounds, was signed off in part and took a metal-only trial patch:
+
+| Figure | Release 1.2 (r18) | Trial r20, routed, before the ECO rounds | Release 1.3 target |
+|---|---|---|---|
+| Spare cells | none | 1,748 in 76 clusters, 2.33% of the 75,019 logic cells (304 tie cells apart); farthest logic cell 144.1 um from a cluster | 1.5% to 2.5%, within 150 um |
+| Decoupling cells | none | 99,209, 91.9% of the free sites, 18 gaps of four sites or more with plain fill | every free gap of 1.92 um where DRC holds |
+| Power at typical, workload | 44.62 mW | 45.27 mW (no ECO rounds yet) | at most 46.0 mW |
+| Sign-off on the routed copy | - | structure, equiv, rtl, gatesim, crossings, placement, grid, routing, antenna, lvs, ir, power pass; slack, electrical and clocks fail as expected before the ECO rounds | all pass after the ECO rounds |
+| Metal-only trial change | - | nine changes in nine clusters, 30 nets rerouted, every cell and fill cell as before, sign-off `frozen` 9 of 9 with `base_layers` | SIGNOFF PASS under `gain_optimizer-metal` |
+
+What remains for the release is one `make signoff` from a clean checkout of
+the release commit, `make metal-trial-patch` and `make signoff-metal` on its
+kit-update ECO, the release bars for the three configurations, the views
+with the spare list, and the targets table.
+
 ## Release 1.2
 
 Release 1.2 is the design at commit 221557c. Run r19
@@ -227,6 +257,17 @@ Closed:
 
 Open:
 
+- Release 1.3 (above): the flow is in the tree, the release run is not
+  made. The frozen check of the metal-only configuration holds TopVia1 to
+  TopMetal2 and not Metal1 to Metal5, because sign-off's `[frozen] layers`
+  lists the layers that must stay as they were; the own frozen check
+  (`frozen-check-metal`) holds the grid's Metal5 stripes. The spare clock
+  gates take their enable from the cluster's first spare flip-flop and not
+  from a tie cell, so that the timer sees the spares clocked. Within 300 um
+  of each unit's worst-placed cell stand 2 to 4 clusters, fewer than the
+  seven that the plan's sizing assumed (`make spare-reach`). The global
+  route stage's rerun without a clock net's non-default rule after GRT-0183
+  ran by hand once and has not yet run by itself.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors of release 1.0 are argued equivalent, each with the
@@ -331,7 +372,8 @@ It checks that the committed cases equal the generator's output, runs the fit
 accuracy check, runs `signoff run signoff/gain_optimizer.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and
-scan check with its bad-input run.
+scan check with its bad-input run, the spare list of the placed database and
+the metal patch reader on its three bad patches.
 
 Other targets:
 
@@ -358,6 +400,11 @@ Other targets:
 | `make knot-check`, `pivot-skip-proof` | the formal checks of the knot map's ready window and of the pivot skip into `build/knot/` (`knot-check-bad` and `pivot-skip-proof-bad` run them on bad inputs) |
 | `make mutant-proofs` | the formal proofs of the mutant survivors' reasons into `build/proof/` (`mutant-proofs-bad` runs each on a bad input, which must give a counterexample) |
 | `make signoff` | the whole flow and the kit-update ECO from a clean checkout, the hand-off views of both, `signoff run` on both configurations, and the own checks; with `-j2` the frozen design's sign-off runs beside the ECO (5 h 49 min at seven threads in r19, 4 h 13 min at eight in r12). Under `SIGNOFF_MODE=--release` run the two halves one after the other, since side by side with another layout run they ran out of memory in r10 |
+| `make metal-trial-patch` | writes the trial patch of the metal-only flow from the kit-update ECO's final layout (`METAL_TRIAL`, default `eco/metal_trial.toml`) |
+| `make metal-eco`, `metal-finish` | applies the patch (`METAL_PATCH`) to the kit-update ECO's final database in `build/gain_optimizer_metal/`, finishes it and writes the change's record (`metal_record.txt`); `metal-patch-bad` runs the patch reader on three bad patches |
+| `make signoff-metal` | the change, `signoff run signoff/gain_optimizer_metal.toml` and the own checks that apply to it |
+| `make spare-reach` | spare flip-flops and gates within 300 um of each unit of a final layout (`SPARE_DB`), as a table for the integration notes (`spare-reach-bad` runs it without the clusters near the output stage) |
+| `make decap-census` | decoupling and fill cells of a layout (`DECAP_DB`), with the gaps of four sites or more that hold plain fill |
 | `make signoff-frozen`, `signoff-eco` | the two halves of `make signoff`: the frozen design and the kit-update ECO, each with `signoff run --record` and its own checks; `SIGNOFF_MODE=--release` runs both under the release bars instead, once their records are committed |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
