@@ -282,9 +282,10 @@ far are from trial run r20, not from a release run.
        with plain fill.
      - DRC of the trial layout and of both final layouts (sign-off ``drc``),
        ``make decap-census``
-     - trial run r20: 99,209 decoupling cells (91.9% of the free sites),
-       18 runs of plain fill left by the antenna rounds; DRC in the outcome
-       of ``runs/trial_r20.rst``. Final layouts not yet built
+     - trial run r20, routed: 99,209 decoupling cells (91.9% of the free
+       sites), 18 runs of plain fill left by the antenna rounds; sign-off's
+       DRC (862 rules) finds no marker, M1.b included. Final layouts not
+       yet built
    * - R24
      - Spares made before the tie split would stop global placement.
      - serious

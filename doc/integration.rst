@@ -531,6 +531,10 @@ views of a layout as it stands, the GDS is marked old, for example
    * - scan_chains.txt
      - Each chain's input, length, flip-flops in shift order, and output, as
        stitched (the ECO keeps the frozen design's chains)
+   * - spare_cells.tsv
+     - From release 1.3: every spare cell with its master, the lower-left
+       corner of its place in um, its cluster and its clock domain
+       (``scripts/spare_view.tcl``)
 
 Each Liberty model is written in a session of its own with one corner loaded,
 from the mode's SDC without its driving cell, because the model would

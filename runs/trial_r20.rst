@@ -12,8 +12,8 @@ the flow, not a release.
 
 .. figure:: trial_r20.png
 
-   Run r20's routed layout (``make`` picture by ``scripts/layout_picture.py``):
-   standard cells blue, spare cells orange, SRAMs grey.
+   Run r20's routed layout, drawn by ``scripts/layout_picture.py``: standard
+   cells blue, spare cells orange, SRAMs grey.
 
 Spare cells
 -----------
@@ -140,14 +140,21 @@ bench are release 1.2's):
    PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 3606 s
 
 The spare cells pass the structure, equivalence, netlist simulation and
-layout-versus-schematic checks without an entry of their own. Slack,
+layout-versus-schematic checks without an entry of their own. The kit's DRC
+deck, main and extra rules (862 rules), finds no marker in the routed layout
+with its 99,209 decoupling cells, so M1.b holds beside every one of them and
+none has to be left out. Slack,
 electrical and clock slew fail as any layout does before the ECO rounds:
 setup -0.43 ns at slow (4 endpoints), hold -0.32 ns at fast (30 endpoints),
 and 18 clock pins over the typical slew limit. The power on the workload is
 45.27 mW at typical, against 44.62 mW for release 1.2's final layout, which
-has been through the rounds.
+has been through the rounds. The clock network takes 19.10 mW (18.62 mW in
+release 1.2), most of the difference, since the 76 spare clock gates hang on
+the trees; leakage, decoupling cells included, is 0.099 mW. The standard
+cells take 1.64 mm2 (1.58 mm2).
 
 Metal-only trial change
 -----------------------
