@@ -206,10 +206,25 @@ flow's final reports. Both sides are timed on the kit update's extraction.
      - 18,540
 
 Sign-off under a copy of ``signoff/gain_optimizer_metal.toml`` pointed at
-the copy passed ``frozen`` (9 of 9 items: logic, base_layers, pins,
-pin_order, outline, and TopVia1 to TopMetal2 unchanged), ``equiv``,
-``structure``, ``placement`` and ``antenna``. Its slack fails as the start's
-does, because the start had no ECO rounds.
+the copy ran ten checks:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  placement    3 of 3 items passed, 44 s
+   PASS  antenna      1 of 1 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   FAIL  electrical   11 of 19 items passed, 181 s
+   FAIL  slack        26 of 36 items passed, 187 s
+   PASS  frozen       9 of 9 items passed, 402 s
+   PASS  lvs          11 of 11 items passed, 954 s
+   PASS  routing      6 of 6 items passed, 1622 s
+   PASS  drc          3 of 3 items passed, 3378 s
+
+The frozen check found no change in logic, base_layers, pins, pin_order,
+outline and TopVia1 to TopMetal2, so the inserted spare buffers and inverter
+pairs count as the kinds of change that logic allows. Slack and electrical
+fail as the start's do, because the start had no ECO rounds.
 
 The plan asked for ``layers`` limited to Metal1 to Metal5 and their vias.
 Sign-off's ``layers`` lists the layers that must stay as they were, and with

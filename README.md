@@ -40,7 +40,7 @@ the ECO rounds, was signed off in part and took a metal-only trial patch:
 | Decoupling cells | none | 99,209, 91.9% of the free sites, 18 gaps of four sites or more with plain fill; sign-off DRC (862 rules) passes | every free gap of 1.92 um where DRC holds |
 | Power at typical, workload | 44.62 mW | 45.27 mW (no ECO rounds yet) | at most 46.0 mW |
 | Sign-off on the routed copy | - | structure, equiv, rtl, gatesim, crossings, placement, grid, routing, antenna, drc, lvs, ir, power pass; slack, electrical and clocks fail as expected before the ECO rounds | all pass after the ECO rounds |
-| Metal-only trial change | - | nine changes in nine clusters, 30 nets rerouted, every cell and fill cell as before, sign-off `frozen` 9 of 9 with `base_layers` | SIGNOFF PASS under `gain_optimizer-metal` |
+| Metal-only trial change | - | nine changes in nine clusters, 30 nets rerouted, every cell and fill cell as before; sign-off frozen (9 of 9, `base_layers` kept), equiv, drc, lvs, routing and antenna pass, slack and electrical fail as the start's do | SIGNOFF PASS under `gain_optimizer-metal` |
 
 What remains for the release is one `make signoff` from a clean checkout of
 the release commit, `make metal-trial-patch` and `make signoff-metal` on its
