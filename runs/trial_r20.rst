@@ -108,6 +108,60 @@ and hold repair 2 min 26 s, global route 10 min 23 s, detailed route 1 h 38
 min (33 min for the first pass and three antenna rounds after it; release
 1.2's run r19 took 1 h 08 min).
 
+Hold cells of the fit domain's spare gates
+------------------------------------------
+
+At detailed route run r20 held 881 hold cells, all from the hold repair
+after the clock tree, against 623 in run r19 at the same stage. By
+``make inserted-cells``:
+
+.. list-table:: Hold cells after the clock tree, by path class
+   :header-rows: 1
+
+   * - Class
+     - Run r19 (routed)
+     - Run r20
+     - Fit spare gates on the free branch
+   * - scan shift
+     - 44
+     - 143
+     - 95
+   * - core_clk
+     - 59
+     - 70
+     - 70
+   * - fit_clk
+     - 8
+     - 246
+     - 12
+   * - core_clk to fit_clk
+     - 95
+     - 95
+     - 129
+   * - SRAM pins
+     - 373
+     - 263
+     - 262
+   * - input ports
+     - 44
+     - 64
+     - 64
+   * - total
+     - 623
+     - 881
+     - 632
+
+The 246 on fit_clk paths lie between free fit registers and registers
+behind the segmenter's and the matrix's clock gates. The clock tree puts the
+fit domain's gates on a branch of their own, and the 46 spare gates of the
+fit domain made that branch a level deeper, so every gated fit register came
+later. The spare gates of the fit domain now hang on the free branch
+(``flow/gain_optimizer/clock.tcl``). The clock tree stage, run again with
+that change on run r20's placed database, gives the last column. It has not
+been taken through routing, and run r20's own ECO rounds run on the earlier
+tree. The 51 more scan-shift cells than in run r19 are the entries of the
+chains into the spare flip-flops, whose clock comes through their gate.
+
 Routed copy, signed off in part
 -------------------------------
 

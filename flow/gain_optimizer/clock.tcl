@@ -35,13 +35,15 @@ foreach {name net} [list fit_free_root $fit_free_net fit_gates_root $fit_gates_n
   $buffer setLocation [expr {$x + [[$clock_mux getMaster] getWidth] + [[$fit_gate getMaster] getWidth]}] $y
   $buffer setPlacementStatus PLACED
 }
+# The spare clusters' gates go with the free registers, because on the gate branch they made it a level deeper and
+# every gated fit register later (246 hold cells on fit_clk paths at detailed route in trial run r20, against 8).
 foreach iterm [$fit_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm getIoType] ne "INPUT" || [string match fit_*_root [$inst getName]]} {
     continue
   }
   $iterm disconnect
-  if {[$inst findITerm GCLK] ne "NULL"} {
+  if {[$inst findITerm GCLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
     $iterm connect $fit_gates_net
   } else {
     $iterm connect $fit_free_net

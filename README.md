@@ -39,6 +39,7 @@ the ECO rounds, was signed off in part and took a metal-only trial patch:
 | Spare cells | none | 1,748 in 76 clusters, 2.33% of the 75,019 logic cells (304 tie cells apart); farthest logic cell 144.1 um from a cluster | 1.5% to 2.5%, within 150 um |
 | Decoupling cells | none | 99,209, 91.9% of the free sites, 18 gaps of four sites or more with plain fill; sign-off DRC (862 rules) passes | every free gap of 1.92 um where DRC holds |
 | Power at typical, workload | 44.62 mW | 45.27 mW (no ECO rounds yet) | at most 46.0 mW |
+| Hold cells | 762 (final) | 881 after the clock tree; 632 with the fit spare gates moved to the free branch (clock tree stage only) | at most 800 (762 and 5%) |
 | Sign-off on the routed copy | - | structure, equiv, rtl, gatesim, crossings, placement, grid, routing, antenna, drc, lvs, ir, power pass; slack, electrical and clocks fail as expected before the ECO rounds | all pass after the ECO rounds |
 | Metal-only trial change | - | nine changes in nine clusters, 30 nets rerouted, every cell and fill cell as before; sign-off frozen (9 of 9, `base_layers` kept), equiv, drc, lvs, routing and antenna pass, slack and electrical fail as the start's do | SIGNOFF PASS under `gain_optimizer-metal` |
 
@@ -267,7 +268,9 @@ Open:
   of each unit's worst-placed cell stand 2 to 4 clusters, fewer than the
   seven that the plan's sizing assumed (`make spare-reach`). The global
   route stage's rerun without a clock net's non-default rule after GRT-0183
-  ran by hand once and has not yet run by itself.
+  ran by hand once and has not yet run by itself. The spare gates of the fit
+  domain now hang on the fit clock's free branch, which took the hold cells
+  after the clock tree from 881 to 632; that change has not yet been routed.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors of release 1.0 are argued equivalent, each with the
