@@ -29,8 +29,8 @@ ECO and antenna rounds that put back every fill and decoupling cell that no
 new, moved or resized cell covers, and the metal-only flow (`make
 metal-eco`, `make signoff-metal`, `signoff/gain_optimizer_metal.toml`).
 
-No release run has built it yet, so release 1.3 is not signed off and has
-no targets table. Trial run r20 (`runs/trial_r20.rst`) took the flow
+No release run has built it yet, so release 1.3 is not signed off, and the
+released design is still release 1.2 below. Trial run r20 (`runs/trial_r20.rst`) took the flow
 through detailed routing, and a copy of its routed layout, finished without
 the ECO rounds, was signed off in part and took a metal-only trial patch:
 
