@@ -632,6 +632,44 @@ def review_cut(knots, outputs=False):
     return case
 
 
+# fit fields of the status packet while a fit runs
+
+def one_beat_lines(case, seed, tile_map, gap_after):
+    # a frame of one beat a line, ended by the start of line after its last line (incomplete, short lines)
+    case.map(seed, tile_map)
+    case.frame(512, 64, edits={line: {"beats": 1} for line in range(64)})
+    case.beats(64, 0, 1, sol=True)
+    case.idle(gap_after)
+
+
+def status_fit(knots, outputs=False):
+    case = Case("status_fit", knots, outputs)
+    case.config(gm.config_beats(512, 64))
+    case.idle(10)
+    tiles = paint(tissue_map(2500, 0.3), range(5, 8), range(2, 4), 6)
+    small(case, 1401, tiles, gap_after=4)
+    one_beat_lines(case, 1402, tiles, 30)
+    case.note("Frame 0 is complete, followed by four idle cycles. Frame 1 starts on the fifth cycle after frame "
+              "0's last beat, which swaps the statistics sets and starts the first fit after reset, on frame 0. "
+              "Frame 1 has one beat a line and ends with the start of line after its 64th line, so it is "
+              "incomplete; its status packet leaves while that fit runs and gives beats 2 and 3 as zero, in "
+              "full, since no fit has ended.")
+    small(case, 1403, tissue_map(3000, 0.35), gap_after=5)
+    case.note("Frame 2 is complete and starts 30 cycles after frame 1's packet: no swap, as frame 1 is "
+              "incomplete. Frame 0's fit ended during frame 2, after frame 1 had ended, so frame 2's packet "
+              "reports frame 0's fit with the length window from frame 0's end to its swap.")
+    one_beat_lines(case, 1404, tiles, 30)
+    case.note("Frame 3 starts on the sixth cycle after frame 2's last beat, swaps the sets and starts the fit of "
+              "frame 2. It has one beat a line, so its packet leaves while that fit runs and reports frame 0's "
+              "fit, its fields compared in full and its length against the window.")
+    case.idle(16384)
+    small(case, 1405, tissue_map(2000, 0.3), gap_after=20)
+    case.note("After 16,384 idle cycles, in which frame 2's fit ends, frame 4 is complete, starts no fit "
+              "(frame 3 is incomplete) and its packet reports frame 2's fit.")
+    case.finish()
+    return case
+
+
 # extremes
 
 def extremes(knots, outputs=False):
@@ -782,6 +820,7 @@ BUILDERS = {
     "extremes": extremes,
     "scan_clock": scan_clock,
     "short_frames": short_frames,
+    "status_fit": status_fit,
 }
 
 

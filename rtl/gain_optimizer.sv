@@ -319,6 +319,7 @@ module gain_optimizer
     .beat_line_start    (beat_line_start),
     .beat_last          (beat_last),
     .frame_end          (frame_end),
+    .stats_swap         (classify_stats_swap),
     .even_result        (even_result),
     .odd_result         (odd_result),
     .frame_number       (frame_number),

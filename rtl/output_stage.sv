@@ -9,6 +9,7 @@ module output_stage (
   input  logic        beat_line_start,
   input  logic        beat_last,
   input  logic        frame_end,
+  input  logic        stats_swap,
 
   // stage 9 samples
   input  logic [19:0] even_result,
@@ -30,7 +31,7 @@ module output_stage (
   input  logic [7:0]  committed_count,
   output logic        counts_clear,
 
-  // last fit that ended
+  // fit results, valid in the cycle of fit_done
   input  logic        fit_done,
   input  logic [15:0] fit_frame_number,
   input  logic [1:0]  fit_outcome,
@@ -59,7 +60,14 @@ module output_stage (
   logic [1:0]  status_index;
   logic [7:0]  lost_count;
   logic [15:0] cycle_count;
+  logic        fit_running;
+  logic        fit_result_clk;
   logic [15:0] fit_cycles;
+  logic [15:0] last_frame_number;
+  logic [1:0]  last_outcome;
+  logic [9:0]  last_tissue_count;
+  logic [9:0]  last_anechoic_count;
+  logic [4:0]  last_pivot_index;
 
   logic [36:0] status_word0;
   logic [47:0] status_word1;
@@ -110,20 +118,51 @@ module output_stage (
     end
   end
 
-  // fit length, from the end of a frame to the fit's completion
+  // fit length, from the end of the fitted frame to the fit's completion
+  // A fit starts at the statistics set swap after the fitted frame's end, and no frame ends between the two, so the
+  // count restarts at a frame's end only while no fit runs, or in the cycle that ends one. A frame that ends while a
+  // fit runs leaves the count of that fit as it is.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cycle_count <= '0;
-      fit_cycles <= '0;
+      fit_running <= 1'b0;
     end else begin
-      if (frame_end) begin
+      if (frame_end && (!fit_running || fit_done)) begin
         cycle_count <= '0;
       end else begin
         cycle_count <= cycle_count + {15'd0, ~&cycle_count};
       end
-      if (fit_done) begin
-        fit_cycles <= cycle_count;
+      if (stats_swap) begin
+        fit_running <= 1'b1;
+      end else if (fit_done) begin
+        fit_running <= 1'b0;
       end
+    end
+  end
+
+  // the last fit that ended, every field taken on the edge after its completion, zero until the first one ends
+  clock_gate u_fit_result_gate (
+    .clk         (clk),
+    .enable      (fit_done),
+    .test_enable (test_enable),
+    .gated_clk   (fit_result_clk)
+  );
+
+  always_ff @(posedge fit_result_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fit_cycles <= '0;
+      last_frame_number <= '0;
+      last_outcome <= '0;
+      last_tissue_count <= '0;
+      last_anechoic_count <= '0;
+      last_pivot_index <= '0;
+    end else begin
+      fit_cycles <= cycle_count;
+      last_frame_number <= fit_frame_number;
+      last_outcome <= fit_outcome;
+      last_tissue_count <= fit_tissue_count;
+      last_anechoic_count <= fit_anechoic_count;
+      last_pivot_index <= fit_pivot_index;
     end
   end
 
@@ -145,8 +184,8 @@ module output_stage (
       status_word0 <= {frame_uses_gains, frame_tlast_error, frame_long_line, frame_short_line, frame_complete,
                        7'd0, frame_lines, frame_number};
       status_word1 <= {committed_count, rejected_count, lost_count, cut_count, stray_count};
-      status_word2 <= {fit_anechoic_count, fit_tissue_count, fit_outcome, fit_frame_number};
-      status_word3 <= {fit_pivot_index, fit_cycles};
+      status_word2 <= {last_anechoic_count, last_tissue_count, last_outcome, last_frame_number};
+      status_word3 <= {last_pivot_index, fit_cycles};
     end
   end
 

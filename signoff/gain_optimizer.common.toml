@@ -32,3 +32,10 @@ reason = "scan flops are swapped in after synthesis, and the chains and their lo
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock domain to the other; it is transparent while the launching flip-flop's clock is low, lies on the shift path only, and has its reset tied inactive"
+
+# the status-packet case: the bench runs twelve cases at most, all of them the locked ones, so the case on the fit
+# fields of packets that leave while a fit runs is a second run set of the same bench
+[[extra_bench]]
+top = "gain_optimizer_tb"
+files = ["tb/gain_optimizer_tb.sv"]
+plusargs = ["+case=status_fit"]
