@@ -26,8 +26,21 @@ The figures of this section are run r21's (``runs/build_r21.rst``).
 
 Release 1.3 puts spare cells and decoupling cells into the rows, so that the
 SoC can make a later fix in Metal1 to Metal5 alone (see Spare cells and
-metal-only changes). Its function at the ports is release 1.2's, cycle for
-cycle: the RTL and the testbench are unchanged.
+metal-only changes), and fixes erratum E2 of release 1.2. Apart from that fix
+its function at the ports is release 1.2's, cycle for cycle.
+
+Erratum E2 of release 1.2 and earlier: beats 2 and 3 of a status packet that
+leaves while a fit runs describe the running fit (its frame number, outcome 0
+and its tissue and anechoic counts so far) instead of the last fit that
+ended, and a frame that ends while a fit runs moves the start of that fit's
+reported length to its own end, so the length comes out short by the
+distance between the two frame ends. Samples and gains are not affected. In
+release 1.3 every field of beats 2 and 3 is taken together when a fit ends,
+the length counts from the end of the fitted frame, and beats 2 and 3 are
+zero until the first fit after reset ends. An SoC that reads those fields
+from release 1.2 can rely on beat 2 and the pivot field only in packets that
+leave while no fit runs, and on the length only when no frame ended while
+that fit ran.
 
 What changes:
 

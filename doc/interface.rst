@@ -182,7 +182,7 @@ and take no part in line or frame counting.
      - Any
    * - 2
      - [15:0]
-     - Regularization weight, lambda (Q8.8)
+     - Regularization weight, lambda (unsigned Q8.8)
      - 1024
      - Clamped to LAMBDA_MIN to LAMBDA_MAX (512 to 4096)
    * - 2
@@ -218,7 +218,9 @@ four cycles after the one in which that beat would have left). If a sample
 beat is due in any of those cycles, the packet is dropped and the lost-packet
 count is raised. A frame that is cut short by a start of frame gets no packet.
 Counts marked "since the last packet" are cleared when a packet is sent, and
-keep counting when one is dropped.
+keep counting when one is dropped. A packet takes in every beat taken up to 4
+cycles after the frame's end (the edge that took its last beat, or the start of
+line that ended it). A later beat counts toward the next packet.
 
 .. list-table:: Status packet
    :header-rows: 1
@@ -229,13 +231,15 @@ keep counting when one is dropped.
      - Field
    * - 0
      - [15:0]
-     - Frame number of the frame that ended (the first frame after reset is 0)
+     - Frame number of the frame that ended (the first frame after reset is 0,
+       and every start of frame, a cut one included, takes the next number
+       modulo 65,536)
    * - 0
      - [24:16]
      - Lines seen in that frame
    * - 0
      - [32]
-     - Frame complete so far (a stray beat after the packet can still withdraw it)
+     - Frame complete as of that cycle (a later stray beat can still withdraw it)
    * - 0
      - [33]
      - Short line seen
@@ -284,7 +288,8 @@ keep counting when one is dropped.
      - [20:16]
      - Its first pivot below the floor (outcome 3), else 0
 
-All other bits are zero.
+All other bits are zero. Until the first fit after reset ends, beats 2 and 3
+are zero.
 
 Where requests meet
 -------------------
@@ -314,7 +319,9 @@ Where requests meet
    * - Gain-table swap and end of a fit
      - The tables swap at a start of frame only if the fit's last table write
        happened in an earlier cycle. Otherwise they swap at the next start of
-       frame.
+       frame. With L the fit's reported length, a start of frame taken L + 2 or
+       more cycles after the fitted frame's end swaps the tables, and an earlier
+       one does not.
    * - Fit writes and apply reads
      - Different buffers, so the order is free.
    * - Reset during a fit, a packet or a frame

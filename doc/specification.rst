@@ -124,7 +124,8 @@ beat index of the current line, and classifies every sample beat as follows.
 * A beat without start of line whose line already has Ns/2 beats is beyond the
   line. It is dropped, and the frame has a long line.
 * A beat whose tlast differs from "beat index is Ns/2-1" is a tlast error. It
-  is still forwarded and counted in the statistics.
+  is still forwarded and counted in the statistics. Dropped beats are not
+  checked for tlast.
 * The frame ends normally with beat Ns/2-1 of line Nl-1.
 
 A frame is complete when it ended normally or by the start of line after its

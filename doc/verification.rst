@@ -174,6 +174,23 @@ The case ``short_frames`` is not one of the bench's runs. It streams eight
 power of a stream of the shortest frames (``signoff/gain_optimizer_frames.toml``).
 The bench passed it on the RTL and on run r12's final netlist.
 
+The case ``status_fit`` checks the fit fields of status packets (beats 2 and
+3) that leave while a fit runs. The bench runs twelve cases at most, and the
+twelve above are the locked ones, so sign-off runs this case as the
+configuration's extra bench (``[[extra_bench]]``: the same bench with
+``+case=status_fit``), whose runs count for coverage and mutants but not at a
+release. Frame 0 is complete and frame 1, of one beat a line, starts five
+cycles after it, swaps the statistics sets and starts the first fit after
+reset; frame 1's packet leaves 75 cycles after that swap, with beats 2 and 3
+compared in full as zero. Frame 2 is complete and ends after frame 0's fit,
+which ran while frame 1 ended; its packet reports frame 0's fit. Frame 3, of
+one beat a line, swaps the sets and starts the fit of frame 2, and its packet,
+75 cycles later, reports frame 0's fit, every field compared. Frame 4 follows
+after frame 2's fit has ended and reports it. The length in beat 3 [15:0] is
+compared with the LENGTH window of the packet, as in every case, and not
+exactly, since the specification bounds the fit's start after the swap and
+does not fix it.
+
 Formal checks of the fit domain
 -------------------------------
 

@@ -19,27 +19,36 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 
 ## Release 1.3, in work
 
-Release 1.3 keeps release 1.2's RTL, bench, function at the ports, outline,
-pins, macro placement and power grid, and puts spare cells and decoupling
-cells into the rows, so that the SoC can make a later fix in Metal1 to
-Metal5 alone on the kit-update ECO's layout. The flow for it is in the tree
-from commit 9fd046d: 76 clusters of 23 spare cells (`flow/spares.tcl`),
-decoupling cells in every gap of four sites or more before detailed routing,
-ECO and antenna rounds that put back every fill and decoupling cell that no
-new, moved or resized cell covers, and the metal-only flow (`make
-metal-eco`, `make signoff-metal`, `signoff/gain_optimizer_metal.toml`).
+Release 1.3 puts spare cells and decoupling cells into the rows, so that the
+SoC can make a later fix in Metal1 to Metal5 alone on the kit-update ECO's
+layout, and fixes erratum E2 of release 1.2 (the fit fields of the status
+packet, see Release 1.2). It keeps release 1.2's function at the ports
+otherwise, and its outline, pins, pin order, macro placement and power grid.
+The flow for the spares and decoupling cells is in the tree from commit
+9fd046d: 76 clusters of 23 spare cells (`flow/spares.tcl`), decoupling cells
+in every gap of four sites or more before detailed routing, ECO and antenna
+rounds that put back every fill and decoupling cell that no new, moved or
+resized cell covers, and the metal-only flow (`make metal-eco`, `make
+signoff-metal`, `signoff/gain_optimizer_metal.toml`). The fix of erratum E2
+is commit a184dc0, with the bench case `status_fit`.
 
 Release 1.3 is not signed off yet, and the released design is still
-release 1.2 below. Run r21 (`runs/build_r21.rst`) is its first full build:
-one `make -j2 signoff THREADS=12` from a clean clone of commit c10b5ab with
-an empty build folder. The frozen design passed every sign-off check but
-`rebuilt`, which compared the new Liberty models with release 1.2's
-committed ones, as the first run after a layout change must; the ECO's
-sign-off, started again after an out-of-memory stop with r21's views in
-place, ended SIGNOFF PASS. Both LEF abstracts equal release 1.2's byte for
-byte. Run r21's views (with the new
-spare list) and sign-off figures are committed, and the release run is a
-second clean `make signoff` from that commit, whose views must equal these.
+release 1.2 below. Run r22 builds it from a clean clone of commit a184dc0
+with an empty build folder and twelve threads: the frozen design to GDS,
+the kit-update ECO and the views of both. Its views replace run r21's under
+`views/`, since the RTL changed, and both configurations are then signed off
+with `--record` on r22's build, and under the release bars.
+
+Run r21 (`runs/build_r21.rst`) was the first full build of the spare and
+decoupling flow, with release 1.2's RTL: one `make -j2 signoff THREADS=12`
+from a clean clone of commit c10b5ab. Its frozen design passed every
+sign-off check but `rebuilt` (its Liberty models against release 1.2's),
+and its kit-update ECO, signed off again with r21's views in place, ended
+SIGNOFF PASS. Its figures are below. The metal-only trial change
+`eco/metal_trial.toml` was written from r21's kit-update ECO and signed off
+on it at commit 33da5f4 (`make signoff-metal` in a checkout of 33da5f4 on
+r21's build); it does not apply to another layout, and neither `make
+signoff` nor CI runs it.
 
 | Figure | Release 1.2 (r18) | Run r21 | Release 1.3 target |
 |---|---|---|---|
@@ -59,9 +68,8 @@ routing first; its findings (the clock gate's enable, the clusters' clearance
 from the macro halos, the fit spare gates' branch, the global route's retry)
 are in the flow that r21 ran.
 
-What remains for the release: the clean `make signoff` from the release
-commit, `make signoff-metal` on its kit-update ECO, and the release bars of
-the three configurations, one after the other.
+What remains for the release: run r22 to its views, their commit, and the
+sign-off of both configurations with `--record` and under the release bars.
 
 ## Release 1.2
 
@@ -89,6 +97,13 @@ the ECO rounds' repair of every driver that the flow's extraction reads
 within 5% of a capacitance or slew limit (`flow/extracted_electrical.tcl`).
 Run r17, the last clean make before it, failed the ECO's sign-off on one
 pin's capacitance (`runs/release_r17.rst`).
+
+Release 1.2 has one known fault (erratum E2), fixed in release 1.3: beats
+2 and 3 of a status packet that leaves while a fit runs describe the running
+fit instead of the last fit that ended, and a frame that ends while a fit
+runs shortens that fit's reported length (Gain optimizer integration notes,
+Changes from release 1.2). Samples and gains are not affected. Releases 1.0
+and 1.1 have it too.
 
 Release 1.2 was first built by run r15 at commit 7399b04, without the
 planned trees of the other nets, which missed the repair-buffer target by
@@ -172,11 +187,13 @@ Closed:
 
 - The specification, interface, verification and integration documents, the
   fit constants and the review table (`doc/`).
-- The bit-exact reference model and its twelve bench cases, and the
+- The bit-exact reference model, its twelve bench cases and the status-packet
+  case `status_fit` (run as sign-off's extra bench), and the
   fixed-point fit check against a floating-point solve (0.137 dB at most,
   frames with the deepest rows free of tissue included).
 - The RTL at full size, with `DEPTH_KNOTS` = 12, and the self-checking
-  testbench: all twelve runs pass, coverage and mutant bars are met.
+  testbench: all twelve runs and `status_fit` pass, coverage and mutant bars
+  are met.
 - The review's findings on the first full pass, each fixed at its cause
   (`runs/closure_r08.rst`): a fit is no longer skipped when the deepest rows
   hold no tissue (pivot floor 8,193, review row R12); the outline is the
