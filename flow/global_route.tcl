@@ -65,6 +65,15 @@ if {[llength [buffer_chain_links]] > 0} {
   estimate_parasitics -global_routing
 }
 
+# The estimator records each net that an edit touches after its first estimate (a diode or jumper of the antenna
+# repair, say), and a repair refuses to start while that record holds a net (EST-0104, inconsistent parasitics
+# state). estimate_parasitics -global_routing rebuilds every net's parasitics from the routes but keeps the record;
+# -placement clears it. So both run in turn before the repair that follows the antenna repair.
+proc estimate_global_route_parasitics {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 # antennas, then the last electrical repair
 # Diodes add load and jumpers lengthen nets, so electrical repair comes after them. It keeps a margin because the
 # extraction of the detailed routes read up to 11% more slew and capacitance than this estimate in run r11.
@@ -74,7 +83,7 @@ proc electrical_violations {when} {
 }
 
 repair_antennas_with_trees $antenna_cell -iterations 5 -ratio_margin 30
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 electrical_violations "after antenna repair"
 unset_case_analysis [get_ports {test_mode scan_enable}]
 repair_design -slew_margin 20 -cap_margin 20
@@ -86,7 +95,7 @@ estimate_parasitics -global_routing
 electrical_violations "after electrical repair"
 
 # The buffers split nets into new routes, and the few of those over the antenna ratio get diodes without another
-# electrical repair, which stopped on an inconsistent parasitics state (EST-0104) after a second antenna repair.
+# electrical repair.
 if {[check_antennas]} {
   repair_antennas_with_trees $antenna_cell -iterations 5 -ratio_margin 30
 }
