@@ -6,8 +6,9 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r18, release 1.2 (its frozen
-design is run r17's layout); run r19's ``--record`` runs left it unchanged.
+--record`` and holds the figures of run r21 (frozen design, kit-update ECO
+and the metal-only trial change); release 1.2's are those of run r18 at
+commit 221557c.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +275,29 @@ design is run r17's layout); run r19's ``--record`` runs left it unchanged.
      - 0 (router)
      - -
      - trial_r20.rst
+   * - r21
+     - c10b5ab, clean clone, empty build folder (``make -j2 signoff
+       THREADS=12``), release 1.2's RTL
+     - frozen design and kit-update ECO to GDS with spare and decoupling
+       cells, views, sign-off with --record of both (frozen: 29 passed,
+       rebuilt failed against release 1.2's Liberty; ECO, second start with
+       r21's views: SIGNOFF PASS), metal-only trial change SIGNOFF PASS
+     - +0.273 (ECO +0.251)
+     - 0
+     - +0.080 (ECO +0.081)
+     - 0
+     - 0
+     - 1.64
+     - build_r21.rst
+   * - r22
+     - a184dc0 to the clock tree, then ba89506 (global route fix), clean
+       clone, empty build folder (``make -j2 finish power-sources views
+       kit-eco views-eco THREADS=12``)
+     - in work: frozen design's ECO rounds; no sign-off yet
+     - +0.24 (flow, at the start of the fourth ECO round)
+     - 0 (flow)
+     - \-
+     - 0
+     - \-
+     - \-
+     - build_r22.rst

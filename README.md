@@ -33,11 +33,15 @@ signoff-metal`, `signoff/gain_optimizer_metal.toml`). The fix of erratum E2
 is commit a184dc0, with the bench case `status_fit`.
 
 Release 1.3 is not signed off yet, and the released design is still
-release 1.2 below. Run r22 builds it from a clean clone of commit a184dc0
-with an empty build folder and twelve threads: the frozen design to GDS,
-the kit-update ECO and the views of both. Its views replace run r21's under
-`views/`, since the RTL changed, and both configurations are then signed off
-with `--record` on r22's build, and under the release bars.
+release 1.2 below. Run r22 (`runs/build_r22.rst`) builds it from a clean
+clone with an empty build folder and twelve threads: commit a184dc0 to the
+clock tree, then commit ba89506, which fixes a stop of global route on
+EST-0104, from global route on. Its frozen design reached GDS (setup
++0.26 ns at slow and hold +0.08 ns at fast on the flow's extraction, not
+sign-off's), and its LEF abstract equals release 1.2's byte for byte; its
+Liberty models are committed under `views/frozen`. Its kit-update ECO, both
+sign-offs with `--record`, the own checks and the release bars have not run.
+The figures below are run r21's.
 
 Run r21 (`runs/build_r21.rst`) was the first full build of the spare and
 decoupling flow, with release 1.2's RTL: one `make -j2 signoff THREADS=12`
@@ -68,8 +72,11 @@ routing first; its findings (the clock gate's enable, the clusters' clearance
 from the macro halos, the fit spare gates' branch, the global route's retry)
 are in the flow that r21 ran.
 
-What remains for the release: run r22 to its views, their commit, and the
-sign-off of both configurations with `--record` and under the release bars.
+What remains for the release: the kit-update ECO on run r22's frozen
+design and its views, and the sign-off of both configurations with
+`--record`, the own checks and the release bars. If run r22's build folder
+is gone, a clean `make signoff THREADS=12` from the commit with r22's frozen
+views rebuilds it.
 
 ## Release 1.2
 
