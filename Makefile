@@ -111,10 +111,13 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/route.stamp
 	$(call stage,$(OPENROAD) flow/route.tcl,5_2_route)
 
 # ECO rounds on the routed database, one corner each: setup and electrical at slow, then hold at fast in both modes,
-# then setup and hold once more, and last a setup round at slow that only sizes cells
+# then setup and hold once more, and last a setup round at slow that only sizes cells. A round that changes nothing
+# copies its input with the input's date, to the second, which can be older than the input's own date; the touch keeps
+# the result newer than its input, so that a later make does not run the round again.
 define eco_round
 	$(call stage,EXTRACT_IN=$(1) EXTRACT_OUT=$(2)_in $(OPENROAD) flow/extract.tcl,$(2)_extract)
 	$(call stage,$(5) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_IN=$(1) ECO_SPEF=$(2)_in ECO_OUT=$(2) $(OPENROAD) flow/eco.tcl,$(2))
+	@touch $@
 endef
 
 $(BUILD)/5_3_eco_setup.odb: $(BUILD)/5_route.odb $(BUILD)/eco.stamp
@@ -194,6 +197,7 @@ $(ECO_BUILD)/7_6_eco_final.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.
 	$(call kit_round,7_3_eco_shift,7_4_eco_setup,func,slow)
 	$(call kit_round,7_4_eco_setup,7_5_eco,func,fast)
 	$(call kit_round,7_5_eco,7_6_eco_final,func,slow,ECO_FINAL=1)
+	@touch $@
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_6_eco_final.odb
 	$(call kit_stage,FINISH_IN=7_6_eco_final PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_7_finish)
