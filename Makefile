@@ -148,8 +148,25 @@ define final_reports
 	  test $$failed -eq 0 || { echo "final report failed in $(1)"; exit 1; }
 endef
 
-$(BUILD)/6_final.gds: $(BUILD)/5_8_eco_final.odb $(BUILD)/finish.stamp
-	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
+# Reroute stage: each net that falls apart in the extraction of the last round (flow/split_nets.py) is routed again
+# (flow/split_nets.tcl), and the extraction of the result must find none, else the stage fails and writes nothing.
+$(BUILD)/split.stamp: FORCE
+	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/split_nets.tcl flow/split_nets.py)
+
+define split_round
+	$(call $(1),EXTRACT_IN=$(2) EXTRACT_OUT=$(3)_in $(OPENROAD) flow/extract.tcl,$(3)_extract)
+	python3 flow/split_nets.py $(4)/$(3)_in.spef > $(4)/$(3).txt
+	$(call $(1),SPLIT_IN=$(2) SPLIT_OUT=$(3)_try SPLIT_NETS=$(abspath $(4))/$(3).txt $(OPENROAD) flow/split_nets.tcl,$(3))
+	$(call $(1),EXTRACT_IN=$(3)_try EXTRACT_OUT=$(3)_out $(OPENROAD) flow/extract.tcl,$(3)_check)
+	python3 flow/split_nets.py --none $(4)/$(3)_out.spef > /dev/null
+	mv $(4)/$(3)_try.odb $@
+endef
+
+$(BUILD)/5_9_split_nets.odb: $(BUILD)/5_8_eco_final.odb $(BUILD)/split.stamp
+	$(call split_round,stage,5_8_eco_final,5_9_split_nets,$(BUILD))
+
+$(BUILD)/6_final.gds: $(BUILD)/5_9_split_nets.odb $(BUILD)/finish.stamp
+	$(call stage,FINISH_IN=5_9_split_nets $(OPENROAD) flow/finish.tcl,6_finish)
 	$(call final_reports,$(BUILD),$(FLOW_ENV))
 
 # kit-update ECO on the frozen final database, in a build folder of its own
@@ -199,8 +216,14 @@ $(ECO_BUILD)/7_6_eco_final.odb: $(BUILD)/6_final.gds $(KIT_UPDATE)/banned_cells.
 	$(call kit_round,7_5_eco,7_6_eco_final,func,slow,ECO_FINAL=1)
 	@touch $@
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_6_eco_final.odb
-	$(call kit_stage,FINISH_IN=7_6_eco_final PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_7_finish)
+$(ECO_BUILD)/split.stamp: FORCE
+	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/split_nets.tcl flow/split_nets.py eco/kit_update.py)
+
+$(ECO_BUILD)/7_7_split_nets.odb: $(ECO_BUILD)/7_6_eco_final.odb $(ECO_BUILD)/split.stamp
+	$(call split_round,kit_stage,7_6_eco_final,7_7_split_nets,$(ECO_BUILD))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/7_7_split_nets.odb
+	$(call kit_stage,FINISH_IN=7_7_split_nets PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,7_8_finish)
 	$(call final_reports,$(ECO_BUILD),$(ECO_ENV))
 
 # the ECO netlist holds no banned cell; the check must fail on a netlist with one
