@@ -162,6 +162,17 @@ define split_round
 	mv $(4)/$(3)_try.odb $@
 endef
 
+# the finder on two written inputs: a net of pins that all join passes, and the split input must fail and name its two
+# broken nets, one in two pieces and one with a pin that no resistor reaches
+.PHONY: split-nets-test
+split-nets-test:
+	python3 flow/split_nets.py --none tests/split_nets/joined.spef
+	@if python3 flow/split_nets.py --none tests/split_nets/split.spef > build/split_nets_test.txt; then \
+	  echo "FAIL split-nets-test: the split input passed"; exit 1; fi
+	@printf 'split\nthree_pins_one_alone\n' | cmp -s - build/split_nets_test.txt || \
+	  { echo "FAIL split-nets-test: the split input named other nets"; cat build/split_nets_test.txt; exit 1; }
+	@echo "split-nets-test: the joined input passed, the split input failed on its two nets"
+
 $(BUILD)/5_9_split_nets.odb: $(BUILD)/5_8_eco_final.odb $(BUILD)/split.stamp
 	$(call split_round,stage,5_8_eco_final,5_9_split_nets,$(BUILD))
 

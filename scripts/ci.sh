@@ -44,6 +44,7 @@ mkdir -p build/ci
 step tools tools
 step cases make cases-check
 step fit-accuracy python3 model/check_fit.py
+step split-nets make split-nets-test
 step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
 step place make ci-place THREADS="$THREADS" BUILD="$BUILD"
 step spare-list make spare-list SPARE_LIST_DB="$BUILD/3_1_place_gp.odb" METAL_SPARES="$BUILD/spare_cells.tsv"
