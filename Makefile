@@ -148,8 +148,9 @@ define final_reports
 	  test $$failed -eq 0 || { echo "final report failed in $(1)"; exit 1; }
 endef
 
-# Reroute stage: each net that falls apart in the extraction of the last round (flow/split_nets.py) is routed again
-# (flow/split_nets.tcl), and the extraction of the result must find none, else the stage fails and writes nothing.
+# Wire repair stage: each net that falls apart in the extraction of the last round (flow/split_nets.py) gets its wire
+# written again with the same metal (flow/split_nets.tcl), and the extraction of the result must find none, else the
+# stage fails and writes nothing.
 $(BUILD)/split.stamp: FORCE
 	$(call stamp,$(SETUP) flow/kit.tcl flow/extract.tcl flow/split_nets.tcl flow/split_nets.py)
 

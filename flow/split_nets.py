@@ -3,13 +3,13 @@
 
 Reads a SPEF file from the flow's extraction (flow/extract.tcl) and lists each net of two or more pins whose
 resistor network does not join all its pins: two or more groups of resistors, or a pin that no resistor reaches. The
-routed shapes of such a net can still touch (DRC and LVS read shapes), but the database's wire joins a branch to the
-middle of a segment of another path instead of to one of its points, and extraction then gives the net two pieces;
-timing on it is then partial. The reroute stage (flow/split_nets.tcl) routes the listed nets again.
+routed shapes of such a net can still touch (DRC and LVS read shapes) while the extraction's ordering of the wire
+into trees leaves a piece apart; timing on the net is then partial. The wire repair stage (flow/split_nets.tcl)
+writes the listed nets' wires again.
 
 Usage: split_nets.py SPEF [--none]
 Writes the names, one a line, to standard output. With --none it exits with status 1 when it finds any, so that a
-stage fails when a reroute left one behind. A SPEF without a single D_NET section fails, as does an unparsed
+stage fails when the repair left one behind. A SPEF without a single D_NET section fails, as does an unparsed
 resistor line.
 """
 import sys
@@ -90,7 +90,7 @@ def main():
         print(name)
     print(f"split_nets: {len(found)} of {nets} nets fall apart in {files[0]}", file=sys.stderr)
     if none and found:
-        print("FAIL split_nets: nets fall apart after the reroute", file=sys.stderr)
+        print("FAIL split_nets: nets fall apart", file=sys.stderr)
         sys.exit(1)
 
 
