@@ -20,9 +20,11 @@ will not change with the next layout.
 Changes from release 1.2
 ------------------------
 
-Release 1.3 is in work: run r21 built it in full, and its release run has
-not yet been made, so release 1.2 stays the delivered design until then.
-The figures of this section are run r21's (``runs/build_r21.rst``).
+Release 1.3 is run r22 (``runs/build_r22.rst``): both configurations
+passed sign-off with ``--record`` and under the release bars, and it
+replaces release 1.2 as the delivered design.
+The figures of this section are run r22's (``runs/build_r22.rst``), the
+build of release 1.3 with the fix of erratum E2.
 
 Release 1.3 puts spare cells and decoupling cells into the rows, so that the
 SoC can make a later fix in Metal1 to Metal5 alone (see Spare cells and
@@ -44,27 +46,29 @@ that fit ran.
 
 What changes:
 
-* Spare cells: 1,748 in 76 clusters, 2.33% of the 75,019 logic cells, with
+* Spare cells: 1,748 in 76 clusters, 2.33% of the 74,931 logic cells, with
   304 tie cells of their own; no logic cell is more than 144.1 um from a
   cluster. Their list is a new hand-off view, ``spare_cells.tsv``.
-* Scan: the eight chains take the 304 spare flip-flops and hold 1,539 (chains
-  0 to 2) and 1,538 flip-flops (1,501 and 1,500 in release 1.2). Their ports
+* Scan: the eight chains take the 304 spare flip-flops and the registers of
+  the fix of erratum E2, 12,351 scan flip-flops in all, and hold 1,544
+  (chains 0 to 6) and 1,543 flip-flops (chain 7; 1,501 and 1,500 in release
+  1.2). Their ports
   are unchanged; the order of the flip-flops on each chain is new
   (``scan_chains.txt`` in the views).
 * Reset: the planned reset tree drives the spare flip-flops too, 304 pins
   more, five buffers deep as before.
-* Decoupling cells: 85,896 ``sg13g2_decap_8`` and 13,021 ``sg13g2_decap_4``
-  cells take 91.7% of the free sites of the rows.
-* Power: 45.37 mW at typical on the workload (44.62 mW in release 1.2), the
-  kit-update ECO 45.98 mW (45.21 mW). The clock network takes 19.19 mW
+* Decoupling cells: 85,603 ``sg13g2_decap_8`` and 12,884 ``sg13g2_decap_4``
+  cells take 91.8% of the free sites of the rows.
+* Power: 45.11 mW at typical on the workload (44.62 mW in release 1.2), the
+  kit-update ECO 45.89 mW (45.21 mW). The clock network takes 19.07 mW
   (18.62 mW).
-* Timing: setup at slow +0.273 ns and hold at fast +0.080 ns for the frozen
-  design (+0.264 and +0.085 ns), +0.251 and +0.082 ns after the kit-update
+* Timing: setup at slow +0.259 ns and hold at fast +0.081 ns for the frozen
+  design (+0.264 and +0.085 ns), +0.173 and +0.081 ns after the kit-update
   ECO (+0.303 and +0.087 ns).
 * The timing models, the netlist, the SPEF and the GDS are new.
 
 What does not change: the outline, every pin, the pin order, the blockages
-and the supply pins (the LEF abstracts of run r21's frozen design and ECO
+and the supply pins (the LEF abstracts of run r22's frozen design and ECO
 equal release 1.2's byte for byte), the ports, packets, clocks, modes, port
 budgets, the macro placement, the power grid and the TopMetal2 rules of this
 document.
@@ -535,12 +539,12 @@ high) and their data inputs to their new sources.
 Each cluster holds four spare flip-flops and 16 spare gates (its diodes and
 tie cells apart). The table gives the clusters within 300 um of each unit's
 worst-placed logic cell (the one farthest from any cluster) and of the
-unit's centroid, in run r21's final frozen layout, from ``make
+unit's centroid, in run r22's final frozen layout, from ``make
 spare-reach``. A unit is the first part of a cell's hierarchical name;
 ``top`` holds the cells whose name has none (the logic that synthesis
 flattened into the top level, the trees, and the hold and repair cells).
 
-.. list-table:: Spare clusters within 300 um of each unit (run r21)
+.. list-table:: Spare clusters within 300 um of each unit (run r22)
    :header-rows: 1
 
    * - Unit
@@ -548,7 +552,7 @@ flattened into the top level, the trees, and the hold and repair cells).
      - Clusters near the worst-placed cell
      - Clusters near the centroid
    * - ``top``
-     - 77,743
+     - 77,639
      - 2 (8 flip-flops, 32 gates)
      - 5 (20 flip-flops, 80 gates)
    * - ``u_apply_lane0``
@@ -566,27 +570,27 @@ flattened into the top level, the trees, and the hold and repair cells).
    * - ``u_fit_domain``
      - 8,606
      - 3 (12 flip-flops, 48 gates)
-     - 4 (16 flip-flops, 64 gates)
+     - 5 (20 flip-flops, 80 gates)
    * - ``u_gain_tables``
      - 714
      - 3 (12 flip-flops, 48 gates)
-     - 6 (24 flip-flops, 96 gates)
+     - 5 (20 flip-flops, 80 gates)
    * - ``u_input_stage``
      - 206
      - 3 (12 flip-flops, 48 gates)
-     - 5 (20 flip-flops, 80 gates)
+     - 4 (16 flip-flops, 64 gates)
    * - ``u_output_stage``
-     - 269
+     - 314
      - 3 (12 flip-flops, 48 gates)
-     - 6 (24 flip-flops, 96 gates)
+     - 4 (16 flip-flops, 64 gates)
    * - ``u_square_lane0``
      - 113
-     - 4 (16 flip-flops, 64 gates)
-     - 6 (24 flip-flops, 96 gates)
+     - 5 (20 flip-flops, 80 gates)
+     - 7 (28 flip-flops, 112 gates)
    * - ``u_square_lane1``
      - 113
      - 4 (16 flip-flops, 64 gates)
-     - 6 (24 flip-flops, 96 gates)
+     - 5 (20 flip-flops, 80 gates)
    * - ``u_stats_banks``
      - 557
      - 3 (12 flip-flops, 48 gates)

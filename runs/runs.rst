@@ -6,9 +6,9 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r21 (frozen design, kit-update ECO
-and the metal-only trial change); release 1.2's are those of run r18 at
-commit 221557c.
+--record`` and holds the figures of run r22 (frozen design and kit-update
+ECO) and of run r21's metal-only trial change; release 1.2's are those of
+run r18 at commit 221557c.
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +290,17 @@ commit 221557c.
      - 1.64
      - build_r21.rst
    * - r22
-     - a184dc0 to the clock tree, then ba89506 (global route fix), clean
-       clone, empty build folder (``make -j2 finish power-sources views
-       kit-eco views-eco THREADS=12``)
-     - in work: frozen design's ECO rounds; no sign-off yet
-     - +0.24 (flow, at the start of the fourth ECO round)
-     - 0 (flow)
-     - \-
+     - a184dc0 to the clock tree, ba89506 (global route fix) to the frozen
+       ECO rounds, 0dcd0a3 (wire repair stage) from there on; clean clone,
+       empty build folder, five starts of ``make -j2 finish power-sources
+       views kit-eco views-eco THREADS=12``
+     - frozen design and kit-update ECO to GDS, views, sign-off with
+       --record of both (frozen: SIGNOFF PASS, 30 checks; ECO: SIGNOFF PASS, 31 checks),
+       release bars (frozen: SIGNOFF PASS, 31 checks; ECO: SIGNOFF PASS, 32 checks)
+     - +0.259 (ECO +0.173)
      - 0
-     - \-
-     - \-
+     - +0.081 (ECO +0.081)
+     - 0
+     - 0
+     - 1.64
      - build_r22.rst

@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of release 1.2 (frozen design of runs r17 and r18): SRAMs grey, standard cells blue](runs/final_r17.png)
+![routed layout of run r22, release 1.3's build (frozen design): SRAMs grey, standard cells blue, spare cells orange](runs/final_r22.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -17,7 +17,7 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
-## Release 1.3, in work
+## Release 1.3
 
 Release 1.3 puts spare cells and decoupling cells into the rows, so that the
 SoC can make a later fix in Metal1 to Metal5 alone on the kit-update ECO's
@@ -32,51 +32,62 @@ resized cell covers, and the metal-only flow (`make metal-eco`, `make
 signoff-metal`, `signoff/gain_optimizer_metal.toml`). The fix of erratum E2
 is commit a184dc0, with the bench case `status_fit`.
 
-Release 1.3 is not signed off yet, and the released design is still
-release 1.2 below. Run r22 (`runs/build_r22.rst`) builds it from a clean
-clone with an empty build folder and twelve threads: commit a184dc0 to the
-clock tree, then commit ba89506, which fixes a stop of global route on
-EST-0104, from global route on. Its frozen design reached GDS (setup
-+0.26 ns at slow and hold +0.08 ns at fast on the flow's extraction, not
-sign-off's), and its LEF abstract equals release 1.2's byte for byte; its
-Liberty models are committed under `views/frozen`. Its kit-update ECO, both
-sign-offs with `--record`, the own checks and the release bars have not run.
-The figures below are run r21's.
+Release 1.3 is signed off: it is the design at commit 0dcd0a3 with run
+r22's views and sign-off records (commits 4e638e9 and 1f4e1e5). Both
+configurations ended SIGNOFF PASS with `--record` and under the release
+bars on run r22's build. Release 1.2 below stays available at commit
+221557c.
 
-Run r21 (`runs/build_r21.rst`) was the first full build of the spare and
-decoupling flow, with release 1.2's RTL: one `make -j2 signoff THREADS=12`
-from a clean clone of commit c10b5ab. Its frozen design passed every
-sign-off check but `rebuilt` (its Liberty models against release 1.2's),
-and its kit-update ECO, signed off again with r21's views in place, ended
-SIGNOFF PASS. Its figures are below. The metal-only trial change
-`eco/metal_trial.toml` was written from r21's kit-update ECO and signed off
-on it at commit 33da5f4 (`make signoff-metal` in a checkout of 33da5f4 on
-r21's build); it does not apply to another layout, and neither `make
-signoff` nor CI runs it.
+Run r22 (`runs/build_r22.rst`) is release 1.3's build: one clean clone with
+an empty build folder and twelve threads a stage, started at commit a184dc0
+and carried on in the same folder as the flow's faults that it met were
+fixed (EST-0104 in global route, commit ba89506; a re-run of kept ECO
+rounds, commit 3a36be6; a net that the extraction split in two, commit
+0dcd0a3). The figures below and in Targets and results are run r22's, at
+commit 0dcd0a3, from the sign-off reports of `--record`. The frozen design
+ended SIGNOFF PASS with `--record` (30 checks) and under the release bars
+(31 checks); the kit-update ECO ended SIGNOFF PASS with `--record` (31 checks) and
+under the release bars (32 checks). Every own check of the frozen design passed,
+each bad input failing as it must; every own check of the ECO passed as well (its power breakdown on a
+second start, since the first ran before the sign-off had written its
+report). The GDS, netlist and SPEF
+files stay in the run's build folder, listed in the run record with size
+and SHA-256.
 
-| Figure | Release 1.2 (r18) | Run r21 | Release 1.3 target |
+A full clean `make signoff THREADS=12` from the release commit, in one
+start, has not been run for this flow: run r22 reached its layouts in five
+starts of the same make, and each start rebuilt only the stages whose inputs
+had changed.
+
+The metal-only trial change `eco/metal_trial.toml` was written from run
+r21's kit-update ECO (release 1.2's RTL) and signed off on it at commit
+33da5f4 (`make signoff-metal` in a checkout of 33da5f4 on r21's build); it
+does not apply to run r22's layout, and neither `make signoff` nor CI runs
+it. No metal-only change has been signed off on run r22's layout.
+
+| Figure | Release 1.2 (r18) | Run r22 | Release 1.3 target |
 |---|---|---|---|
-| Spare cells | none | 1,748 in 76 clusters, 2.33% of the 75,019 logic cells (304 tie cells apart); farthest logic cell 144.1 um from a cluster | 1.5% to 2.5%, within 150 um: met |
-| Decoupling cells | none | 98,917 in the frozen layout, 91.7% of the free sites; 150 runs of plain fill of four sites or more, left by the ECO rounds beside routed wires; sign-off DRC passes | every free gap of 1.92 um where DRC holds: met before the ECO rounds; the ECO rounds' gaps take plain fill by rule |
-| Power at typical, workload | 44.62 mW (ECO 45.21 mW) | 45.37 mW (ECO 45.98 mW) | at most 46.0 mW: met |
-| Hold cells | 762 | 704 | at most 800: met |
-| Repair and planned-tree buffers | 7,169 | 7,303 (855 repair, 2,374 reset and scan-enable trees, 4,074 other trees) | at most 7,527: met |
-| Setup at slow, frozen / ECO | +0.264 / +0.303 ns | +0.273 / +0.251 ns | at least +0.15 ns: met |
-| Hold at fast, frozen / ECO | +0.085 / +0.087 ns | +0.080 / +0.081 ns | at least +0.05 ns: met |
+| Spare cells | none | 1,748 in 76 clusters, 2.33% of the 74,931 logic cells (304 tie cells apart); farthest logic cell 144.1 um from a cluster | 1.5% to 2.5%, within 150 um: met |
+| Decoupling cells | none | 98,487 in the frozen layout, 91.8% of the free sites; 147 runs of plain fill of four sites or more, left by the ECO rounds beside routed wires; sign-off DRC passes | every free gap of 1.92 um where DRC holds: met before the ECO rounds; the ECO rounds' gaps take plain fill by rule |
+| Power at typical, workload | 44.62 mW (ECO 45.21 mW) | 45.11 mW (ECO 45.89 mW) | at most 46.0 mW: met |
+| Hold cells | 762 | 641 | at most 800: met |
+| Repair and planned-tree buffers | 7,169 | 7,315 (836 repair, 2,387 reset and scan-enable trees, 4,092 other trees) | at most 7,527: met |
+| Setup at slow, frozen / ECO | +0.264 / +0.303 ns | +0.259 / +0.173 ns | at least +0.15 ns: met |
+| Hold at fast, frozen / ECO | +0.085 / +0.087 ns | +0.081 / +0.081 ns | at least +0.05 ns: met |
 | LEF abstract | equal to 1.1's | equal to release 1.2's byte for byte, both configurations | met |
-| Sign-off with `--record` | SIGNOFF PASS, both | frozen: 29 passed, `rebuilt` failed on the Liberty models against release 1.2's only; ECO (second start, with r21's views committed): SIGNOFF PASS, 31 passed; frozen release bars on r21's build: SIGNOFF PASS | SIGNOFF PASS in the release run |
-| Metal-only trial change | - | nine changes in nine clusters (3 core_clk, 6 fit_clk, one connection over 437 um), 30 nets rerouted, every cell and fill cell unchanged, no antenna repair, timing unchanged to 0.01 ns; SIGNOFF PASS under `gain_optimizer-metal` with `--record` (30 passed, frozen 9 of 9 with `base_layers` kept), setup +0.247 ns, hold +0.082 ns; release bars not yet run | SIGNOFF PASS under `gain_optimizer-metal` |
+| Sign-off with `--record` | SIGNOFF PASS, both | frozen SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31 checks) | SIGNOFF PASS in the release run |
+| Release bars | SIGNOFF PASS, both | frozen SIGNOFF PASS (31 checks), ECO SIGNOFF PASS (32 checks) | SIGNOFF PASS |
+| Metal-only trial change | - | not run on r22's layout; signed off on run r21's at 33da5f4 (see above) | SIGNOFF PASS under `gain_optimizer-metal`: met on run r21's layout only |
 
 Trial run r20 (`runs/trial_r20.rst`) took the flow through detailed
 routing first; its findings (the clock gate's enable, the clusters' clearance
 from the macro halos, the fit spare gates' branch, the global route's retry)
 are in the flow that r21 ran.
 
-What remains for the release: the kit-update ECO on run r22's frozen
-design and its views, and the sign-off of both configurations with
-`--record`, the own checks and the release bars. If run r22's build folder
-is gone, a clean `make signoff THREADS=12` from the commit with r22's frozen
-views rebuilds it.
+Nothing of the release remains to be run. Not run for it: a clean
+`make signoff` from the release commit in one start, the metal-only trial
+change on run r22's layout, and the stream of 512 x 64 frames (see
+What is closed and what is open).
 
 ## Release 1.2
 
@@ -158,33 +169,34 @@ Nl a multiple of 16 are not affected. Release 1.1 has the fix.
 
 ## Targets and results
 
-The figures are run r18's (release 1.2 at commit 221557c; its frozen
-layout is run r17's, and run r19 rebuilt both layouts byte for byte), from the sign-off reports of `--record`, against the
-locked limits. Release 1.2's first build (run r15) is in
-`runs/release_r15.rst`, release 1.1's (run r12) in `runs/release_r12.rst`,
-release 1.0's (run r10) in `runs/release_r10.rst`.
+The figures are run r22's (release 1.3's build, at commit 0dcd0a3), from
+the sign-off reports of `--record`, against the locked limits. Release 1.2's
+(run r18) are in `runs/release_r18.rst` and in Release 1.2 above, release
+1.1's (run r12) in `runs/release_r12.rst`, release 1.0's (run r10) in
+`runs/release_r10.rst`.
 
-| Target | Limit | Frozen design, r18 | Kit-update ECO, r18 |
+| Target | Limit | Frozen design, r22 | Kit-update ECO, r22 |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.264 ns at slow (core_clk) | +0.303 ns at slow (core_clk), on the update's rules at sign-off's scale |
-| Hold, every corner, both modes | slack >= 0 | +0.085 ns at fast (func and shift) | +0.087 ns at fast (func and shift) |
-| Recovery of the reset | slack >= 0 | +3.219 ns at slow | +3.039 ns at slow |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.259 ns at slow (fit_clk) | +0.173 ns at slow (fit_clk), on the update's rules at sign-off's scale |
+| Hold, every corner, both modes | slack >= 0 | +0.081 ns at fast (func and shift) | +0.081 ns at fast (func and shift) |
+| Recovery of the reset | slack >= 0 | +2.057 ns at slow | +1.736 ns at slow |
 | Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | pass |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.285 ns, fit_clk 0.095 ns at slow | core_clk 0.314 ns, fit_clk 0.096 ns at slow |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.423 ns against 0.595 at slow | pass; worst SRAM pin slew 0.435 ns; worst capacitance 284.9 fF against 300 |
-| Clock-pin slew at typical | 150 ps | 112 ps | 117 ps |
-| Static IR drop | at most 3% per rail | 0.080% VDD, 0.067% VSS, with the SoC's TopMetal2 feed points | 0.082% VDD, 0.072% VSS |
-| Power | none set | 44.62 mW at typical on the `workload` run; 52.63 mW on a stream of 512 x 64 frames (`short_frames`) | 45.21 mW |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,630 s), pass | pass (862 rules, 3,902 s), pass |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.327 ns, fit_clk 0.334 ns at slow | core_clk 0.365 ns, fit_clk 0.345 ns at slow |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.372 ns against 0.595 at slow; worst capacitance 274.9 fF against 300 | pass; worst slew 2.372 ns against 2.507 at slow (`wire1302/A`); worst capacitance 275.0 fF against 300 |
+| Clock-pin slew at typical | 150 ps | 122 ps | 124 ps |
+| Static IR drop | at most 3% per rail | 0.229% VDD, 0.059% VSS, with the SoC's TopMetal2 feed points | 0.112% VDD, 0.061% VSS |
+| Power | none set | 45.11 mW at typical on the `workload` run; the stream of 512 x 64 frames was not run on r22 | 45.89 mW |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,044 s), pass | pass (862 rules, 3,410 s), pass |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
+| Parasitics | every loaded net extracted in full | pass (after the wire repair stage, see Release 1.3) | pass |
 | RTL against netlist | rtl and equiv | pass, pass | pass, pass |
-| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 53.2% starting utilization; LEF equal to release 1.1's | logic, pins, pin order and outline unchanged (sign-off); macros and VDD/VSS grid unchanged (own check) |
-| Banned cells after the kit update | none | - | none of 9 among 89,022 instances (own check) |
+| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 53.2% starting utilization; LEF equal to release 1.2's | logic, pins, pin order and outline unchanged (sign-off); macros, spare cells and VDD/VSS grid unchanged (own check) |
+| Banned cells after the kit update | none | - | none of 9 among 91,843 instances (own check) |
 | TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | no shape (own check) |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 75,019 logic cells (75,091 synthesized) | sign-off's frozen check: 67 cells added, 23 resized, 15 moved, 444 nets routed again |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 74,931 logic cells (75,003 synthesized) | 74,931 logic cells (sign-off's count, buffers and ties aside) |
 | Coverage | 90% of lines and branches | 99.21% lines, 98.99% branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (one proved equivalent in each) | same RTL |
 
@@ -227,6 +239,13 @@ Closed:
   signoff` at the release commit (run r19). Its first build, run r15 at
   7399b04, missed the repair-buffer target; run r16 rebuilt r15's databases
   byte for byte from a clean checkout.
+- Release 1.3 (run r22): spare cells and decoupling cells, the fix of
+  erratum E2 with the bench case `status_fit`, and the wire repair stage;
+  both configurations SIGNOFF PASS with `--record` and under the release
+  bars, every release 1.3 target met on run r22 but the metal-only trial
+  change (signed off on run r21's layout only), the LEF abstracts equal to
+  release 1.2's, and the views committed under `views/`
+  (`runs/build_r22.rst`).
 - Run r17's kit-update ECO failed sign-off on one register output's
   capacitance at slow (610.8 fF against 600), which repair_design left in
   every round, since on a routed database it times nets on wire-load
@@ -301,19 +320,33 @@ Closed:
 
 Open:
 
-- Release 1.3 (above): the flow is in the tree, the release run is not
-  made. The frozen check of the metal-only configuration holds TopVia1 to
-  TopMetal2 and not Metal1 to Metal5, because sign-off's `[frozen] layers`
-  lists the layers that must stay as they were; the own frozen check
-  (`frozen-check-metal`) holds the grid's Metal5 stripes. The spare clock
-  gates take their enable from the cluster's first spare flip-flop and not
-  from a tie cell, so that the timer sees the spares clocked. Within 300 um
-  of each unit's worst-placed cell stand 2 to 4 clusters, fewer than the
-  seven that the plan's sizing assumed (`make spare-reach`). The global
-  route stage's rerun without a clock net's non-default rule after GRT-0183
-  ran by hand once and has not yet run by itself. The spare gates of the fit
-  domain now hang on the fit clock's free branch, which took the hold cells
-  after the clock tree from 881 to 632; that change has not yet been routed.
+- Release 1.3 (above): not rebuilt by one clean `make signoff` from the release commit (run r22
+  took five starts of the same make), no metal-only change signed off on
+  run r22's layout, and the stream of 512 x 64 frames not run on it. The frozen check of the metal-only
+  configuration holds TopVia1 to TopMetal2 and not Metal1 to Metal5, because
+  sign-off's `[frozen] layers` lists the layers that must stay as they were;
+  the own frozen check (`frozen-check-metal`) holds the grid's Metal5
+  stripes. The spare clock gates take their enable from the cluster's first
+  spare flip-flop and not from a tie cell, so that the timer sees the spares
+  clocked. Within 300 um of each unit's worst-placed cell stand 2 to 5
+  clusters in run r22, fewer than the seven that the plan's sizing assumed
+  (`make spare-reach`). The VDD drop rose from 0.080% (release 1.2) to
+  0.171% (run r21) and 0.229% (run r22), far below the limit of 3%; its
+  cause was not analysed. The 147 runs of plain fill that the ECO rounds
+  leave beside routed wires could take decoupling cells where DRC holds; the
+  flow does not try.
+- The status packet case `status_fit` runs as sign-off's extra bench, so
+  sign-off's coverage and mutants run it but its bench check does not, and
+  at a release it does not count (the bench allows twelve runs, all of them
+  locked cases). The fit length in beat 3 is checked against the model's
+  window, not exactly, since the specification bounds the fit's start after
+  the swap without fixing it. The erratum's fix was not run at K = 24; the
+  block is built at K = 12.
+- The wire repair stage (`flow/split_nets.tcl`) handles the wire forms that
+  the detailed router writes (straight paths, vias, patches); a net with
+  another form stops the stage. It has met one net, in run r22's frozen
+  design, whose split came from the extraction's ordering of the wire and
+  not from its metal.
 - The cell count is about twice the requirements' 31,000 (see
   `runs/first_synthesis.rst`); the locked limits plan 62,000.
 - Four mutant survivors of release 1.0 are argued equivalent, each with the
@@ -335,7 +368,7 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is +0.085 ns at fast in r18 (+0.087 ns in the ECO), against
+- Hold margin is +0.081 ns at fast in r22 (+0.081 ns in the ECO), against
   a repair margin of 0.08 ns in the rounds. The final sizing round does not
   time hold; sign-off does.
 - At the end of global route a few nets are over the fanout limit in the
