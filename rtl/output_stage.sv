@@ -60,7 +60,7 @@ module output_stage (
   logic [1:0]  status_index;
   logic [7:0]  lost_count;
   logic [15:0] cycle_count;
-  logic        fit_running;
+  logic [15:0] fit_count;
   logic        fit_result_clk;
   logic [15:0] fit_cycles;
   logic [15:0] last_frame_number;
@@ -118,24 +118,23 @@ module output_stage (
     end
   end
 
-  // fit length, from the end of the fitted frame to the fit's completion
-  // A fit starts at the statistics set swap after the fitted frame's end, and no frame ends between the two, so the
-  // count restarts at a frame's end only while no fit runs, or in the cycle that ends one. A frame that ends while a
-  // fit runs leaves the count of that fit as it is.
+  // fit length, from the end of the fitted frame
+  // cycle_count restarts at every frame end. The swap that starts a fit comes before any later frame ends, so
+  // fit_count takes the count there and keeps counting through the fit, whatever frames end meanwhile.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cycle_count <= '0;
-      fit_running <= 1'b0;
+      fit_count <= '0;
     end else begin
-      if (frame_end && (!fit_running || fit_done)) begin
+      if (frame_end) begin
         cycle_count <= '0;
       end else begin
         cycle_count <= cycle_count + {15'd0, ~&cycle_count};
       end
       if (stats_swap) begin
-        fit_running <= 1'b1;
-      end else if (fit_done) begin
-        fit_running <= 1'b0;
+        fit_count <= frame_end ? '0 : cycle_count + {15'd0, ~&cycle_count};
+      end else begin
+        fit_count <= fit_count + {15'd0, ~&fit_count};
       end
     end
   end
@@ -157,7 +156,7 @@ module output_stage (
       last_anechoic_count <= '0;
       last_pivot_index <= '0;
     end else begin
-      fit_cycles <= cycle_count;
+      fit_cycles <= fit_count;
       last_frame_number <= fit_frame_number;
       last_outcome <= fit_outcome;
       last_tissue_count <= fit_tissue_count;
