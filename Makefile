@@ -362,6 +362,25 @@ cases-check:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
+# The locked bench on the RTL at DEPTH_KNOTS = 24, where a 1024 x 256 fit outlasts the 512 x 64 frame after it. The
+# bad input counts the fit length as before its mend, restarting the count at a frame end only while no fit runs,
+# and passes only when the bench fails on one fit length alone.
+KNOTS_BUILD ?= build/status_k24
+
+.PHONY: status-k24 status-k24-bad
+
+status-k24:
+	THREADS=$(THREADS) scripts/knots_bench.sh 24 status_fit_k24 $(KNOTS_BUILD)/mended
+
+status-k24-bad:
+	python3 tests/cases/fit_length_idle_restart.py rtl/output_stage.sv $(KNOTS_BUILD)/idle_restart/output_stage.sv
+	! THREADS=$(THREADS) scripts/knots_bench.sh 24 status_fit_k24 $(KNOTS_BUILD)/idle_restart_bench \
+	  $(KNOTS_BUILD)/idle_restart/output_stage.sv > $(KNOTS_BUILD)/idle_restart.log
+	grep "^FAIL knots_bench: status_fit_k24 failed at DEPTH_KNOTS = 24" $(KNOTS_BUILD)/idle_restart.log
+	test $$(grep -c "^MISMATCH" $(KNOTS_BUILD)/idle_restart.log) -eq 1
+	grep "^MISMATCH cycle [0-9]*: status beat 3: fit length [0-9]* outside [0-9]* to [0-9]*$$" \
+	  $(KNOTS_BUILD)/idle_restart.log
+
 four-state:
 	$(call need,$(BUILD)/1_synth.v)
 	scripts/four_state.sh $(BUILD)/1_synth.v

@@ -119,9 +119,12 @@ Tc = 8), is followed by a LENGTH command. Its range is D + 2L - 4 to
 D + 2L + 24 core cycles, where D is the distance from the frame's last beat
 to the start of frame that swapped the statistics sets and L the fit length
 in fit cycles. The fit starts at most 16 core cycles after the swap, and its
-start and end each cross between the clocks. The model checks that no start of frame falls between
-256 and 16,384 cycles after a statistics set swap, since only there would the
-fit length decide which gains a frame uses.
+start and end each cross between the clocks. The model checks that no start
+of frame falls between 256 cycles after a statistics set swap and the fit's
+latest end, since only there would the fit length decide which gains a frame
+uses. The latest end is 16,384 cycles after the swap, or 2L + 24 where the
+longest fit at the case's K takes longer (K = 24, whose 1024 x 256 fit takes
+17,378 core cycles). The model refuses a case that breaks this rule.
 
 Test plan
 ---------
@@ -190,6 +193,21 @@ after frame 2's fit has ended and reports it. The length in beat 3 [15:0] is
 compared with the LENGTH window of the packet, as in every case, and not
 exactly, since the specification bounds the fit's start after the swap and
 does not fix it.
+
+The case ``status_fit_k24`` runs the same bench on the RTL built with
+``DEPTH_KNOTS`` = 24 (``make status-k24``), where the fit of a 1024 x 256
+frame outlasts a 512 x 64 frame that follows it. The bench sets no parameter
+of the design, so ``scripts/knots_bench.sh`` compiles a copy of the RTL whose
+``gain_optimizer.sv`` takes the K as its default. Frame 0 is 1024 x 256 and
+frame 1, a complete 512 x 64 frame, starts five cycles after it, swaps the
+sets and starts frame 0's fit, which ends 1,000 cycles or so after frame 1
+does. Frame 2, of one beat a line, starts once that fit has ended, swaps the
+sets and starts frame 1's fit, and its packet reports frame 0's fit. Frame 3
+is complete, frame 1's fit ends during it, and its packet reports that fit,
+whose length must count from frame 1's end (13,067 cycles) and not from
+frame 0's. Frame 4 uses frame 1's gains. ``make status-k24-bad`` runs the
+case on a copy of the output stage whose count restarts at a frame end only
+while no fit runs, and passes only when the bench fails on that one length.
 
 Formal checks of the fit domain
 -------------------------------

@@ -17,6 +17,17 @@ FIT_EARLIEST = 256
 FIT_EARLIEST_SKIP = 64
 FIT_LATEST = 16384
 
+# fit length in fit cycles from start to done, by K and (Td, Tc), as the specification gives it
+FIT_LENGTH = {
+    12: {(16, 32): 5673, (8, 8): 2043},
+    16: {(16, 32): 6304, (8, 8): 2698},
+    20: {(16, 32): 7291, (8, 8): 3929},
+    24: {(16, 32): 8689, (8, 8): 5613},
+}
+
+# the fit starts at most 16 core cycles after the swap, and its start and end each cross between the clocks
+FIT_OVERRUN = 24
+
 ANECHOIC = 0
 NOISE = 1
 TISSUE = 2
@@ -455,14 +466,22 @@ class Frame:
         self.sums = {}
 
 
+def fit_latest(knots, rows, columns):
+    # At K = 24 the longest fit outlasts the shortest frame, so the bound follows the fit length there. A K between
+    # the table's rows takes the next row up, and a geometry without a length of its own takes the longest one's.
+    lengths = next(FIT_LENGTH[k] for k in sorted(FIT_LENGTH) if k >= knots)
+    length = lengths.get((rows, columns + columns % 2), lengths[(16, 32)])
+    return max(FIT_LATEST, 2 * length + FIT_OVERRUN)
+
+
 class FitJob:
-    def __init__(self, frame, swap, result):
+    def __init__(self, frame, swap, result, latest=FIT_LATEST):
         self.frame = frame
         self.swap = swap
         self.result = result
         self.table = 0
         earliest = FIT_EARLIEST if result.outcome == OUTCOME_WRITTEN else FIT_EARLIEST_SKIP
-        self.window = (swap + earliest, swap + FIT_LATEST)
+        self.window = (swap + earliest, swap + latest)
 
 
 class StatusPacket:
@@ -727,7 +746,8 @@ class GainOptimizer:
             params = fit_params(before.config)
             words = {(d, c): before.stats.word(d, c)
                      for d in range(params["rows"]) for c in range(params["columns"])}
-            job = FitJob(before, cycle, fit(words, params, self.knots))
+            job = FitJob(before, cycle, fit(words, params, self.knots),
+                         fit_latest(self.knots, params["rows"], params["columns"]))
             if job.result.outcome == OUTCOME_WRITTEN:
                 job.table = len(self.tables) + 1
                 self.tables[job.table] = job

@@ -17,14 +17,6 @@ END, IDLE, RESET, MAP, BEATS, CONFIG, TABLE, STATUS, MODE, LENGTH = range(10)
 OUTCOMES = {0: "no fit yet", 1: "gains written", 2: "skipped, too few tissue tiles",
             3: "skipped, pivot below the floor"}
 
-# fit length in fit cycles from start to done, by K and (Td, Tc), as the specification gives it
-FIT_LENGTH = {
-    12: {(16, 32): 5673, (8, 8): 2043},
-    16: {(16, 32): 6304, (8, 8): 2698},
-    20: {(16, 32): 7291, (8, 8): 3929},
-    24: {(16, 32): 8689, (8, 8): 5613},
-}
-
 # the reported length runs from the frame's last beat to the last table write, and the fit starts at most 16 core
 # cycles after the swap, with the start and the end each crossing between the clocks
 LENGTH_BELOW = 4
@@ -140,7 +132,7 @@ class Case:
         config = job.frame.config
         # an odd column count takes the length of the next even one
         columns = config["lines"] // 8
-        length = FIT_LENGTH.get(self.model.knots, {}).get((config["samples"] // 64, columns + columns % 2))
+        length = gm.FIT_LENGTH.get(self.model.knots, {}).get((config["samples"] // 64, columns + columns % 2))
         if length is None:
             return None
         base = job.swap - job.frame.end + 2 * length
@@ -670,6 +662,37 @@ def status_fit(knots, outputs=False):
     return case
 
 
+# The fit of a 1024 x 256 frame outlasts a 512 x 64 frame only at K = 24, so this case is built at K = 24 whatever
+# the other cases use, and runs on the RTL built with DEPTH_KNOTS = 24.
+def status_fit_k24(knots, outputs=False):
+    case = Case("status_fit_k24", 24, outputs)
+    case.config(gm.config_beats(1024, 256))
+    case.idle(10)
+    body = paint(tissue_map(6000, 0.3), range(4, 8), range(12, 18), 6)
+    paint(body, range(10, 16), range(0, 6), amplitude(60))
+    case.map(1501, body)
+    case.frame(1024, 256, edits={0: {"config_at": 300, "words": gm.config_beats(512, 64)}}, gap_after=4)
+    case.note("Frame 0 is 1024x256 with tissue in most tiles and a configuration packet for 512x64 before beat 300 "
+              "of line 0. Four idle cycles follow its last beat.")
+    case.map(1502, tissue_map(2500, 0.25))
+    case.frame(512, 64, gap_after=1833)
+    case.note("Frame 1 (512x64) starts on the fifth cycle after frame 0's last beat, swaps the statistics sets and "
+              "starts the fit of frame 0, which takes {:,} fit cycles and ends after frame 1 has ended. Frame 1's "
+              "packet leaves while that fit runs, so its fit fields are masked.".format(gm.FIT_LENGTH[24][(16, 32)]))
+    one_beat_lines(case, 1503, tissue_map(2500, 0.3), 30)
+    case.note("Frame 2 starts 1,834 cycles after frame 1's last beat, once frame 0's fit has ended, swaps the sets "
+              "and starts the fit of frame 1. It has one beat a line and is incomplete, and its packet reports frame "
+              "0's fit with the length window from frame 0's end.")
+    small(case, 1504, tissue_map(3000, 0.35), gap_after=5)
+    case.note("Frame 3 is complete and starts no fit (frame 2 is incomplete). Frame 1's fit ends during frame 3, "
+              "and frame 3's packet reports it with the length window from frame 1's end, not frame 0's.")
+    small(case, 1505, tissue_map(2000, 0.3), gap_after=20)
+    case.note("Frame 4 starts on the sixth cycle after frame 3's last beat, swaps the sets, starts the fit of frame 3 "
+              "and uses the gains of frame 1. Its packet reports frame 3's fit.")
+    case.finish()
+    return case
+
+
 # extremes
 
 def extremes(knots, outputs=False):
@@ -821,6 +844,7 @@ BUILDERS = {
     "scan_clock": scan_clock,
     "short_frames": short_frames,
     "status_fit": status_fit,
+    "status_fit_k24": status_fit_k24,
 }
 
 

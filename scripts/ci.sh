@@ -46,6 +46,8 @@ step cases make cases-check
 step fit-accuracy python3 model/check_fit.py
 step split-nets make split-nets-test
 step function verdict build/ci/function.log signoff run "$CONFIG" --only lock,design,bench,coverage,mutants
+step status-k24 make status-k24 THREADS="$THREADS"
+step status-k24-bad make status-k24-bad THREADS="$THREADS"
 step place make ci-place THREADS="$THREADS" BUILD="$BUILD"
 step spare-list make spare-list SPARE_LIST_DB="$BUILD/3_1_place_gp.odb" METAL_SPARES="$BUILD/spare_cells.tsv"
 step metal-patch-bad make metal-patch-bad METAL_SPARES="$BUILD/spare_cells.tsv"

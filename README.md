@@ -212,7 +212,10 @@ Closed:
   frames with the deepest rows free of tissue included).
 - The RTL at full size, with `DEPTH_KNOTS` = 12, and the self-checking
   testbench: all twelve runs and `status_fit` pass, coverage and mutant bars
-  are met.
+  are met. The case `status_fit_k24` passes on the RTL built with
+  `DEPTH_KNOTS` = 24 (from commit 7fc3cd7, which makes the fit length count
+  from the fitted frame's own end when that frame ended during the previous
+  fit).
 - The review's findings on the first full pass, each fixed at its cause
   (`runs/closure_r08.rst`): a fit is no longer skipped when the deepest rows
   hold no tissue (pivot floor 8,193, review row R12); the outline is the
@@ -308,8 +311,8 @@ Closed:
   and mutants, the flow through global placement, the four-state simulation
   and its bad input, `signoff --early`, the floorplan and scan check and its
   bad input, the ECO rounds' electrical step on a two-net netlist and on
-  a malformed check report, and the split-net finder on two written SPEF
-  inputs).
+  a malformed check report, the split-net finder on two written SPEF
+  inputs, and the status case at `DEPTH_KNOTS` = 24 with its bad input).
 - The ECO rounds' electrical step (`flow/extracted_electrical.tcl`): `make
   extracted-electrical` runs it at the slow corner on a netlist of two
   buffers, one loaded to 97% of its capacitance limit, which must take the
@@ -340,8 +343,14 @@ Open:
   at a release it does not count (the bench allows twelve runs, all of them
   locked cases). The fit length in beat 3 is checked against the model's
   window, not exactly, since the specification bounds the fit's start after
-  the swap without fixing it. The erratum's fix was not run at K = 24; the
-  block is built at K = 12.
+  the swap without fixing it. At `DEPTH_KNOTS` = 24 only the case
+  `status_fit_k24` runs (`make status-k24`, outside sign-off); the twelve
+  cases, `status_fit`, the proofs and the layout are at K = 12. At K = 24 a
+  start of frame soon after a complete 512 x 64 frame that follows a 1024 x
+  256 frame swaps the statistics sets while the fit still reads them, as the
+  specification allows for (Gain optimizer specification, Fit schedule: K
+  = 24 does not fit the shortest frame); the model refuses such a case, so the workload case cannot be
+  built at K = 24.
 - The wire repair stage (`flow/split_nets.tcl`) handles the wire forms that
   the detailed router writes (straight paths, vias, patches); a net with
   another form stops the stage. It has met one net, in run r22's frozen
@@ -454,8 +463,10 @@ accuracy check, runs `signoff run signoff/gain_optimizer.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and
 scan check with its bad-input run, the spare list of the placed database,
-the metal patch reader on its three bad patches, and the split-net finder of
-the wire repair stage on a joined and a split input (`make split-nets-test`).
+the metal patch reader on its three bad patches, the split-net finder of
+the wire repair stage on a joined and a split input (`make split-nets-test`),
+and the status case at `DEPTH_KNOTS` = 24 with its bad input (`make
+status-k24`, `status-k24-bad`).
 
 Other targets:
 
@@ -463,6 +474,7 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make status-k24` | the locked bench on the RTL built with `DEPTH_KNOTS` = 24, on the case `status_fit_k24` (`status-k24-bad` runs it on an output stage whose fit length restarts at a frame end only while no fit runs, and must fail on that length alone) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stage by stage, one database each under `build/gain_optimizer/` |
 | `make views` | the hand-off views into `build/views`: GDS, LEF, netlist, SPEF and Liberty per corner, Liberty and SDC per mode, scan chains |
 | `make views-eco` | the same views of the kit-update ECO, into `build/views_eco` |
