@@ -17,6 +17,23 @@ of 0.085 ns at the fast corner for the frozen design (0.303 ns and 0.087 ns
 after the kit-update ECO). The outline, pins and power grid are frozen and
 will not change with the next layout.
 
+Changes from release 1.3
+------------------------
+
+Release 1.4 changes one count of the output stage. At ``DEPTH_KNOTS`` = 24
+the fit of a 1024 x 256 frame takes 17,378 core cycles and outlasts a
+512 x 64 frame that follows it, so a complete frame can end while the
+previous fit runs and be the next one fitted. Release 1.3 then counts that
+fit's length from the end of the frame before it, too long by the distance
+between the two frame ends (29,455 cycles for 13,067 in the bench case
+``status_fit_k24``). In release 1.4 the length counts from the end of the
+fitted frame at every K. At K = 12 to 20 every fit ends within the shortest
+complete frame, so there the length and every other output at the ports are
+release 1.3's, cycle for cycle. The block is delivered at K = 12.
+
+The layout of release 1.4 is run r23. Its figures are not yet given here,
+since that run had not passed sign-off when this section was written.
+
 Changes from release 1.2
 ------------------------
 
@@ -38,8 +55,9 @@ ended, and a frame that ends while a fit runs moves the start of that fit's
 reported length to its own end, so the length comes out short by the
 distance between the two frame ends. Samples and gains are not affected. In
 release 1.3 every field of beats 2 and 3 is taken together when a fit ends,
-the length counts from the end of the fitted frame, and beats 2 and 3 are
-zero until the first fit after reset ends. An SoC that reads those fields
+the length counts from the end of the fitted frame (at K = 24 only when that
+frame did not end while the previous fit ran, see Changes from release 1.3),
+and beats 2 and 3 are zero until the first fit after reset ends. An SoC that reads those fields
 from release 1.2 can rely on beat 2 and the pivot field only in packets that
 leave while no fit runs, and on the length only when no frame ended while
 that fit ran.

@@ -17,6 +17,22 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
+## Release 1.4, in progress
+
+Release 1.4 is to be release 1.3's block with one RTL change, commit
+7fc3cd7: the fit length in beat 3 of the status packet counts from the end
+of the fitted frame also when that frame ended while the previous fit ran,
+which happens only at `DEPTH_KNOTS` = 24 (see Gain optimizer integration
+notes, Changes from release 1.3). At K = 12, as the block is built, its
+function at the ports is release 1.3's, and every bench case passes
+unchanged. The case `status_fit_k24` (`make status-k24`) checks the change
+at K = 24.
+
+Run r23 is its layout: `make -j2 signoff THREADS=12` in a clean clone of
+commit 7fc3cd7 with an empty build folder, started on 2026-12-29 at 14:35
+UTC. It had not ended at this commit, so no figure of release 1.4 stands
+yet, and release 1.3 below is the signed-off release.
+
 ## Release 1.3
 
 Release 1.3 puts spare cells and decoupling cells into the rows, so that the
