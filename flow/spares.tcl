@@ -35,6 +35,16 @@ if {$spare_part eq "flops"} {
       lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  # buffer_ports puts a buffer beside every signal pin after the sites are chosen, so each pin counts as a logic cell
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
   proc in_keepout {x y} {
     # a point on a halo's edge is outside it
     foreach box $::keepouts {
