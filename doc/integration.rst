@@ -31,7 +31,7 @@ fitted frame at every K. At K = 12 to 20 every fit ends within the shortest
 complete frame, so there the length and every other output at the ports are
 release 1.3's, cycle for cycle. The block is delivered at K = 12.
 
-The layout of release 1.4 is run r23. Its figures are not yet given here,
+The layout of release 1.4 is run r24. Its figures are not yet given here,
 since that run had not passed sign-off when this section was written.
 
 Changes from release 1.2

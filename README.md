@@ -28,10 +28,17 @@ function at the ports is release 1.3's, and every bench case passes
 unchanged. The case `status_fit_k24` (`make status-k24`) checks the change
 at K = 24.
 
-Run r23 is its layout: `make -j2 signoff THREADS=12` in a clean clone of
-commit 7fc3cd7 with an empty build folder, started on 2026-12-29 at 14:35
+Run r24 is its layout: `make -j2 signoff THREADS=12` in a clean clone of
+commit 5246578 with an empty build folder, started on 2026-12-29 at 15:16
 UTC. It had not ended at this commit, so no figure of release 1.4 stands
-yet, and release 1.3 below is the signed-off release.
+yet, and release 1.3 below is the signed-off release. Commit 5246578 makes
+the spare cell sites reach every signal pin, because the port buffers that
+stand beside the pins are placed after the sites are chosen. Without it, the
+RTL change of 7fc3cd7 gave 75 clusters and left the buffer of `scan_in[3]`
+158.9 um from the nearest, beyond the reach of 150 um, in the placement
+check. That was seen in CI and in run r23, the first start at 7fc3cd7,
+which was stopped in detailed routing. Run r24's placed database passes the
+check with 78 clusters, the farthest logic cell 144.8 um from one.
 
 ## Release 1.3
 
