@@ -304,3 +304,27 @@ run r18 at commit 221557c.
      - 0
      - 1.64
      - build_r22.rst
+   * - r23
+     - 7fc3cd7 (fit length count); clean clone, empty build folder, ``make
+       -j2 signoff THREADS=12``
+     - stopped by hand in detailed routing, after its placed database
+       failed the floorplan check's spare reach (158.9 um against 150)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - build_r24.rst
+   * - r24
+     - 5246578 (spare sites reach the signal pins); clean clone, empty
+       build folder, ``make -j2 signoff THREADS=12``
+     - in progress: frozen design's fourth ECO round (the first ended at
+       +0.283 ns on the flow's extraction)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - build_r24.rst

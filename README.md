@@ -39,6 +39,8 @@ RTL change of 7fc3cd7 gave 75 clusters and left the buffer of `scan_in[3]`
 check. That was seen in CI and in run r23, the first start at 7fc3cd7,
 which was stopped in detailed routing. Run r24's placed database passes the
 check with 78 clusters, the farthest logic cell 144.8 um from one.
+At this commit run r24 was in the frozen design's fourth ECO round, and
+`runs/build_r24.rst` records it that far.
 
 ## Release 1.3
 
