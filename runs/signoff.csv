@@ -2,20 +2,20 @@ name,figure,value
 gain_optimizer,bench_fit_cycles,11357
 gain_optimizer,bench_latency_cycles,10
 gain_optimizer,bench_samples_per_cycle,2
-gain_optimizer,cell_area_um2,1.64315e+06
+gain_optimizer,cell_area_um2,1.64433e+06
 gain_optimizer,core_area_um2,3.61525e+06
 gain_optimizer,die_area_um2,3.74482e+06
 gain_optimizer,excepted_endpoints,6
 gain_optimizer,exceptions,9
-gain_optimizer,hold_slack_ns,0.080633
+gain_optimizer,hold_slack_ns,0.07972
 gain_optimizer,max_delays_ns,7.27
 gain_optimizer,multicycles,3
 gain_optimizer,period_ns,7.27
-gain_optimizer,power_mw,45.1049
-gain_optimizer,setup_slack_ns,0.259258
-gain_optimizer,synth_cells,75003
-gain_optimizer,timed_endpoints,54349
-gain_optimizer,wire_length_um,6.42103e+06
+gain_optimizer,power_mw,45.7233
+gain_optimizer,setup_slack_ns,0.211578
+gain_optimizer,synth_cells,75298
+gain_optimizer,timed_endpoints,54452
+gain_optimizer,wire_length_um,6.39969e+06
 gain_optimizer-eco,bench_fit_cycles,11357
 gain_optimizer-eco,bench_latency_cycles,10
 gain_optimizer-eco,bench_samples_per_cycle,2
