@@ -8,11 +8,16 @@ sign-off with ``--record`` and the own checks, and beside them the
 kit-update ECO, its views, its sign-off and its own checks. The RTL differs
 from release 1.3's in the output stage's fit length count alone (commit
 7fc3cd7), and the flow in the choice of the spare cell sites (commit
-5246578).
+5246578). The make ran in two starts in the same clone and build folder
+(see How the run was made). Its views replace run r22's under ``views/``,
+since the layout changed; both configurations are signed off with
+``--record`` on r24's build with those views committed, and under the
+release bars.
 
-This record was written while the run went on. Its state at this commit:
-the frozen design's fourth ECO round (setup at slow) was running, and
-nothing of the run had been signed off.
+.. figure:: final_r24.png
+
+   Run r24's final frozen layout, drawn by ``scripts/layout_picture.py`` from
+   ``6_final.def``: standard cells blue, spare cells orange, SRAMs grey.
 
 How the run was made
 --------------------
@@ -47,6 +52,29 @@ new empty build folder. Its placed database passes the floorplan check:
 
 CI at commit 8966e21 passed its sixteen steps, the placement step among
 them.
+
+The first start of ``make -j2 signoff THREADS=12`` built the frozen design
+to GDS and its views by 20:44:53 and ran its sign-off with ``--record``,
+which ended SIGNOFF FAIL on ``rebuilt`` alone (29 passed): the committed
+views were run r22's, and the new layout's Liberty models differ from
+them, while its LEF abstract equals the committed one. The frozen design's
+own checks ran after it and were stopped with the make. The kit-update
+ECO, started at 20:39, was in its fourth round (7_4, setup at slow) when the make was stopped at about
+22:14.
+
+The frozen design's views were then committed (commit d9cd270), and its
+sign-off with ``--record`` and the release bars ran again on the same build
+in a checkout of that commit and of the record's commit (see below). The
+second start, ``make kit-eco views-eco THREADS=12`` in the same clone and
+build folder at 01:18:21 on 2026-12-30, ran the kit-update ECO again from
+its start, since the make keeps no ECO round between starts, and wrote its
+views. It also ran the frozen design's wire repair stage again: that stage
+writes its database as a copy whose time stamp is its input's cut to the
+second, so make finds it older than its input at every start. The stage
+found no split net again and left its database as it was; the finish stage
+and the frozen GDS were not run again (the GDS, database and netlist have
+the SHA-256 sums given under Files, taken before and after the second
+start).
 
 Global route and the first ECO round
 ------------------------------------
@@ -100,15 +128,290 @@ Stage times
    * - detailed route with decoupling cells, four antenna rounds
      - 17:30:12
      - 1 h 27
-   * - first ECO round (setup at slow)
-     - 18:07:41
-     - 0 h 37
-   * - second ECO round (hold at fast, func)
-     - 18:50:15
-     - 0 h 43
-   * - third ECO round (hold at fast, shift)
-     - 19:33:27
-     - 0 h 43
+   * - six ECO rounds (the last changed nothing and kept its input)
+     - 20:34:36
+     - 3 h 04
+   * - wire repair stage
+     - 20:37:30
+     - 0 h 03
+   * - finish (fill, GDS, final reports)
+     - 20:40:17
+     - 0 h 03
+   * - power feed points and the frozen design's views
+     - 20:44:53
+     - 0 h 05
+   * - frozen design: sign-off with --record, first start (failed on
+       ``rebuilt``), and own checks; kit-update ECO to round 7_4 (from 20:39)
+     - about 22:14 (stopped)
+     - 1 h 35
+   * - second start (01:18:21): wire repair stage of the frozen design again
+     - 01:20:48
+     - 0 h 02
+   * - frozen design: sign-off with --record at commit d9cd270 (beside the
+       kit-update ECO, from 01:23:25)
+     - 02:26:52
+     - 1 h 03
+   * - frozen design: release bars and own checks (from 02:37:30)
+     - 03:23:08
+     - 0 h 46
+   * - kit-update ECO: start, six rounds, wire repair stage, finish (second
+       start, from 01:20:48)
+     - running at this commit
+     - -
 
-Two CI runs of eight threads shared the machine with runs r23 and r24,
-at commit c021309 (failed at placement) and at commit 8966e21 (passed).
+The frozen ECO rounds took 3 h 04 (run r22: 2 h 09), the first three 37,
+43 and 43 minutes. Two CI runs of eight threads shared the machine with
+runs r23 and r24 on 2026-12-29, at commit c021309 (failed at placement) and
+at commit 8966e21 (passed).
+
+Frozen design, on the flow's own extraction
+-------------------------------------------
+
+.. list-table:: Frozen ECO rounds (the flow's timing at the start of each
+   round, on its own extraction)
+   :header-rows: 1
+
+   * - Round
+     - Setup at slow (ns)
+     - Hold (ns)
+     - Nets routed again
+   * - 5_3, setup
+     - -1.03
+     - -0.15
+     - 289
+   * - 5_4, hold at fast
+     - \+2.68 (fast)
+     - -0.30
+     - 167
+   * - 5_5, shift hold
+     - \+18.49 (shift, fast)
+     - \+0.05
+     - 40
+   * - 5_6, setup
+     - \+0.03
+     - \+0.14 (slow)
+     - 29
+   * - 5_7, hold at fast
+     - \+2.68 (fast)
+     - \+0.08
+     - 10
+   * - 5_8, final sizing
+     - \+0.21
+     - \+0.14 (slow)
+     - 0 (input kept)
+
+The first round resized four cells (see Global route and the first ECO
+round). The second started at -0.30 ns of hold at fast (run r22: -0.05 ns)
+and routed 167 nets again. The wire repair stage found no split net
+(``split_nets: 0 of 90129 nets fall apart``, before and after). The finish
+stage's reports (one mode and corner a session, on the flow's extraction)
+give setup +0.21 ns at slow and hold +0.08 ns at fast in func, and +17.80
+and +0.08 ns in shift.
+
+Frozen design: sign-off with --record
+-------------------------------------
+
+``signoff run signoff/gain_optimizer.toml -j 6 -v --record`` at commit
+d9cd270 (the frozen design's views committed), from 01:23:25 to 02:26:52,
+beside the kit-update ECO:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 1199 s
+   PASS  power        4 of 4 items passed, 1971 s
+   PASS  drc          3 of 3 items passed, 3796 s
+   SIGNOFF PASS gain_optimizer: 30 passed; not applicable: frozen, levels, faults, record
+
+``rebuilt`` compared the LEF abstract (equal to release 1.2's byte for byte)
+and the six Liberty models with the committed ``views/frozen`` and passed.
+The 17 figures went into ``runs/signoff.csv`` (commit ce659c9); they are
+the same as those of the first start's ``--record`` run, which differed
+only in failing ``rebuilt``.
+
+The release bars then ran on the same build in a checkout of commit
+ce659c9, with that record committed, ``signoff run
+signoff/gain_optimizer.toml -j 4 -v --release --out
+build/signoff_release/gain_optimizer``, from 02:37:30 to 03:23:08, beside
+the own checks and the kit-update ECO:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  lvs          11 of 11 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 2052 s
+   PASS  mutants      2 of 2 items passed, 2644 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gain_optimizer: 31 passed; not applicable: frozen, levels, faults
+
+At the release the DRC ran 590 of the deck's rules (862 in the ``--record``
+run).
+
+.. list-table:: Main figures of the frozen design, from the ``--record``
+   reports
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r18)
+     - Release 1.3 (r22)
+     - Run r24
+   * - setup at slow (ns)
+     - +0.264
+     - +0.259
+     - +0.212
+   * - hold at fast (ns)
+     - +0.085
+     - +0.081
+     - +0.080
+   * - power at typical, workload (mW)
+     - 44.62
+     - 45.11
+     - 45.72
+   * - cell area (mm2)
+     - 1.583
+     - 1.643
+     - 1.644
+   * - wire length (m)
+     - 6.198
+     - 6.421
+     - 6.400
+   * - IR drop, VDD / VSS (%)
+     - 0.080 / 0.067
+     - 0.229 / 0.059
+     - 0.187 / 0.089
+   * - DRC, LVS
+     - pass, pass
+     - pass (3,044 s), pass
+     - pass (3,796 s), pass
+
+The worst setup path at slow runs from
+``u_fit_domain.u_fit_engine.u_sequencer.state[3]`` to
+``u_fit_domain.u_fit_engine.u_sequencer.gain_b[5]`` (fit_clk); the worst
+hold path at fast is ``u_output_stage.m_axis_tuser[1]`` to its port in
+shift mode (+0.0797 ns), and from ``u_stats_banks.bank_write_data[68]`` to
+a data pin of ``u_bank1``'s SRAM in func (+0.0806 ns). The worst VDD drop
+is 2.25 mV at the hold cell ``hold674`` near the west edge (27.1, 687.6
+um); the worst VSS drop 1.07 mV at a clock leaf buffer at the east edge.
+Port-register skew: core_clk 0.125 ns, fit_clk 0.324 ns at slow (limit
+0.5), scan_clk 0.350 ns (limit 1.2). Clock-pin slew at typical 126.8 ps
+(limit 150). Worst capacitance 280.7 fF against 300
+(``u_stats_banks.read_register[39]``), worst SRAM pin slew 0.366 ns
+against 0.595 at slow. Coverage 99.21% of lines and 98.99% of branches;
+mutants 29 of 30, 17 of 20 in control. Sign-off counts 75,226 logic cells
+(75,298 synthesised).
+
+Inserted cells
+--------------
+
+``make inserted-cells`` on the frozen final database
+(``build/checks/inserted_cells.txt``):
+
+.. code-block:: text
+
+   hold cells                                        782
+   repair buffers                                    787
+   logic and registers                            75,229
+   clock tree                                      4,056
+   reset and scan-enable trees                     2,393
+   planned trees of other nets over fanout 8       4,094
+   tie cells                                       2,202
+   spare cells                                     2,106
+   macros                                              8
+   total                                          91,657
+   (antenna diodes 312 and fillers 137,879 not counted)
+
+   round                         scan      core       fit  core>fit      SRAM     other     total
+   after the tree, func           101       105        10        99       322        32       669
+   ECO 5_4, func                   30        49         0         1         1         7        88
+   ECO 5_5, shift                   0         3         0         0         1        16        20
+   ECO 5_7, func                    0         1         0         0         4         0         5
+
+The 782 hold cells are 141 more than run r22's 641, within the release 1.3
+target of 800. Most of the rise is on SRAM pins after the tree, 322 (run
+r22: 202), 146 of them into the gain tables' SRAMs and 182 into the
+statistics banks'; its cause in the clock tree was not analysed. The repair
+and planned-tree buffers are 787, 2,393 and 4,094, 7,274 in all (run r22:
+7,315; the target is at most 7,527).
+
+Power by group
+--------------
+
+``make power-breakdown`` (an own check) on the frozen design's sign-off
+power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 1.2
+     - Release 1.3 (r22)
+     - Run r24
+   * - clock network
+     - 18.62
+     - 19.07
+     - 19.49
+   * - registers
+     - 18.19
+     - 18.10
+     - 18.19
+   * - combinational
+     - 5.43
+     - 5.56
+     - 5.65
+   * - macros
+     - 2.39
+     - 2.39
+     - 2.39
+   * - total
+     - 44.62
+     - 45.11
+     - 45.72
+
+The clock network takes 0.42 mW more than in run r22 with 59 fewer clock
+tree cells; that was not analysed further. The 137,879 fill and
+decoupling cells take 0.073 mW of leakage, counted in combinational.
+
+Spare cells and decoupling cells
+--------------------------------
+
+.. code-block:: text
+
+   spares: 78 clusters, 75 of 89 candidates on a 12 x 6 grid of 223.9 x 224.3 um and its pair channels, 3 added for reach; farthest logic cell 146.2 um from a cluster
+   pass   spares       78 clusters, 1794 cells and 312 tie cells, 2.38% of 75226 synthesised logic cells (2.13% of 84280 in the layout), farthest logic cell 144.8 um from a cluster (u_gain_tables.lateral_write_data\[15\]$_DFF_), within 150 um, chains within 1, faults none
+
+The second line is the floorplan check on the final layout. The 1,794
+spare cells are 2.38% of the 75,226 logic cells that sign-off counts.
+``make spare-reach`` found spare flip-flops and gates within 300 um of
+every logic cell of each of the 12 units: two to five clusters within 300
+um of each unit's worst-placed cell, four to seven of its centroid.
+
+``make decap-census`` on the frozen final layout:
+
+.. code-block:: text
+
+   decap census: sg13g2_decap_8     85275 cells  1083060.7 um2
+   decap census: sg13g2_decap_4     13172 cells    95597.1 um2
+   decap census: decoupling cells 98447, 1178657.8 um2, 91.7% of 708375 free sites (40.2% of all row sites)
+   decap census: 147 runs of plain fill four sites or wider, 820 sites in all
+
+Own checks
+----------
+
+``make own-checks-frozen THREADS=4`` on the frozen design, in a checkout of
+commit ce659c9 from 02:37:30, beside the release bars and the kit-update
+ECO, ended with status 0: every own check passed and each bad-input run
+failed as it must (four_state, scan_shift through the eight chains,
+topmetal2, clock_report, floorplan check, tree_depth, power_breakdown
+(``PASS power_breakdown: 229,848 instances, 45.723 mW as the sign-off gives
+it``), scan_capture at slow and fast (worst hold +0.080 ns at fast), spare
+view, spare reach, decap census). The first start's own checks, on the
+same database after its failed sign-off, were stopped with the make in
+the clock report, the fourth of them.
+
+Kit-update ECO
+--------------
+
+At this commit the second start's kit-update ECO was in its last round
+(7_6, final sizing at slow), after which come the wire repair stage, the
+finish and the views; its sign-off, release bars and own checks had not
+run.

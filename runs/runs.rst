@@ -318,13 +318,15 @@ run r18 at commit 221557c.
      - build_r24.rst
    * - r24
      - 5246578 (spare sites reach the signal pins); clean clone, empty
-       build folder, ``make -j2 signoff THREADS=12``
-     - in progress: frozen design's fourth ECO round (the first ended at
-       +0.283 ns on the flow's extraction)
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+       build folder, ``make -j2 signoff THREADS=12``, then ``make kit-eco
+       views-eco THREADS=12`` in the same folder
+     - frozen design to GDS, views, sign-off with --record (SIGNOFF PASS,
+       30 checks) and release bars (SIGNOFF PASS, 31 checks); kit-update
+       ECO in progress
+     - +0.212
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.64
      - build_r24.rst

@@ -28,19 +28,28 @@ function at the ports is release 1.3's, and every bench case passes
 unchanged. The case `status_fit_k24` (`make status-k24`) checks the change
 at K = 24.
 
-Run r24 is its layout: `make -j2 signoff THREADS=12` in a clean clone of
-commit 5246578 with an empty build folder, started on 2026-12-29 at 15:16
-UTC. It had not ended at this commit, so no figure of release 1.4 stands
-yet, and release 1.3 below is the signed-off release. Commit 5246578 makes
-the spare cell sites reach every signal pin, because the port buffers that
-stand beside the pins are placed after the sites are chosen. Without it, the
-RTL change of 7fc3cd7 gave 75 clusters and left the buffer of `scan_in[3]`
-158.9 um from the nearest, beyond the reach of 150 um, in the placement
-check. That was seen in CI and in run r23, the first start at 7fc3cd7,
-which was stopped in detailed routing. Run r24's placed database passes the
-check with 78 clusters, the farthest logic cell 144.8 um from one.
-At this commit run r24 was in the frozen design's fourth ECO round, and
-`runs/build_r24.rst` records it that far.
+Run r24 (`runs/build_r24.rst`) is its layout: `make -j2 signoff
+THREADS=12` in a clean clone of commit 5246578 with an empty build folder,
+started on 2026-12-29 at 15:16 UTC, and a second start of `make kit-eco
+views-eco THREADS=12` in the same clone and build folder on 2026-12-30 at
+01:18 UTC, after the first had been stopped in the kit-update ECO's fourth
+round. Commit 5246578 makes the spare cell sites reach every signal pin,
+because the port buffers that stand beside the pins are placed after the
+sites are chosen. Without it, the RTL change of 7fc3cd7 gave 75 clusters
+and left the buffer of `scan_in[3]` 158.9 um from the nearest, beyond the
+reach of 150 um, in the placement check. That was seen in CI and in run
+r23, the first start at 7fc3cd7, which was stopped in detailed routing.
+
+At this commit run r24's frozen design is signed off on that build: its
+views are committed (commit d9cd270, the LEF abstract equal to release
+1.2's byte for byte), its sign-off with `--record` at d9cd270 ended SIGNOFF
+PASS (30 checks; record commit ce659c9), the release bars at ce659c9 ended
+SIGNOFF PASS (31 checks), and every own check passed, each bad input
+failing as it must. Its figures: setup +0.212 ns at slow, hold +0.080 ns
+at fast, 45.72 mW at typical on the workload, VDD drop 0.187%, 782 hold
+cells, 78 spare clusters. The kit-update ECO was in its last round, and its
+views, sign-off and release bars had not run, so release 1.4 is not yet
+signed off and release 1.3 below is the signed-off release.
 
 ## Release 1.3
 
