@@ -19,20 +19,20 @@ gain_optimizer,wire_length_um,6.39969e+06
 gain_optimizer-eco,bench_fit_cycles,11357
 gain_optimizer-eco,bench_latency_cycles,10
 gain_optimizer-eco,bench_samples_per_cycle,2
-gain_optimizer-eco,cell_area_um2,1.64525e+06
+gain_optimizer-eco,cell_area_um2,1.64597e+06
 gain_optimizer-eco,core_area_um2,3.61525e+06
 gain_optimizer-eco,die_area_um2,3.74482e+06
 gain_optimizer-eco,excepted_endpoints,6
 gain_optimizer-eco,exceptions,9
-gain_optimizer-eco,hold_slack_ns,0.080813
+gain_optimizer-eco,hold_slack_ns,0.08053
 gain_optimizer-eco,max_delays_ns,7.27
 gain_optimizer-eco,multicycles,3
 gain_optimizer-eco,period_ns,7.27
-gain_optimizer-eco,power_mw,45.8949
-gain_optimizer-eco,setup_slack_ns,0.172752
-gain_optimizer-eco,synth_cells,75003
-gain_optimizer-eco,timed_endpoints,54349
-gain_optimizer-eco,wire_length_um,6.42121e+06
+gain_optimizer-eco,power_mw,46.3503
+gain_optimizer-eco,setup_slack_ns,0.129377
+gain_optimizer-eco,synth_cells,75298
+gain_optimizer-eco,timed_endpoints,54452
+gain_optimizer-eco,wire_length_um,6.39434e+06
 gain_optimizer-metal,bench_fit_cycles,11357
 gain_optimizer-metal,bench_latency_cycles,10
 gain_optimizer-metal,bench_samples_per_cycle,2
