@@ -31,15 +31,41 @@ fitted frame at every K. At K = 12 to 20 every fit ends within the shortest
 complete frame, so there the length and every other output at the ports are
 release 1.3's, cycle for cycle. The block is delivered at K = 12.
 
-The layout of release 1.4 is run r24. Its figures are not yet given here,
-since that run had not passed sign-off when this section was written.
+Release 1.4 is run r24 (``runs/build_r24.rst``): both configurations
+passed sign-off with ``--record`` and under the release bars, and it
+replaces release 1.3 as the delivered design. Since the netlist changed,
+the layout is new. What changes from release 1.3 (run r22):
+
+* Spare cells: 1,794 in 78 clusters (``spare_c00`` to ``spare_c77``),
+  2.38% of the 75,226 logic cells, with 312 tie cells of their own; no
+  logic cell is more than 144.8 um from a cluster. The spare list
+  (``spare_cells.tsv``) is new.
+* Scan: 12,374 scan flip-flops, 1,547 on chains 0 to 5 and 1,546 on
+  chains 6 and 7, with the lockup latch on chain 2. The ports are
+  unchanged; the order of the flip-flops on each chain is new
+  (``scan_chains.txt`` in the views).
+* Power: 45.72 mW at typical on the workload (45.11 mW in release 1.3),
+  the kit-update ECO 46.35 mW (45.89 mW). The clock network takes
+  19.49 mW (19.07 mW).
+* Timing: setup at slow +0.212 ns and hold at fast +0.080 ns for the
+  frozen design (+0.259 and +0.081 ns), +0.129 and +0.081 ns after
+  the kit-update ECO (+0.173 and +0.081 ns).
+* The timing models are new. The core_clk pin's capacitance in the frozen
+  design's model at slow is 0.153 pF (0.206 pF), 0.168 pF in the ECO's
+  (0.230 pF); the netlist, the SPEF and the GDS are new.
+
+What does not change: the outline, every pin, the pin order, the blockages
+and the supply pins (the LEF abstracts of run r24's frozen design and ECO
+equal release 1.2's byte for byte), the ports, packets, clocks, modes, port
+budgets, the macro placement, the power grid and the TopMetal2 rules of this
+document.
 
 Changes from release 1.2
 ------------------------
 
 Release 1.3 is run r22 (``runs/build_r22.rst``): both configurations
 passed sign-off with ``--record`` and under the release bars, and it
-replaces release 1.2 as the delivered design.
+replaced release 1.2 as the delivered design.
 The figures of this section are run r22's (``runs/build_r22.rst``), the
 build of release 1.3 with the fix of erratum E2.
 
@@ -491,8 +517,19 @@ power check on the final layout.
      - 25%
      - 52.63 mW
      - 43.9 mA
+   * - 1.3 (run r22)
+     - Workload (testbench case ``workload``, whole run)
+     - 5.5%
+     - 45.11 mW
+     - 37.6 mA
+   * - 1.4 (run r24)
+     - Workload (testbench case ``workload``, whole run)
+     - 5.5%
+     - 45.72 mW
+     - 38.1 mA
 
-Power at the slow and fast corners was not reported. The SoC must budget its
+The stream of 512 x 64 frames was not run on releases 1.3 and 1.4. Power at
+the slow and fast corners was not reported. The SoC must budget its
 supply and its grid for the stream of the shortest frames. In release 1.2
 the fit clock stops between fits, so the saving is largest where fits are
 rare: 13.4 mW on the workload, 10.47 mW on the stream of short frames.
@@ -508,7 +545,7 @@ every other row shifted by half a column (12 columns of 223.9 um, rows
 a row along the middle of each statistics pair's channel. No cluster lies
 within 20 um of a macro's halo, where the registers at the macro pins stand.
 Every cell's name starts with ``spare_`` and its cluster (``spare_c00`` to
-``spare_c75``), and the list of all spares with kind, place, cluster and clock
+``spare_c77`` in release 1.4), and the list of all spares with kind, place, cluster and clock
 domain is a hand-off view (``spare_cells.tsv``).
 
 .. list-table:: Cells of one cluster
@@ -557,12 +594,12 @@ high) and their data inputs to their new sources.
 Each cluster holds four spare flip-flops and 16 spare gates (its diodes and
 tie cells apart). The table gives the clusters within 300 um of each unit's
 worst-placed logic cell (the one farthest from any cluster) and of the
-unit's centroid, in run r22's final frozen layout, from ``make
+unit's centroid, in run r24's final frozen layout (release 1.4), from ``make
 spare-reach``. A unit is the first part of a cell's hierarchical name;
 ``top`` holds the cells whose name has none (the logic that synthesis
 flattened into the top level, the trees, and the hold and repair cells).
 
-.. list-table:: Spare clusters within 300 um of each unit (run r22)
+.. list-table:: Spare clusters within 300 um of each unit (run r24)
    :header-rows: 1
 
    * - Unit
@@ -570,17 +607,17 @@ flattened into the top level, the trees, and the hold and repair cells).
      - Clusters near the worst-placed cell
      - Clusters near the centroid
    * - ``top``
-     - 77,639
+     - 77,977
      - 2 (8 flip-flops, 32 gates)
-     - 5 (20 flip-flops, 80 gates)
+     - 4 (16 flip-flops, 64 gates)
    * - ``u_apply_lane0``
      - 298
-     - 3 (12 flip-flops, 48 gates)
+     - 5 (20 flip-flops, 80 gates)
      - 7 (28 flip-flops, 112 gates)
    * - ``u_apply_lane1``
      - 298
-     - 3 (12 flip-flops, 48 gates)
-     - 5 (20 flip-flops, 80 gates)
+     - 4 (16 flip-flops, 64 gates)
+     - 6 (24 flip-flops, 96 gates)
    * - ``u_clock_reset``
      - 4
      - 4 (16 flip-flops, 64 gates)
@@ -592,30 +629,30 @@ flattened into the top level, the trees, and the hold and repair cells).
    * - ``u_gain_tables``
      - 714
      - 3 (12 flip-flops, 48 gates)
-     - 5 (20 flip-flops, 80 gates)
+     - 6 (24 flip-flops, 96 gates)
    * - ``u_input_stage``
      - 206
-     - 3 (12 flip-flops, 48 gates)
      - 4 (16 flip-flops, 64 gates)
+     - 5 (20 flip-flops, 80 gates)
    * - ``u_output_stage``
-     - 314
-     - 3 (12 flip-flops, 48 gates)
+     - 329
      - 4 (16 flip-flops, 64 gates)
+     - 7 (28 flip-flops, 112 gates)
    * - ``u_square_lane0``
      - 113
-     - 5 (20 flip-flops, 80 gates)
+     - 4 (16 flip-flops, 64 gates)
      - 7 (28 flip-flops, 112 gates)
    * - ``u_square_lane1``
      - 113
      - 4 (16 flip-flops, 64 gates)
-     - 5 (20 flip-flops, 80 gates)
+     - 6 (24 flip-flops, 96 gates)
    * - ``u_stats_banks``
      - 557
      - 3 (12 flip-flops, 48 gates)
      - 5 (20 flip-flops, 80 gates)
    * - ``u_tile_writer``
      - 328
-     - 3 (12 flip-flops, 48 gates)
+     - 4 (16 flip-flops, 64 gates)
      - 6 (24 flip-flops, 96 gates)
 
 A metal-only change is a patch in ``eco/``, a TOML file with one

@@ -59,8 +59,8 @@ which ended SIGNOFF FAIL on ``rebuilt`` alone (29 passed): the committed
 views were run r22's, and the new layout's Liberty models differ from
 them, while its LEF abstract equals the committed one. The frozen design's
 own checks ran after it and were stopped with the make. The kit-update
-ECO, started at 20:39, was in its fourth round (7_4, setup at slow) when the make was stopped at about
-22:14.
+ECO, started at 20:39, was in its fourth round (7_4, setup at slow) when
+the make was stopped at about 22:14.
 
 The frozen design's views were then committed (commit d9cd270), and its
 sign-off with ``--record`` and the release bars ran again on the same build
@@ -68,11 +68,10 @@ in a checkout of that commit and of the record's commit (see below). The
 second start, ``make kit-eco views-eco THREADS=12`` in the same clone and
 build folder at 01:18:21 on 2026-12-30, ran the kit-update ECO again from
 its start, since the make keeps no ECO round between starts, and wrote its
-views. It also ran the frozen design's wire repair stage again: that stage
-writes its database as a copy whose time stamp is its input's cut to the
+views. It also ran the frozen design's wire repair stage again: where no
+net splits, the stage's database carries its input's time stamp cut to the
 second, so make finds it older than its input at every start. The stage
-found no split net again and left its database as it was; the finish stage
-and the frozen GDS were not run again (the GDS, database and netlist have
+found no split net again, and the finish stage was not run again (the GDS, database and netlist have
 the SHA-256 sums given under Files, taken before and after the second
 start).
 
@@ -156,8 +155,18 @@ Stage times
      - 0 h 46
    * - kit-update ECO: start, six rounds, wire repair stage, finish (second
        start, from 01:20:48)
-     - running at this commit
-     - -
+     - 03:35:25
+     - 2 h 15
+   * - kit-update ECO: views
+     - 03:39:25
+     - 0 h 04
+   * - kit-update ECO: sign-off with --record at commit 3a22f1b (from
+       03:46:40)
+     - 04:42:31
+     - 0 h 56
+   * - kit-update ECO: release bars and own checks (from 04:49)
+     - 05:12:54
+     - 0 h 24
 
 The frozen ECO rounds took 3 h 04 (run r22: 2 h 09), the first three 37,
 43 and 43 minutes. Two CI runs of eight threads shared the machine with
@@ -411,7 +420,222 @@ the clock report, the fourth of them.
 Kit-update ECO
 --------------
 
-At this commit the second start's kit-update ECO was in its last round
-(7_6, final sizing at slow), after which come the wire repair stage, the
-finish and the views; its sign-off, release bars and own checks had not
-run.
+The kit-update ECO of the second start ran from 01:18:21 to 03:35:25
+(start, six rounds, the wire repair stage and the finish), beside the
+frozen design's sign-off, release bars and own checks; its views followed
+by 03:39:25. The kit start swapped no banned cell (``kit start: 0 banned
+instances swapped``).
+
+.. list-table:: Kit-update ECO rounds (the flow's timing at the start of
+   each round, on its own extraction under the kit update)
+   :header-rows: 1
+
+   * - Round
+     - Setup at slow (ns)
+     - Hold (ns)
+     - Nets routed again
+   * - 7_1, setup
+     - -0.45
+     - \+0.16 (slow)
+     - 236
+   * - 7_2, hold at fast
+     - \+2.68 (fast)
+     - \+0.07
+     - 10
+   * - 7_3, shift hold
+     - \+18.49 (shift, fast)
+     - \+0.08
+     - 0 (input kept)
+   * - 7_4, setup
+     - \+0.13
+     - \+0.15 (slow)
+     - 16
+   * - 7_5, hold at fast
+     - \+2.67 (fast)
+     - \+0.08
+     - 0 (input kept)
+   * - 7_6, final sizing
+     - \+0.11
+     - \+0.16 (slow)
+     - 2
+
+The first round took 47 minutes. Its electrical step, on the extraction
+under the kit update, resized seven drivers within 5% of a capacitance
+limit and buffered two register outputs of the statistics banks that were
+over it (``u_stats_banks.read_register[15]`` at 624.4 fF and
+``read_register[142]`` at 611.8 fF, against 600). The wire repair stage
+found no split net (``split_nets: 0 of 90202 nets fall apart``, before and
+after). The finish stage's reports give setup +0.13 ns at slow and hold
++0.08 ns at fast in func, and +17.78 and +0.08 ns in shift, on the flow's
+extraction. The ECO's LEF abstract equals release 1.2's byte for byte; its
+six Liberty models and spare list differ from run r22's and are committed
+under ``views/eco`` (commit 3a22f1b).
+
+Kit-update ECO: sign-off with --record
+--------------------------------------
+
+``signoff run signoff/gain_optimizer_eco.toml -j 12 -v --record`` at commit
+3a22f1b (the ECO's views committed), from 03:46:40 to 04:42:31:
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 390 s
+   PASS  lvs          11 of 11 items passed, 1079 s
+   PASS  drc          3 of 3 items passed, 3341 s
+   SIGNOFF PASS gain_optimizer-eco: 31 passed; not applicable: levels, faults, record
+
+``rebuilt`` found the LEF abstract, the six Liberty models and the spare
+list equal to the committed ``views/eco``; ``frozen`` found no change of
+logic, pins, pin order or outline against the frozen design. The figures
+went into ``runs/signoff.csv`` (commit 67b47b0).
+
+.. list-table:: Main figures of the kit-update ECO, from the ``--record``
+   reports
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r18)
+     - Release 1.3 (r22)
+     - Run r24
+   * - setup at slow (ns)
+     - +0.303
+     - +0.173
+     - +0.129
+   * - hold at fast (ns)
+     - +0.087
+     - +0.081
+     - +0.081
+   * - power at typical, workload (mW)
+     - 45.21
+     - 45.89
+     - 46.35
+   * - cell area (mm2)
+     - 1.584
+     - 1.645
+     - 1.646
+   * - wire length (m)
+     - 6.192
+     - 6.421
+     - 6.394
+   * - IR drop, VDD / VSS (%)
+     - 0.082 / 0.072
+     - 0.112 / 0.061
+     - 0.197 / 0.090
+   * - DRC, LVS
+     - pass, pass
+     - pass (3,410 s), pass
+     - pass (3,341 s), pass
+
+The worst setup path at slow, +0.129 ns, runs in core_clk from
+``u_tile_writer.add_word[29]`` to ``u_stats_banks.bank_write_data[191]``,
+0.083 ns worse than the frozen design's worst and 0.021 ns short of
+release 1.3's target of +0.15 ns. The flow saw it: the last setup round
+(7_4) and the final sizing round (7_6) each found this endpoint below
+their margin, swapped input pins on its path, and ended at +0.268 and
++0.230 ns on the resizer's estimate of the nets that the swap changes;
+the extraction of the routed result at the start of the next round and in
+the finish reports gave +0.11 and +0.13 ns. A pin swap on a routed
+database is judged on estimated wires, and its gain did not survive the
+routing. The flow has not been changed for it. The worst hold path at fast
+runs from ``u_fit_domain.u_fit_engine.u_level0.g_word[14].stored[14]`` to
+the scan input of ``u_matrix.g_read[30].bits[68]``, in both modes
+(+0.0805 ns). Port-register skew: core_clk 0.132 ns, fit_clk 0.340 ns at
+slow, scan_clk 0.365 ns. Clock-pin slew at typical 128.9 ps. Worst
+capacitance 275.9 fF against 300, worst SRAM pin slew 0.389 ns against
+0.595 at slow. The reset's recovery slack is +2.284 ns at slow. Power
+46.35 mW at typical on the workload, 0.35 mW over release 1.3's target of
+46.0 mW (the clock network 19.81 mW, registers 18.26 mW, combinational
+5.90 mW, macros 2.39 mW, from the record's figures).
+
+The release bars then ran on the same build in a checkout of commit
+67b47b0, with that record committed, ``signoff run
+signoff/gain_optimizer_eco.toml -j 12 -v --release --out
+build/signoff_release/gain_optimizer-eco``, from 04:49:21 to 05:12:54,
+beside the ECO's own checks:
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 381 s
+   PASS  lvs          11 of 11 items passed, 1040 s
+   PASS  drc          3 of 3 items passed, 1198 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gain_optimizer-eco: 32 passed; not applicable: levels, faults
+
+The DRC ran 590 of the deck's rules at the release, as for the frozen
+design.
+
+Kit-update ECO: own checks
+--------------------------
+
+``make own-checks-eco THREADS=2`` in a checkout of commit 67b47b0, from
+04:49:21 to 04:50:47 (after the ECO's ``--record`` run, beside its release
+bars), ended with status 0: every check passed and each bad input failed
+as it must (banned cells: none of 9 among 92,070 instances; frozen check:
+8 macros, 2,106 spare cells (their tie cells included) and the VDD and VSS grid unchanged, its bad
+input failing on a moved macro and a moved spare; TopMetal2; tree depth;
+power breakdown, ``PASS power_breakdown: 229,901 instances, 46.350 mW as
+the sign-off gives it``; scan capture at slow and fast, worst hold +0.081
+ns at fast; decap census). The ECO's decap census: 98,242 decoupling
+cells, 91.6% of the free sites, 215 runs of plain fill four sites or
+wider.
+
+Files of run r24 not committed
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/gain_optimizer/6_final.gds``
+     - 130,550,292
+     - f0a60a5bae0695cfa91cbe7988058ca11320eb92c0c57e9d26e774aa2b760208
+   * - ``build/gain_optimizer/6_final.v``
+     - 14,268,667
+     - 3be888ca76117672fea2cb8837138fd8718562459d35201bbe6777b7dc68e6c3
+   * - ``build/gain_optimizer/6_final.odb``
+     - 164,844,366
+     - fd3648ef93f9bbd848f812e9dc52fd46be4b4fdd8f05d4590a3f30449c1fa364
+   * - ``build/gain_optimizer_eco/6_final.gds``
+     - 130,784,944
+     - 294802c822386adce37fdedd22d5b5e1fa1a0d98d8d91c14775ee563a73623e4
+   * - ``build/gain_optimizer_eco/6_final.v``
+     - 14,272,361
+     - 53b7f28254fb486fe6b28df777163b24d9a55dc35162cec62019246927b24d3d
+   * - ``build/gain_optimizer_eco/6_final.odb``
+     - 164,982,628
+     - 63ef7a1ad9041b4acae9a9f15e12343e0ca198e45f8280cb7ef68fae0fd2c5ac
+
+The frozen design's three files have the same SHA-256 before and after the
+second start. The SPEF files and the views' GDS, netlist and SDC stay in
+the build folder as well.
+
+Left open and not run
+---------------------
+
+* A clean ``make signoff THREADS=12`` from the release commit in one start:
+  run r24 took two starts, and its second ran ``make kit-eco views-eco``
+  alone; the frozen design's sign-off, release bars and own checks, and the
+  ECO's, ran on the build folder in checkouts of the view and record
+  commits, as in run r22.
+* The make keeps no kit-update ECO round between starts (the six rounds
+  are one recipe), so a start after a stop in the ECO runs it again from
+  its start; and the wire repair stage writes its database with its
+  input's time stamp cut to the second, so make runs the stage again at
+  every start. Neither changed a result here; the flow has not been
+  changed for them.
+* The kit-update ECO misses two of release 1.3's targets: setup +0.129 ns
+  at slow against +0.15 ns, and 46.35 mW against 46.0 mW. Both configurations
+  meet every locked limit and pass sign-off and the release bars.
+* The 782 hold cells of the frozen design, 141 more than run r22's, most
+  of them on SRAM data pins after the clock tree; the cause was not
+  analysed. Nor was the clock network's 0.42 mW more than in run r22.
+* The metal-only trial change was not written or signed off on run r24's
+  layout; ``eco/metal_trial.toml`` belongs to run r21's.
+* The stream of 512 x 64 frames (``signoff/gain_optimizer_frames.toml``)
+  was not run on run r24.
+* The 147 runs of plain fill in the frozen layout that the ECO and antenna
+  rounds leave beside routed wires.

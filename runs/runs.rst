@@ -6,9 +6,10 @@ Slack is at the slow corner with OCV and uncertainty; WNS and TNS are setup,
 hold is the worst hold slack at the fast corner. Area is the standard-cell
 area reported by the stage, macros excluded. A dash means the stage did not
 measure the figure. ``runs/signoff.csv`` is written by ``signoff run
---record`` and holds the figures of run r22 (frozen design and kit-update
-ECO) and of run r21's metal-only trial change; release 1.2's are those of
-run r18 at commit 221557c.
+--record`` and holds the figures of run r24 (frozen design and kit-update
+ECO) and of run r21's metal-only trial change; release 1.3's are those of
+run r22 at commit 1f4e1e5, release 1.2's those of run r18 at commit
+221557c.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +321,13 @@ run r18 at commit 221557c.
      - 5246578 (spare sites reach the signal pins); clean clone, empty
        build folder, ``make -j2 signoff THREADS=12``, then ``make kit-eco
        views-eco THREADS=12`` in the same folder
-     - frozen design to GDS, views, sign-off with --record (SIGNOFF PASS,
-       30 checks) and release bars (SIGNOFF PASS, 31 checks); kit-update
-       ECO in progress
-     - +0.212
+     - frozen design and kit-update ECO to GDS, views, sign-off with
+       --record of both (frozen: SIGNOFF PASS, 30 checks; ECO: SIGNOFF PASS,
+       31 checks), release bars (frozen: SIGNOFF PASS, 31 checks; ECO:
+       SIGNOFF PASS, 32 checks)
+     - +0.212 (ECO +0.129)
      - 0
-     - +0.080
+     - +0.080 (ECO +0.081)
      - 0
      - 0
      - 1.64

@@ -9,7 +9,7 @@ to a later frame on a 48-bit AXI4-Stream output. The block is one flat level
 with eight single-port SRAM macros, a 137.5 MHz core clock and a fit clock at
 half that rate.
 
-![routed layout of run r22, release 1.3's build (frozen design): SRAMs grey, standard cells blue, spare cells orange](runs/final_r22.png)
+![routed layout of run r24, release 1.4's build (frozen design): SRAMs grey, standard cells blue, spare cells orange](runs/final_r24.png)
 
 The specification is in `doc/specification.rst`, the ports and packets in
 `doc/interface.rst`, the test plan and case format in `doc/verification.rst`,
@@ -17,39 +17,76 @@ the fit constants in `doc/fit_constants.rst`, the review findings in
 `doc/design_review.rst`, and the notes for chip integration in
 `doc/integration.rst`.
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 is to be release 1.3's block with one RTL change, commit
-7fc3cd7: the fit length in beat 3 of the status packet counts from the end
-of the fitted frame also when that frame ended while the previous fit ran,
-which happens only at `DEPTH_KNOTS` = 24 (see Gain optimizer integration
-notes, Changes from release 1.3). At K = 12, as the block is built, its
-function at the ports is release 1.3's, and every bench case passes
-unchanged. The case `status_fit_k24` (`make status-k24`) checks the change
-at K = 24.
+Release 1.4 is release 1.3's block with one RTL change, commit 7fc3cd7:
+the fit length in beat 3 of the status packet counts from the end of the
+fitted frame also when that frame ended while the previous fit ran, which
+happens only at `DEPTH_KNOTS` = 24 (see Gain optimizer integration notes,
+Changes from release 1.3). At K = 12, as the block is built, its function
+at the ports is release 1.3's, and every bench case passes unchanged. The
+case `status_fit_k24` (`make status-k24`) checks the change at K = 24; it
+fails on release 1.3's RTL (`make status-k24-bad`, on a rewrite of the old
+count).
+
+Release 1.4 is signed off: it is the design at commit 5246578 with run
+r24's views and sign-off records (commits d9cd270 and ce659c9 for the
+frozen design, 3a22f1b and 67b47b0 for the kit-update ECO). Both
+configurations ended SIGNOFF PASS with `--record` and under the release
+bars on run r24's build. Release 1.3 stays available at commit 6d4384b.
 
 Run r24 (`runs/build_r24.rst`) is its layout: `make -j2 signoff
 THREADS=12` in a clean clone of commit 5246578 with an empty build folder,
 started on 2026-12-29 at 15:16 UTC, and a second start of `make kit-eco
 views-eco THREADS=12` in the same clone and build folder on 2026-12-30 at
 01:18 UTC, after the first had been stopped in the kit-update ECO's fourth
-round. Commit 5246578 makes the spare cell sites reach every signal pin,
-because the port buffers that stand beside the pins are placed after the
-sites are chosen. Without it, the RTL change of 7fc3cd7 gave 75 clusters
-and left the buffer of `scan_in[3]` 158.9 um from the nearest, beyond the
-reach of 150 um, in the placement check. That was seen in CI and in run
-r23, the first start at 7fc3cd7, which was stopped in detailed routing.
+round. The second start ran the ECO again from its start; the frozen
+design's final databases were not built again (its wire repair stage ran
+again, found no split net, and left the final layout as it was). The sign-off runs with `--record`
+and under the release bars ran on that build folder in checkouts of the
+commits that hold the views and records. Commit 5246578 makes the spare
+cell sites reach every signal pin, because the port buffers that stand
+beside the pins are placed after the sites are chosen. Without it, the RTL
+change of 7fc3cd7 gave 75 clusters and left the buffer of `scan_in[3]`
+158.9 um from the nearest, beyond the reach of 150 um, in the placement
+check. That was seen in CI and in run r23, the first start at 7fc3cd7,
+which was stopped in detailed routing.
 
-At this commit run r24's frozen design is signed off on that build: its
-views are committed (commit d9cd270, the LEF abstract equal to release
-1.2's byte for byte), its sign-off with `--record` at d9cd270 ended SIGNOFF
-PASS (30 checks; record commit ce659c9), the release bars at ce659c9 ended
-SIGNOFF PASS (31 checks), and every own check passed, each bad input
-failing as it must. Its figures: setup +0.212 ns at slow, hold +0.080 ns
-at fast, 45.72 mW at typical on the workload, VDD drop 0.187%, 782 hold
-cells, 78 spare clusters. The kit-update ECO was in its last round, and its
-views, sign-off and release bars had not run, so release 1.4 is not yet
-signed off and release 1.3 below is the signed-off release.
+The figures below and in Targets and results are run r24's, from the
+sign-off reports of `--record`. The frozen design ended SIGNOFF PASS with
+`--record` (30 checks) and under the release bars (31 checks); the
+kit-update ECO ended SIGNOFF PASS with `--record` (31 checks) and under
+the release bars (32 checks). Every own check of the frozen design
+passed, each bad input failing as it must; every own check of the
+ECO passed as well. The GDS, netlist and SPEF files stay in the run's build
+folder, listed in the run record with size and SHA-256.
+
+| Figure | Release 1.3 (r22) | Run r24 | Release 1.3 target, kept |
+|---|---|---|---|
+| Spare cells | 1,748 in 76 clusters, 2.33% of 74,931 logic cells | 1,794 in 78 clusters, 2.38% of the 75,226 logic cells (312 tie cells apart); farthest logic cell 144.8 um from a cluster | 1.5% to 2.5%, within 150 um: met |
+| Decoupling cells | 98,487, 91.8% of the free sites | 98,447 in the frozen layout, 91.7% of the free sites; 147 runs of plain fill of four sites or more beside routed wires; sign-off DRC passes | as release 1.3 |
+| Power at typical, workload | 45.11 mW (ECO 45.89 mW) | 45.72 mW (ECO 46.35 mW) | at most 46.0 mW: met by the frozen design (45.72 mW), missed by the ECO (46.35 mW) |
+| Hold cells | 641 | 782 | at most 800: met |
+| Repair and planned-tree buffers | 7,315 | 7,274 (787 repair, 2,393 reset and scan-enable trees, 4,094 other trees) | at most 7,527: met |
+| Setup at slow, frozen / ECO | +0.259 / +0.173 ns | +0.212 / +0.129 ns | at least +0.15 ns: met by the frozen design, missed by the ECO (+0.129 ns) |
+| Hold at fast, frozen / ECO | +0.081 / +0.081 ns | +0.080 / +0.081 ns | at least +0.05 ns: met |
+| LEF abstract | equal to release 1.2's | equal to release 1.2's byte for byte, both configurations | met |
+| Sign-off with `--record` | SIGNOFF PASS, both | frozen SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31 checks) | SIGNOFF PASS in the release run |
+| Release bars | SIGNOFF PASS, both | frozen SIGNOFF PASS (31 checks), ECO SIGNOFF PASS (32 checks) | SIGNOFF PASS |
+| Metal-only trial change | signed off on run r21's layout only | not run on run r24's layout | - |
+
+The metal-only trial change `eco/metal_trial.toml` was written from run
+r21's kit-update ECO (release 1.2's RTL) and signed off on it at commit
+33da5f4 (`make signoff-metal` in a checkout of 33da5f4 on r21's build). It
+stays in the tree as the example of the patch format; only `make
+metal-eco` and `make signoff-metal` read it, not `make signoff` or CI, and
+it does not apply to run r22's or run r24's layout, and no metal-only
+change has been signed off on them.
+
+Not run for release 1.4: a clean `make signoff` from the release commit in
+one start (run r24 took two starts, the second for the kit-update ECO
+alone), the metal-only trial change on run r24's layout, and the stream of
+512 x 64 frames.
 
 ## Release 1.3
 
@@ -66,10 +103,10 @@ resized cell covers, and the metal-only flow (`make metal-eco`, `make
 signoff-metal`, `signoff/gain_optimizer_metal.toml`). The fix of erratum E2
 is commit a184dc0, with the bench case `status_fit`.
 
-Release 1.3 is signed off: it is the design at commit 0dcd0a3 with run
-r22's views and sign-off records (commits 4e638e9 and 1f4e1e5). Both
-configurations ended SIGNOFF PASS with `--record` and under the release
-bars on run r22's build. Release 1.2 below stays available at commit
+Release 1.4 above replaces release 1.3. Release 1.3 was signed off: it is
+the design at commit 0dcd0a3 with run r22's views and sign-off records
+(commits 4e638e9 and 1f4e1e5). Both configurations ended SIGNOFF PASS with
+`--record` and under the release bars on run r22's build. Release 1.2 below stays available at commit
 221557c.
 
 Run r22 (`runs/build_r22.rst`) is release 1.3's build: one clean clone with
@@ -77,7 +114,7 @@ an empty build folder and twelve threads a stage, started at commit a184dc0
 and carried on in the same folder as the flow's faults that it met were
 fixed (EST-0104 in global route, commit ba89506; a re-run of kept ECO
 rounds, commit 3a36be6; a net that the extraction split in two, commit
-0dcd0a3). The figures below and in Targets and results are run r22's, at
+0dcd0a3). The figures below are run r22's, at
 commit 0dcd0a3, from the sign-off reports of `--record`. The frozen design
 ended SIGNOFF PASS with `--record` (30 checks) and under the release bars
 (31 checks); the kit-update ECO ended SIGNOFF PASS with `--record` (31 checks) and
@@ -203,35 +240,36 @@ Nl a multiple of 16 are not affected. Release 1.1 has the fix.
 
 ## Targets and results
 
-The figures are run r22's (release 1.3's build, at commit 0dcd0a3), from
-the sign-off reports of `--record`, against the locked limits. Release 1.2's
-(run r18) are in `runs/release_r18.rst` and in Release 1.2 above, release
-1.1's (run r12) in `runs/release_r12.rst`, release 1.0's (run r10) in
+The figures are run r24's (release 1.4's build, at commit 5246578), from
+the sign-off reports of `--record`, against the locked limits. Release
+1.3's (run r22) are in `runs/build_r22.rst` and in Release 1.3 above,
+release 1.2's (run r18) in `runs/release_r18.rst`, release 1.1's (run r12)
+in `runs/release_r12.rst`, release 1.0's (run r10) in
 `runs/release_r10.rst`.
 
-| Target | Limit | Frozen design, r22 | Kit-update ECO, r22 |
+| Target | Limit | Frozen design, r24 | Kit-update ECO, r24 |
 |---|---|---|---|
 | Throughput | 2 samples per cycle | 2.0 (bench run `workload`) | same RTL |
 | Sample latency | at most 10 cycles | 10 (bench, all runs) | same RTL |
 | Fit length | at most 16,384 core cycles | 11,357 at 1024 x 256, K = 12 | same RTL |
-| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.259 ns at slow (fit_clk) | +0.173 ns at slow (fit_clk), on the update's rules at sign-off's scale |
-| Hold, every corner, both modes | slack >= 0 | +0.081 ns at fast (func and shift) | +0.081 ns at fast (func and shift) |
-| Recovery of the reset | slack >= 0 | +2.057 ns at slow | +1.736 ns at slow |
+| Setup, every corner, both modes, OCV | slack >= 0 at 7.27 / 14.54 ns | +0.212 ns at slow (fit_clk) | +0.129 ns at slow (core_clk), on the update's rules at sign-off's scale |
+| Hold, every corner, both modes | slack >= 0 | +0.080 ns at fast (shift; +0.081 ns in func) | +0.081 ns at fast (func and shift) |
+| Recovery of the reset | slack >= 0 | +2.480 ns at slow | +2.284 ns at slow |
 | Port budgets | 2.9 / 3.3 ns (func), 40% / 45% (shift) | pass | pass |
-| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.327 ns, fit_clk 0.334 ns at slow | core_clk 0.365 ns, fit_clk 0.345 ns at slow |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.372 ns against 0.595 at slow; worst capacitance 274.9 fF against 300 | pass; worst slew 2.372 ns against 2.507 at slow (`wire1302/A`); worst capacitance 275.0 fF against 300 |
-| Clock-pin slew at typical | 150 ps | 122 ps | 124 ps |
-| Static IR drop | at most 3% per rail | 0.229% VDD, 0.059% VSS, with the SoC's TopMetal2 feed points | 0.112% VDD, 0.061% VSS |
-| Power | none set | 45.11 mW at typical on the `workload` run; the stream of 512 x 64 frames was not run on r22 | 45.89 mW |
-| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,044 s), pass | pass (862 rules, 3,410 s), pass |
+| Port-register skew | 0.5 ns (func), 1.2 ns (shift) | core_clk 0.125 ns, fit_clk 0.324 ns at slow | core_clk 0.132 ns, fit_clk 0.340 ns at slow |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | pass; worst SRAM pin slew 0.366 ns against 0.595 at slow; worst capacitance 280.7 fF against 300 | pass; worst SRAM pin slew 0.389 ns against 0.595 at slow; worst capacitance 275.9 fF against 300 |
+| Clock-pin slew at typical | 150 ps | 127 ps | 129 ps |
+| Static IR drop | at most 3% per rail | 0.187% VDD, 0.089% VSS, with the SoC's TopMetal2 feed points | 0.197% VDD, 0.090% VSS |
+| Power | none set | 45.72 mW at typical on the `workload` run; the stream of 512 x 64 frames was not run on r24 | 46.35 mW |
+| DRC and LVS | no marker, every pin matched | pass (862 rules, 3,796 s), pass | pass (862 rules, 3,341 s), pass |
 | Routing and antennas | no open, short, router marker or antenna violation | pass | pass |
-| Parasitics | every loaded net extracted in full | pass (after the wire repair stage, see Release 1.3) | pass |
+| Parasitics | every loaded net extracted in full | pass | pass |
 | RTL against netlist | rtl and equiv | pass, pass | pass, pass |
-| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 53.2% starting utilization; LEF equal to release 1.2's | logic, pins, pin order and outline unchanged (sign-off); macros, spare cells and VDD/VSS grid unchanged (own check) |
-| Banned cells after the kit update | none | - | none of 9 among 91,843 instances (own check) |
+| Outline, pins, macros, grid | die at most 3,745,000 um2; the ECO keeps all four | 2,736.72 x 1,368.36 um, 53.3% starting utilization; LEF equal to release 1.2's | logic, pins, pin order and outline unchanged (sign-off); macros, spare cells and VDD/VSS grid unchanged (own check) |
+| Banned cells after the kit update | none | - | none of 9 among 92,070 instances (own check) |
 | TopMetal2 | nothing of the block; TM2.bR | no shape (own check) | no shape (own check) |
-| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 74,931 logic cells (75,003 synthesized) | 74,931 logic cells (sign-off's count, buffers and ties aside) |
-| Coverage | 90% of lines and branches | 99.21% lines, 98.99% branches | same RTL |
+| Cells | planned 62,000 in the locked limits (the requirements say about 31,000) | 75,226 logic cells (75,298 synthesized) | 75,226 logic cells (sign-off's count, buffers and ties aside) |
+| Coverage | 90% of lines and branches | 99.21% lines, 99.00% branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (one proved equivalent in each) | same RTL |
 
 ## What is closed and what is open
@@ -283,6 +321,13 @@ Closed:
   change (signed off on run r21's layout only), the LEF abstracts equal to
   release 1.2's, and the views committed under `views/`
   (`runs/build_r22.rst`).
+- Release 1.4 (run r24): the fit length count of commit 7fc3cd7 with the
+  case `status_fit_k24` at `DEPTH_KNOTS` = 24, and the spare sites that
+  reach the signal pins (commit 5246578); both configurations SIGNOFF PASS
+  with `--record` and under the release bars, the LEF abstracts equal to
+  release 1.2's, the ports, outline, pins, pin order, macro placement and
+  power grid unchanged, and the views committed under `views/`
+  (`runs/build_r24.rst`).
 - Run r17's kit-update ECO failed sign-off on one register output's
   capacitance at slow (610.8 fF against 600), which repair_design left in
   every round, since on a routed database it times nets on wire-load
@@ -357,21 +402,38 @@ Closed:
 
 Open:
 
-- Release 1.3 (above): not rebuilt by one clean `make signoff` from the release commit (run r22
-  took five starts of the same make), no metal-only change signed off on
-  run r22's layout, and the stream of 512 x 64 frames not run on it. The frozen check of the metal-only
-  configuration holds TopVia1 to TopMetal2 and not Metal1 to Metal5, because
-  sign-off's `[frozen] layers` lists the layers that must stay as they were;
-  the own frozen check (`frozen-check-metal`) holds the grid's Metal5
-  stripes. The spare clock gates take their enable from the cluster's first
-  spare flip-flop and not from a tie cell, so that the timer sees the spares
-  clocked. Within 300 um of each unit's worst-placed cell stand 2 to 5
-  clusters in run r22, fewer than the seven that the plan's sizing assumed
-  (`make spare-reach`). The VDD drop rose from 0.080% (release 1.2) to
-  0.171% (run r21) and 0.229% (run r22), far below the limit of 3%; its
-  cause was not analysed. The 147 runs of plain fill that the ECO rounds
-  leave beside routed wires could take decoupling cells where DRC holds; the
-  flow does not try.
+- Release 1.4 (above): not rebuilt by one clean `make signoff` from the
+  release commit in one start (run r24 took two starts, the second for the
+  kit-update ECO alone, which the make runs again from its start after a
+  stop, since its six rounds are one recipe; the wire repair stage is run
+  again at every start, since its database keeps its input's time stamp cut
+  to the second), no metal-only change signed off on run r24's layout, and
+  the stream of 512 x 64 frames not run on it. The frozen check of the
+  metal-only configuration holds TopVia1 to TopMetal2 and not Metal1 to
+  Metal5, because sign-off's `[frozen] layers` lists the layers that must
+  stay as they were; the own frozen check (`frozen-check-metal`) holds the
+  grid's Metal5 stripes. The spare clock gates take their enable from the
+  cluster's first spare flip-flop and not from a tie cell, so that the
+  timer sees the spares clocked. Within 300 um of each unit's worst-placed
+  cell stand 2 to 5 clusters in run r24, fewer than the seven that the
+  plan's sizing assumed (`make spare-reach`). The VDD drop rose from 0.080%
+  (release 1.2) to 0.229% (run r22) and 0.187% (run r24), far below the
+  limit of 3%; its cause was not analysed. The 147 runs of plain fill that
+  the ECO rounds leave beside routed wires could take decoupling cells
+  where DRC holds; the flow does not try.
+- Run r24's kit-update ECO misses two of release 1.3's targets, which
+  release 1.4 keeps: setup at slow is +0.129 ns against +0.15 ns, and
+  power on the workload 46.35 mW against 46.0 mW (the frozen design meets
+  both, +0.212 ns and 45.72 mW). Its worst setup path, in core_clk from
+  `u_tile_writer.add_word[29]` to `u_stats_banks.bank_write_data[191]`,
+  got input pin swaps in the last two setup rounds, judged on estimated
+  wires at +0.27 and +0.23 ns, which the extraction of the routed result
+  did not confirm (+0.11 and +0.13 ns). The flow has not been changed for
+  either miss.
+- Run r24's frozen design holds 782 hold cells (run r22: 641), the rise
+  mostly on SRAM data pins after the clock tree (322 against 202), and
+  its clock network takes 0.42 mW more than run r22's; neither cause was
+  analysed.
 - The status packet case `status_fit` runs as sign-off's extra bench, so
   sign-off's coverage and mutants run it but its bench check does not, and
   at a release it does not count (the bench allows twelve runs, all of them
@@ -411,7 +473,7 @@ Open:
   and a search of the model (Gain optimizer verification, Pivot skip).
 - Below the deepest tissue row, the penalty's extrapolation gives noise up to
   11.3 dB more gain at the largest weight (`doc/fit_constants.rst`).
-- Hold margin is +0.081 ns at fast in r22 (+0.081 ns in the ECO), against
+- Hold margin is +0.080 ns at fast in r24 (+0.081 ns in the ECO), against
   a repair margin of 0.08 ns in the rounds. The final sizing round does not
   time hold; sign-off does.
 - At the end of global route a few nets are over the fanout limit in the
