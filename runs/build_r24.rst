@@ -581,6 +581,27 @@ ns at fast; decap census). The ECO's decap census: 98,242 decoupling
 cells, 91.6% of the free sites, 215 runs of plain fill four sites or
 wider.
 
+Against release 1.3
+-------------------
+
+The LEF abstracts of both configurations equal release 1.2's, and so
+release 1.3's, byte for byte: outline, pins, pin order, blockages and
+supply pins are unchanged. The own frozen check's script
+(``scripts/frozen_check.tcl``), run outside make with run r22's frozen
+final database as the reference and run r24's as the one checked, found the
+macro placement and the VDD and VSS grid unchanged:
+
+.. code-block:: text
+
+   pass   macros       8 frozen, 0 lost, 0 added
+   pass   supplies     special nets VDD VSS, frozen VDD VSS
+   pass   VDD          41538 frozen, 0 lost, 0 added
+   pass   VSS          43034 frozen, 0 lost, 0 added
+
+Its spare line failed there, as it must between two layouts whose spare
+sites were chosen apart (2,024 of run r22's 2,052 spare cells moved, 54
+added).
+
 Files of run r24 not committed
 ------------------------------
 

@@ -33,7 +33,11 @@ Release 1.4 is signed off: it is the design at commit 5246578 with run
 r24's views and sign-off records (commits d9cd270 and ce659c9 for the
 frozen design, 3a22f1b and 67b47b0 for the kit-update ECO). Both
 configurations ended SIGNOFF PASS with `--record` and under the release
-bars on run r24's build. Release 1.3 stays available at commit 6d4384b.
+bars on run r24's build. Release 1.3 stays available at commit 6d4384b. Its LEF abstracts equal
+release 1.2's and release 1.3's byte for byte, and the own frozen check's
+script, run against run r22's frozen layout, finds the macro placement and
+the VDD and VSS grid unchanged (`runs/build_r24.rst`, Against release
+1.3).
 
 Run r24 (`runs/build_r24.rst`) is its layout: `make -j2 signoff
 THREADS=12` in a clean clone of commit 5246578 with an empty build folder,
