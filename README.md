@@ -48,13 +48,10 @@ round. The second start ran the ECO again from its start; the frozen
 design's final databases were not built again (its wire repair stage ran
 again, found no split net, and left the final layout as it was). The sign-off runs with `--record`
 and under the release bars ran on that build folder in checkouts of the
-commits that hold the views and records. Commit 5246578 makes the spare
-cell sites reach every signal pin, because the port buffers that stand
-beside the pins are placed after the sites are chosen. Without it, the RTL
-change of 7fc3cd7 gave 75 clusters and left the buffer of `scan_in[3]`
-158.9 um from the nearest, beyond the reach of 150 um, in the placement
-check. That was seen in CI and in run r23, the first start at 7fc3cd7,
-which was stopped in detailed routing.
+commits that hold the views and records. Commit 5246578 changes the flow
+alone: the spare cell sites reach every signal pin, since the port buffers
+beside the pins are placed after the sites are chosen (run r23, stopped,
+and the reason are in the run record).
 
 The figures below and in Targets and results are run r24's, from the
 sign-off reports of `--record`. The frozen design ended SIGNOFF PASS with
@@ -289,9 +286,7 @@ Closed:
 - The RTL at full size, with `DEPTH_KNOTS` = 12, and the self-checking
   testbench: all twelve runs and `status_fit` pass, coverage and mutant bars
   are met. The case `status_fit_k24` passes on the RTL built with
-  `DEPTH_KNOTS` = 24 (from commit 7fc3cd7, which makes the fit length count
-  from the fitted frame's own end when that frame ended during the previous
-  fit).
+  `DEPTH_KNOTS` = 24 (from commit 7fc3cd7, see Release 1.4).
 - The review's findings on the first full pass, each fixed at its cause
   (`runs/closure_r08.rst`): a fit is no longer skipped when the deepest rows
   hold no tissue (pivot floor 8,193, review row R12); the outline is the
